@@ -1,0 +1,368 @@
+Nyquist-zone converter channel
+==============================
+
+The ``nzc`` block is one channel of the DAC's digital front end. Every cycle of the
+1.0 GHz core clock it takes one word of four complex baseband samples, delays it by a
+programmed 0 to 255 cycles, interpolates by two with a fixed half-band filter, mixes
+by +fs/4 or -fs/4 and keeps the real part. The resulting 8 GS/s real stream is filtered
+by a programmable symmetric image-reject FIR, split into eight identical tiles
+(``nzc_tile``), one per output phase. Each cycle the block delivers one word of eight
+real 16-bit samples to the DAC core. Throughput is one input word and one output word
+every cycle, with no stall and no backpressure.
+
+The NumPy model in ``model/`` implements this document bit for bit and cycle for
+cycle at the ports, and writes the testbench vectors.
+
+Levels and names
+----------------
+
+===================================  ==========================================================
+item                                 name
+===================================  ==========================================================
+top level                            ``nzc``
+hardened partition                   ``nzc_tile``, instances ``u_tile0`` to ``u_tile7``;
+                                     ``u_tileP`` computes output phase P
+clocks                               ``clk`` (1.0 ns), ``axi_clk`` (2.0 ns); 10 ns in scan shift
+modes                                ``func``, ``shift``
+resets                               ``rst_n`` (core domain), ``axi_rst_n`` (AXI domain),
+                                     both active low
+FIR length                           ``TAPS`` in ``nzc_pkg``, odd, 15 to 23, set to 19
+===================================  ==========================================================
+
+Units
+-----
+
+=====================  ========  ==============================================================
+module                 level     function
+=====================  ========  ==============================================================
+``nzc_delay_buffer``   top       input register, write and read pointers, four SRAMs, bypass
+                                 register for D = 0, 256-entry valid array, read register
+``nzc_halfband``       top       I delay, Q interpolating phase of the half-band, round and
+                                 saturate
+``nzc_mixer``          top       +fs/4 or -fs/4 sign pattern
+``nzc_feeder``         top       eight phase-aligned 128-bit buses, one register stage each
+``nzc_axi_slave``      top       AXI4-Lite protocol on ``axi_clk``, four-phase handshake
+``nzc_regs``           top       register file, commit, tile coefficient write bus
+``nzc_tile``           tile      symmetric FIR of one output phase with its coefficient banks
+``nzc_sram_128x64``    both      wrapper of the ``fakeregfile_128x64`` macro
+``nzc_clock_gate``     both      wrapper of the ``ICGx1_ASAP7_75t_R`` clock gate
+``nzc_reset_sync``     both      two-flop reset synchronizer
+=====================  ========  ==============================================================
+
+Cycle numbering
+---------------
+
+Cycle t of ``clk`` is the interval that begins with rising edge t. A register that
+samples its input at the edge that ends cycle t shows the value in cycle t + 1. The
+rising edges of ``axi_clk`` coincide with the rising edges of ``clk`` that begin even
+cycles, so AXI cycle n covers core cycles 2n and 2n + 1.
+
+Latency is counted in cycles from the cycle in which a word is presented on
+``in_data`` to the cycle in which the first output word whose value depends on it is
+presented on ``out_data``. It equals the number of registers on the path.
+
+Data formats
+------------
+
+=======================  =====================================================================
+signal                   content
+=======================  =====================================================================
+``in_data[32j+15:32j]``  I of sample j of the word, signed, j = 0 is the oldest
+``in_data[32j+31:32j+16]``  Q of sample j
+``out_data[16p+15:16p]``   real output sample 8k + p of output word k, signed, from tile p
+``feed_data[16i+15:16i]``  on the tile: sample x[8k + p - 7 + i], lane 7 is the newest
+``lane_data[15:0]``        on the tile: output sample y[8k + p]
+=======================  =====================================================================
+
+Datapath
+--------
+
+Delay buffer
+~~~~~~~~~~~~
+
+``in_data`` and ``in_valid`` are sampled every cycle into the input register. In each
+cycle out of reset, the word in the input register is written at the write pointer
+``wptr`` and its valid bit into the valid array at the same address, and ``wptr``
+advances by one (modulo 256). In the first cycle after the core reset ends, ``wptr``
+is 0.
+
+In each cycle t the buffer reads the word at ``wptr(t) - D(t)`` (modulo 256), where
+D(t) is the active delay in that cycle. For D = 0 the word is taken from the bypass
+register instead, which holds the input register's word and its ``in_valid`` of cycle
+t. The word read in cycle t, with its valid bit, reaches the read register in cycle
+t + 2. A word whose valid bit is 0 enters the read register as zeros, and while the
+core reset is active the read register holds zeros with valid 0. The read register
+therefore shows in cycle 3 + D the word presented on ``in_data`` in cycle 0, and
+storage that has not been written since reset never reaches the filters.
+
+The four macros are two wide by two deep. Address bit 7 selects the bank, and each
+bank holds bits 63:0 of the word in one macro and bits 127:64 in the other. Only the
+addressed bank's read and write enables are asserted, and the write mask is all ones.
+A read never addresses the word that is written at the same edge.
+
+When D changes, the read pointer moves with it, so a word can be read twice (D
+increased) or skipped (D decreased). The valid bit travels with the word that is read.
+
+Half-band interpolator
+~~~~~~~~~~~~~~~~~~~~~~
+
+Let s[m] be the stream of complex samples leaving the read register, with s[4k + j]
+sample j of the word in the read register in cycle r(k) = k + constant. The stream has
+one word every cycle. The interpolant between Q samples m - 6 and m - 5 is
+
+   v[m] = sat16( floor( ( sum over i = 1..6 of h_i * (sQ[m - 6 + i] + sQ[m - 5 - i]) + 2^15 ) / 2^16 ) )
+
+with the constants below, scaled by 2^16. They sum to 2^15, so a constant Q passes
+with unit gain.
+
+=====  =======
+tap    h_i
+=====  =======
+h1     40995
+h2     -11795
+h3     5217
+h4     -2278
+h5     841
+h6     -212
+=====  =======
+
+The coefficients were fitted by least squares to a flat response of the interpolating
+phase up to 0.35 of the input sample rate (70% of the complex band), quantized, and h1
+was adjusted so that they sum to exactly 2^15. The fitted phase stays within -49 dB of
+unity over that band. The even-phase filter of a half-band is a single centre tap, so
+I needs no arithmetic, only a delay.
+
+Half-band output word k carries, for j = 0 to 3, lane 2j = sI[4k + j - 6] and lane
+2j + 1 = v[4k + j]. Its newest input is s[4k + 3], so it appears three cycles after
+read-register word k, in cycle r(k) + 3.
+
+Mixer
+~~~~~
+
+The mixer multiplies the interpolated stream by exp(+j pi n / 2) or exp(-j pi n / 2)
+and keeps the real part. With n = 8k + i the pattern repeats every four lanes:
+
+==========  =========  =========  =========  =========
+direction   lane 0, 4  lane 1, 5  lane 2, 6  lane 3, 7
+==========  =========  =========  =========  =========
+DIR = 0     +I         -Q         -I         +Q
+DIR = 1     +I         +Q         -I         -Q
+==========  =========  =========  =========  =========
+
+DIR = 0 is +fs/4. The negation of -32768 saturates to +32767. Mixer word k appears in
+cycle r(k) + 4.
+
+Feeders
+~~~~~~~
+
+Feeder p takes lanes 0 to p of mixer word k and lanes p + 1 to 7 of mixer word k - 1,
+so that lane i of feed word k holds x[8k + p - 7 + i]:
+
+* lane i for i >= 7 - p is mixer word k, lane i - 7 + p;
+* lane i for i < 7 - p is mixer word k - 1, lane i + 1 + p.
+
+Feed word k is on the ``feed_data`` port of every tile in cycle r(k) + 5.
+
+Tile FIR
+~~~~~~~~
+
+Tile p computes output sample n = 8k + p from feed words k, k - 1 and k - 2:
+
+   y[n] = sat16( floor( ( sum over t = 0..TAPS-1 of c[t] * x[n - t] + 2^14 ) / 2^15 ) )
+
+with c[t] = c[TAPS - 1 - t], signed Q1.15. Coefficient register COEF[i] holds c[i] and
+c[TAPS - 1 - i] for i < (TAPS + 1) / 2. The pairs are pre-added to 17 bits, each
+unique tap takes one 17 x 16 signed multiply (33-bit product), and the products are
+summed at full precision in 36 bits. The window of three feed words holds 24 samples,
+enough for TAPS up to 23.
+
+The tile's port-to-port latency is 7 cycles: feed word k on ``feed_data`` in cycle f
+gives ``lane_data`` of output word k in cycle f + 7.
+
+========================================  ======
+tile stage                                cycles
+========================================  ======
+input register                            1
+pre-adders                                1
+multiplies                                2
+sum                                       2
+round, saturate and output register       1
+========================================  ======
+
+Output
+~~~~~~
+
+The top's output register takes ``lane_data`` of all eight tiles, so output word k is
+on ``out_data`` in cycle r(k) + 13. ``out_valid`` in that cycle is the valid bit of
+read-register word k.
+
+``out_data`` always carries the filter output of the zero-filled stream, the filter
+tails after a burst included. It is not masked by ``out_valid``.
+
+Latency
+~~~~~~~
+
+=================================================  ======
+step                                               cycles
+=================================================  ======
+input register                                     1
+delay buffer (SRAM or bypass) and read register    2 + D
+half-band                                          3
+mixer                                              1
+feeder register                                    1
+tile, port to port                                 7
+output register                                    1
+total                                              16 + D
+=================================================  ======
+
+The limits are 20 + D at the top and 10 at the tile. Because the latency is fixed,
+wire delay on feeder and lane buses is met inside one cycle by placement and
+repeaters.
+
+Control
+-------
+
+Register access
+~~~~~~~~~~~~~~~
+
+The AXI4-Lite slave (``nzc_axi_slave``, on ``axi_clk``) serves one transfer at a time
+and passes it to the register file (``nzc_regs``, on ``clk``) as a four-phase
+handshake on levels: ``req`` from the AXI side with the address, write flag, data and
+strobes held stable while it is high, ``ack`` from the core side with the read data and
+response held stable while it is high. Each side resets only its own signals. The two
+clocks are synchronous, so the handshake signals are timed as ordinary paths and need
+no synchronizer.
+
+The AXI side moves between these states at each ``axi_clk`` edge (the first matching
+row applies):
+
+=======  =================================================  ==========================================
+state    condition at the edge                              action
+=======  =================================================  ==========================================
+any      AXI domain in reset                                IDLE, every output and ``req`` low, data 0
+IDLE     core in reset, or ``ack`` high                     stay
+IDLE     ``AWVALID`` and ``WVALID``                          ``AWREADY`` and ``WREADY`` high, to WACC
+IDLE     ``ARVALID``                                         ``ARREADY`` high, to RACC
+WACC     (address and data handshake at this edge)          readies low, hold address, data and strobes,
+                                                            ``req`` high as a write, to WAIT
+RACC     (address handshake at this edge)                   ``ARREADY`` low, hold address, ``req`` high
+                                                            as a read, to WAIT
+WAIT     core in reset                                      ``req`` low, response SLVERR (read data 0),
+                                                            ``BVALID`` or ``RVALID`` high, to RESP
+WAIT     ``ack`` high                                       ``req`` low, response and read data from the
+                                                            core side, ``BVALID`` or ``RVALID`` high,
+                                                            to RESP
+RESP     ``BVALID`` and ``BREADY``, or ``RVALID`` and        valid low, to IDLE
+         ``RREADY``
+=======  =================================================  ==========================================
+
+A write waits in IDLE until both ``AWVALID`` and ``WVALID`` are high. When a write and
+a read are both waiting in IDLE, the write is served first. ``BRESP``, ``RRESP`` and
+``RDATA`` hold their last value until the next response, and are 0 after reset.
+
+The core side acts at each ``clk`` edge. With the core out of reset, ``req`` high and
+``ack`` low, and no commit in progress, it performs the access at that edge and raises
+``ack`` at the same edge, or for a commit ``COMMIT_ACK_CYCLES`` (10) edges later. With
+``req`` low and ``ack`` high, it lowers ``ack``. In reset, ``ack`` is low.
+
+Because ``req`` rises at the ``axi_clk`` edge that ends the handshake, an access
+whose handshake completes at the edge beginning core cycle c is performed at the edge
+that ends cycle c.
+
+Registers
+~~~~~~~~~
+
+Address bits 1:0 are ignored. Writes honour ``WSTRB`` byte by byte. Bits not listed
+read 0 and ignore writes.
+
+=========  ========  ======  ===========  ======================================================
+offset     name      access  reset        content
+=========  ========  ======  ===========  ======================================================
+0x000      ID        RO      0x4E5A01_13  [31:16] 0x4E5A, [15:8] version 1, [7:0] TAPS
+0x004      CTRL      RW      0            [0] DIR, mixer direction (shadow), 0 is +fs/4
+0x008      DELAY     RW      0            [7:0] D, programmed delay (shadow)
+0x00C      COMMIT    WO      0            writing 1 to bit 0 commits the shadow set; reads 0
+0x010      STATUS    RO      0            [0] active DIR, [15:8] active D, [31:16] commit count
+0x100+4i   COEF[i]   RW      0            [15:0] c[i] = c[TAPS-1-i], signed Q1.15 (shadow),
+                                          i < (TAPS + 1) / 2
+=========  ========  ======  ===========  ======================================================
+
+A write to ID or STATUS, and any access to an address not listed, gets SLVERR and has
+no effect (reads return 0). Every other access gets OKAY. Writing 0 to COMMIT bit 0
+(or with ``WSTRB[0]`` low) does nothing and is acknowledged at once. The commit count
+wraps at 2^16.
+
+A COEF write updates the register file's read-back copy and is sent to every tile's
+shadow bank over the coefficient write bus (``coef_wr_en``, ``coef_wr_addr``,
+``coef_wr_data``), whose registers put it on the tile ports two cycles after the
+access edge. Reads of COEF return the read-back copy.
+
+Commit
+~~~~~~
+
+A commit performed at the edge that ends cycle c loads the active delay, direction
+and commit count from the shadow set at that edge. Let W be the word that the delay
+buffer reads in cycle c + 1, which is the first read with the new delay. Then:
+
+* the delay acts from the read in cycle c + 1;
+* the mixer applies the new direction from mixer word W on;
+* ``coef_commit`` is high for one cycle on every tile's port in the cycle in which feed
+  word W is on ``feed_data`` (cycle c + 8), so output words from W on are computed
+  with the new coefficients in every tile.
+
+The filter windows keep the samples that they hold. Output words just after W
+therefore combine the new coefficients with older samples that were read with the old
+delay or mixed in the old direction, as the model computes. The COMMIT's
+acknowledgement waits ``COMMIT_ACK_CYCLES`` (10) cycles, until every tile has loaded
+its active bank, so a shadow write that follows the COMMIT can never join it.
+
+On the tile, a coefficient bus write in a cycle before ``coef_commit``'s cycle joins
+that commit, and a write in the same cycle or later does not.
+
+Clocks, resets and modes
+------------------------
+
+``axi_clk`` is divided by two from ``clk`` outside the block. Both clocks are timed
+together, and paths between them are ordinary synchronous paths. The skew between the
+two clock pins, as delivered to the block, must stay within 20 ps; it is carried as
+extra uncertainty on every path between the two clocks in both directions, on top of
+the 30 ps setup and 8 ps hold uncertainty.
+
+Every flip-flop has a synchronous reset or none, because no ASAP7 scan flop has an
+asynchronous one. Each reset pin drives only its ``nzc_reset_sync`` in its own domain.
+Datapath registers have no reset.
+
+=================  ==================  ============================================================
+reset              minimum length      effect of this reset alone
+=================  ==================  ============================================================
+``rst_n``          32 cycles of clk    the core logic is in reset from the second clk edge after
+                                       ``rst_n`` is sampled low until the second edge after it is
+                                       sampled high; input words are not written, the read register
+                                       holds zeros, the valid array, pointers, shadow and active
+                                       settings, commit count and the tiles' coefficient banks
+                                       clear, ``out_valid`` is low from the third edge; a pending
+                                       AXI transfer is answered with SLVERR and dropped, and no new
+                                       transfer is accepted
+``axi_rst_n``      16 cycles of        the AXI side is in reset from the second axi_clk edge after
+                   axi_clk             ``axi_rst_n`` is sampled low; its valid and ready outputs are
+                                       low from the third edge; a write in progress at the core side
+                                       completes, and its response is lost
+=================  ==================  ============================================================
+
+The tiles' ``rst_n`` is the top's synchronized core reset after one register, and the
+tile registers it again at its edge. The 32-cycle minimum core reset is longer than
+every datapath register and filter window behind the read register (about 22 cycles),
+so every datapath register holds zeros when it ends and ``out_data`` is defined in
+every cycle after it.
+
+Full scan uses ``scan_en``, ``scan_in[]`` and ``scan_out[]``. Chains hold at most
+1,000 flip-flops and one clock each. Each tile has ``TILE_SCAN_CHAINS`` (4) chains,
+brought out to the top's ports, and the top has ``TOP_SCAN_CHAINS`` (6) of its own
+(five on ``clk``, one on ``axi_clk``), 38 in all. Top chain index 4p + c is chain c of
+tile p; indices 32 to 37 are the top's own. The RTL declares the scan ports with
+outputs tied low; flops are swapped and stitched after placement.
+
+Clock gates (``nzc_clock_gate``, test enable on ``scan_en``) gate the coefficient
+banks, the register file and other registers that load rarely; the datapath is not
+gated. Each gate's enable includes its domain's synchronized reset, because a
+synchronous reset acts only on a clock edge.
