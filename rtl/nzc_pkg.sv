@@ -14,11 +14,18 @@ package nzc_pkg;
   localparam int TOP_SCAN_CHAINS = 6;
   localparam int SCAN_CHAINS = 8 * TILE_SCAN_CHAINS + TOP_SCAN_CHAINS;
 
-  // half-band interpolating phase, scaled by 2^16, taps h1 (nearest) to h6
+  // half-band interpolating phase, scaled by 2^16, h1 (nearest taps) in the top bits
   localparam int HB_TAPS = 6;
-  localparam logic signed [17:0] HB_COEF [HB_TAPS] = '{
+  localparam logic [HB_TAPS*18-1:0] HB_COEF_BITS = {
     18'sd40995, -18'sd11795, 18'sd5217, -18'sd2278, 18'sd841, -18'sd212
   };
+
+  // h1 is tap 0
+  function automatic int hb_coef(int tap);
+    logic signed [17:0] coef;
+    coef = HB_COEF_BITS[18 * (HB_TAPS - 1 - tap) +: 18];
+    return int'(coef);
+  endfunction
 
   // register map, byte offsets
   localparam logic [11:0] ADDR_ID = 12'h000;
