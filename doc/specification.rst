@@ -26,7 +26,7 @@ clocks                               ``clk`` (1.0 ns), ``axi_clk`` (2.0 ns); 10 
 modes                                ``func``, ``shift``
 resets                               ``rst_n`` (core domain), ``axi_rst_n`` (AXI domain),
                                      both active low
-FIR length                           ``TAPS`` in ``nzc_pkg``, odd, 15 to 23, set to 19
+FIR length                           ``TAPS`` in ``nzc_pkg``, odd, 15 to 23, set to 23
 ===================================  ==========================================================
 
 Units
@@ -179,15 +179,17 @@ enough for TAPS up to 23.
 The tile's port-to-port latency is 7 cycles: feed word k on ``feed_data`` in cycle f
 gives ``lane_data`` of output word k in cycle f + 7.
 
-========================================  ======
-tile stage                                cycles
-========================================  ======
-input register                            1
-pre-adders                                1
-multiplies                                2
-sum                                       2
-round, saturate and output register       1
-========================================  ======
+================================================  ======
+tile stage                                        cycles
+================================================  ======
+input register                                    1
+pre-adders                                        1
+Booth partial products, reduced to four rows      1
+sum of all rows and the rounding constant, in     2
+carry-save form
+carry-propagate add in two halves, saturate and   2
+output register
+================================================  ======
 
 Output
 ~~~~~~
@@ -278,7 +280,7 @@ read 0 and ignore writes.
 =========  ========  ======  ===========  ======================================================
 offset     name      access  reset        content
 =========  ========  ======  ===========  ======================================================
-0x000      ID        RO      0x4E5A01_13  [31:16] 0x4E5A, [15:8] version 1, [7:0] TAPS
+0x000      ID        RO      0x4E5A0117   [31:16] 0x4E5A, [15:8] version 1, [7:0] TAPS
 0x004      CTRL      RW      0            [0] DIR, mixer direction (shadow), 0 is +fs/4
 0x008      DELAY     RW      0            [7:0] D, programmed delay (shadow)
 0x00C      COMMIT    WO      0            writing 1 to bit 0 commits the shadow set; reads 0

@@ -120,6 +120,8 @@ class Recorder(TopBench):
         return out
 
     def commit(self, delay, direction, coef):
+        # entries that a test leaves out keep their reset value of 0
+        coef = list(coef) + [0] * (PARAMS.unique_taps - len(coef))
         self.program(coef=coef, delay=delay, direction=direction, commit=False)
         self.settle()
         transfer = self.write(PARAMS.addr_commit, 1)
@@ -262,8 +264,8 @@ def test_halfband_constants():
 
 
 def test_package_values():
-    assert PARAMS.taps == 19 and PARAMS.unique_taps == 10
-    assert PARAMS.id_value == 0x4E5A0113
+    assert PARAMS.taps in range(15, 24, 2) and PARAMS.unique_taps == (PARAMS.taps + 1) // 2
+    assert PARAMS.id_value == 0x4E5A0100 | PARAMS.taps
     assert PARAMS.commit_ack_cycles == 10
 
 
@@ -272,7 +274,7 @@ def test_package_values():
 def test_register_map():
     regs = Registers(PARAMS)
     okay, slverr = PARAMS.okay, PARAMS.slverr
-    assert regs.read(0x000) == (okay, 0x4E5A0113)
+    assert regs.read(0x000) == (okay, 0x4E5A0100 | PARAMS.taps)
     assert regs.write(0x000, 0, 0xF)[0] == slverr
     assert regs.write(0x010, 0, 0xF)[0] == slverr
     assert regs.write(0x004, 0xFFFFFFFF, 0xE) == (okay, False, None)

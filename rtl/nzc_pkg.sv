@@ -1,7 +1,7 @@
 package nzc_pkg;
 
   // filter size
-  localparam int TAPS = 19;
+  localparam int TAPS = 23;
   localparam int UNIQUE_TAPS = (TAPS + 1) / 2;
 
   // stream geometry

@@ -1,0 +1,233 @@
+`timescale 1ns/1ps
+
+module nzc_tb;
+
+  localparam int LINE_BITS = 384;
+  localparam int MAX_LINES = 40000;
+  localparam int WATCHDOG_MARGIN = 1000;
+  localparam int MAX_REPORTS = 10;
+  localparam int SCAN_CHAINS = 38;
+  localparam logic [LINE_BITS-1:0] END_LINE = {4'hF, {(LINE_BITS - 4){1'b0}}};
+  localparam logic [11:0] COMMIT_ADDR = 12'h00C;
+
+  // dut ports
+  logic clk = 1'b0;
+  logic axi_clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic axi_rst_n = 1'b0;
+  logic [127:0] in_data = '0;
+  logic in_valid = 1'b0;
+  logic [127:0] out_data;
+  logic out_valid;
+  logic [11:0] s_axi_awaddr = '0;
+  logic s_axi_awvalid = 1'b0;
+  logic s_axi_awready;
+  logic [31:0] s_axi_wdata = '0;
+  logic [3:0] s_axi_wstrb = '0;
+  logic s_axi_wvalid = 1'b0;
+  logic s_axi_wready;
+  logic [1:0] s_axi_bresp;
+  logic s_axi_bvalid;
+  logic s_axi_bready = 1'b0;
+  logic [11:0] s_axi_araddr = '0;
+  logic s_axi_arvalid = 1'b0;
+  logic s_axi_arready;
+  logic [31:0] s_axi_rdata;
+  logic [1:0] s_axi_rresp;
+  logic s_axi_rvalid;
+  logic s_axi_rready = 1'b0;
+  logic scan_en = 1'b0;
+  logic [SCAN_CHAINS-1:0] scan_in = '0;
+  logic [SCAN_CHAINS-1:0] scan_out;
+
+  nzc dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .in_data(in_data),
+    .in_valid(in_valid),
+    .out_data(out_data),
+    .out_valid(out_valid),
+    .axi_clk(axi_clk),
+    .axi_rst_n(axi_rst_n),
+    .s_axi_awaddr(s_axi_awaddr),
+    .s_axi_awvalid(s_axi_awvalid),
+    .s_axi_awready(s_axi_awready),
+    .s_axi_wdata(s_axi_wdata),
+    .s_axi_wstrb(s_axi_wstrb),
+    .s_axi_wvalid(s_axi_wvalid),
+    .s_axi_wready(s_axi_wready),
+    .s_axi_bresp(s_axi_bresp),
+    .s_axi_bvalid(s_axi_bvalid),
+    .s_axi_bready(s_axi_bready),
+    .s_axi_araddr(s_axi_araddr),
+    .s_axi_arvalid(s_axi_arvalid),
+    .s_axi_arready(s_axi_arready),
+    .s_axi_rdata(s_axi_rdata),
+    .s_axi_rresp(s_axi_rresp),
+    .s_axi_rvalid(s_axi_rvalid),
+    .s_axi_rready(s_axi_rready),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // vectors and run state
+  logic [LINE_BITS-1:0] vectors [MAX_LINES];
+  logic [LINE_BITS-1:0] vector;
+  string test_name = "";
+  string file_name = "";
+  real period_ns = 1.0;
+  int delay_cycles = 0;
+  int line_count = 0;
+  int mismatches = 0;
+  int file_handle = 0;
+  longint clk_edge = 0;
+  longint axi_edge = 0;
+
+  // workload figures
+  logic write_is_commit = 1'b0;
+  logic last_out_valid = 1'b0;
+  int commit_cycle = -1;
+  int first_input_cycle = -1;
+  int first_output_cycle = -1;
+  int burst_length = 0;
+  int burst_outputs = 0;
+
+  task automatic fail_now(input string reason);
+    $error("BENCH FAIL %s", reason);
+    $finish;
+  endtask
+
+  task automatic check_field(input int cycle, input string field, input logic [127:0] expected, input logic [127:0] got);
+    if (got !== expected) begin
+      mismatches++;
+      if (mismatches <= MAX_REPORTS)
+        $display("cycle %0d %s expected %0h got %0h", cycle, field, expected, got);
+    end
+  endtask
+
+  task automatic apply_line(input logic [LINE_BITS-1:0] line);
+    rst_n = line[383];
+    axi_rst_n = line[382];
+    in_valid = line[381];
+    s_axi_awvalid = line[375];
+    s_axi_wvalid = line[374];
+    s_axi_bready = line[373];
+    s_axi_arvalid = line[372];
+    s_axi_rready = line[371];
+    s_axi_awaddr = line[367:356];
+    s_axi_araddr = line[355:344];
+    s_axi_wstrb = line[343:340];
+    s_axi_wdata = line[339:308];
+    in_data = line[307:180];
+  endtask
+
+  // the commit is taken as done at the COMMIT write's B handshake, and the
+  // measured burst is the run of in_valid cycles that follows it
+  task automatic track_workload(input int cycle);
+    if (cycle % 2 == 1) begin
+      if (s_axi_awvalid && s_axi_awready === 1'b1)
+        write_is_commit = s_axi_awaddr[11:2] == COMMIT_ADDR[11:2] && s_axi_wstrb[0] && s_axi_wdata[0];
+      if (commit_cycle < 0 && write_is_commit && s_axi_bready && s_axi_bvalid === 1'b1)
+        commit_cycle = cycle;
+    end
+
+    if (commit_cycle >= 0 && cycle > commit_cycle && first_input_cycle < 0 && in_valid)
+      first_input_cycle = cycle;
+    if (first_input_cycle >= 0 && cycle == first_input_cycle + burst_length && in_valid)
+      burst_length++;
+
+    if (first_input_cycle >= 0 && first_output_cycle < 0 && out_valid === 1'b1 && last_out_valid !== 1'b1)
+      first_output_cycle = cycle;
+    if (first_output_cycle >= 0 && cycle < first_output_cycle + burst_length && out_valid === 1'b1)
+      burst_outputs++;
+    last_out_valid = out_valid;
+  endtask
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.0;
+    if (!$value$plusargs("delay=%d", delay_cycles))
+      delay_cycles = 0;
+    file_name = {"tests/cases/nzc_", test_name, ".hex"};
+
+    // load vectors
+    file_handle = $fopen(file_name, "r");
+    if (file_handle == 0)
+      fail_now({"cannot open ", file_name});
+    $fclose(file_handle);
+    for (int index = 0; index < MAX_LINES; index++)
+      vectors[index] = '0;
+    $readmemh(file_name, vectors);
+    line_count = -1;
+    for (int index = 0; index < MAX_LINES; index++) begin
+      if (vectors[index] === END_LINE) begin
+        line_count = index;
+        break;
+      end
+    end
+    if (line_count <= 0)
+      fail_now({"no end line in ", file_name});
+    $display("%s: %0d cycles at %0.3f ns", file_name, line_count, period_ns);
+
+    // both clocks from absolute edge times, so that coincident edges fall in one time step
+    fork
+      forever begin
+        #(period_ns * (clk_edge + 1) * 0.5 - $realtime);
+        clk = (clk_edge % 2 == 0);
+        clk_edge++;
+      end
+
+      forever begin
+        #(period_ns * (2 * axi_edge + 1) * 0.5 - $realtime);
+        axi_clk = (axi_edge % 2 == 0);
+        axi_edge++;
+      end
+
+      begin
+        #(period_ns * (line_count + WATCHDOG_MARGIN));
+        fail_now("watchdog, run exceeded the vector length");
+      end
+    join_none
+
+    // drive at 1/4 period, compare at 3/4 period of each cycle
+    apply_line(vectors[0]);
+    for (int cycle = 0; cycle < line_count; cycle++) begin
+      vector = vectors[cycle];
+      #(period_ns * (cycle + 0.75) - $realtime);
+      apply_line(vector);
+
+      #(period_ns * (cycle + 1.25) - $realtime);
+      if (vector[379]) begin
+        check_field(cycle, "out_valid", 128'(vector[179]), 128'(out_valid));
+        check_field(cycle, "out_data", vector[127:0], out_data);
+      end
+      if (vector[378]) begin
+        check_field(cycle, "s_axi_awready", 128'(vector[178]), 128'(s_axi_awready));
+        check_field(cycle, "s_axi_wready", 128'(vector[177]), 128'(s_axi_wready));
+        check_field(cycle, "s_axi_bvalid", 128'(vector[176]), 128'(s_axi_bvalid));
+        check_field(cycle, "s_axi_arready", 128'(vector[175]), 128'(s_axi_arready));
+        check_field(cycle, "s_axi_rvalid", 128'(vector[174]), 128'(s_axi_rvalid));
+        check_field(cycle, "s_axi_bresp", 128'(vector[171:170]), 128'(s_axi_bresp));
+        check_field(cycle, "s_axi_rresp", 128'(vector[169:168]), 128'(s_axi_rresp));
+        check_field(cycle, "s_axi_rdata", 128'(vector[167:136]), 128'(s_axi_rdata));
+      end
+      track_workload(cycle);
+    end
+
+    // figures and verdict
+    if (test_name == "workload") begin
+      if (first_output_cycle < 0)
+        fail_now("latency not measured, no out_valid after the first word past the commit");
+      $display("FIGURE latency_cycles %0d", first_output_cycle - first_input_cycle - delay_cycles);
+      $display("FIGURE throughput_pct %0d", 100 * burst_outputs / burst_length);
+    end
+    if (mismatches > 0)
+      fail_now($sformatf("%0d mismatches in %0d cycles", mismatches, line_count));
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
