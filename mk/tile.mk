@@ -1,0 +1,79 @@
+TILE_WORK := $(BUILD)/nzc_tile
+TILE_RESULTS := $(TILE_WORK)/results/asap7/nzc_tile/base
+TILE_STAMPS := $(TILE_WORK)/stamps
+TILE_FLOORPLAN := $(TILE_WORK)/floorplan/nzc_tile_floorplan.mk
+TILE_SYNTH_V := $(TILE_RESULTS)/1_2_yosys.v
+TILE_PLACED_ODB := $(TILE_RESULTS)/3_place.odb
+TILE_CORES ?= 6
+
+# the platform sets DONT_USE_CELLS with '=', so the additions only hold from the
+# command line. DFFHQx4 has no scan twin, and the flops stay RVT. Synthesis maps
+# to RVT alone, and timing repair moves only the cells that need it to LVT or SLVT.
+TILE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* \
+                 DFFHQN*_ASAP7_75t_L DFFHQN*_ASAP7_75t_SL
+TILE_SYNTH_DONT_USE := $(TILE_DONT_USE) *_ASAP7_75t_L *_ASAP7_75t_SL
+
+TILE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+            DESIGN_CONFIG=$(abspath flow/nzc_tile/config.mk) \
+            WORK_HOME=$(abspath $(TILE_WORK)) \
+            TILE_FLOORPLAN=$(abspath $(TILE_FLOORPLAN)) \
+            NUM_CORES=$(TILE_CORES)
+
+TILE_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_,R_1x_220121a.lef L_1x_220121a.lef SL_1x_220121a.lef)
+
+# inputs of each stage
+TILE_RTL := rtl/nzc_pkg.sv rtl/nzc_clock_gate.sv $(sort $(wildcard rtl/nzc_tile*.sv))
+TILE_SYNTH_INPUTS := $(TILE_RTL) constraints/nzc_tile_func.sdc flow/nzc_tile/config.mk
+TILE_FLOORPLAN_INPUTS := flow/floorplan/tile_floorplan.py flow/nzc_tile/pins.tcl \
+                         flow/nzc_tile/pdn.tcl flow/scripts/dont_use.tcl \
+                         flow/scripts/scan_swap.tcl flow/scripts/check_grid.tcl
+TILE_PLACE_INPUTS := flow/scripts/scan_stitch.tcl flow/scripts/check_place.tcl
+
+.PHONY: tile-synth tile-floorplan tile-place tile-ci-place tile-floorplan-check FORCE
+
+tile-synth: $(TILE_STAMPS)/synth.done
+tile-floorplan: $(TILE_STAMPS)/floorplan.done
+tile-place: $(TILE_STAMPS)/place.done
+tile-ci-place: tile-place
+
+# a hash file is rewritten only when its content changes, so its date moves
+# with the content of the inputs and the stage's settings, never with their dates.
+define tile_hash
+	@mkdir -p $(@D)
+	@sha256sum $(1) > $@.new
+	@echo '$(2)' >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(TILE_STAMPS)/synth.hash: FORCE
+	$(call tile_hash,$(TILE_SYNTH_INPUTS),$(TILE_SYNTH_DONT_USE))
+
+$(TILE_STAMPS)/floorplan.hash: FORCE
+	$(call tile_hash,$(TILE_FLOORPLAN_INPUTS),$(TILE_DONT_USE))
+
+$(TILE_STAMPS)/place.hash: FORCE
+	$(call tile_hash,$(TILE_PLACE_INPUTS),$(TILE_DONT_USE))
+
+$(TILE_STAMPS)/synth.done: $(TILE_STAMPS)/synth.hash
+	$(TILE_ORFS) clean_synth
+	$(TILE_ORFS) DONT_USE_CELLS='$(TILE_SYNTH_DONT_USE)' synth
+	touch $@
+
+$(TILE_STAMPS)/floorplan.done: $(TILE_STAMPS)/synth.done $(TILE_STAMPS)/floorplan.hash
+	$(PYTHON) flow/floorplan/tile_floorplan.py --netlist $(TILE_SYNTH_V) \
+	  --lef $(TILE_LEFS) --out $(TILE_FLOORPLAN)
+	$(TILE_ORFS) clean_floorplan
+	$(TILE_ORFS) DONT_USE_CELLS='$(TILE_DONT_USE)' do-floorplan
+	touch $@
+
+$(TILE_STAMPS)/place.done: $(TILE_STAMPS)/floorplan.done $(TILE_STAMPS)/place.hash
+	$(TILE_ORFS) clean_place
+	$(TILE_ORFS) DONT_USE_CELLS='$(TILE_DONT_USE)' do-place
+	touch $@
+
+tile-floorplan-check: tile-place
+	openroad -python -exit scripts/check_floorplan.py tile \
+	  --floorplan $(TILE_RESULTS)/2_floorplan.odb --placed $(TILE_PLACED_ODB) \
+	  --config flow/nzc_tile/config.mk
+
+FORCE:
