@@ -63,7 +63,8 @@
       "+test=core_reset",
       "+test=axi_reset",
       "+test=both_resets",
-      "+test=axi_protocol"
+      "+test=axi_protocol",
+      "+test=rounding"
     ]
   },
   "spec": "doc/specification.rst",

@@ -37,7 +37,8 @@
       "+test=impulse",
       "+test=commit",
       "+test=saturate",
-      "+test=reset"
+      "+test=reset",
+      "+test=booth"
     ]
   },
   "spec": "doc/specification.rst",
