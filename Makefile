@@ -1,0 +1,40 @@
+# nzc channel: model, benches, flow of both levels and sign-off
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+PYTHON ?= python3
+BUILD ?= build
+export FLOW_HOME ?= /opt/orfs/flow
+
+.PHONY: all ci function-tile function-top early-tile early-top floorplan-check xcheck signoff clean
+
+all: top-place
+
+include mk/model.mk
+include mk/tile.mk
+include mk/top.mk
+
+# function checks of each level
+function-tile:
+	signoff run signoff/nzc_tile.toml --only lock,design,bench,mutants -j 4 --out $(BUILD)/ci/nzc_tile.function
+
+function-top:
+	signoff run signoff/nzc.toml --only lock,design,bench,mutants -j 4 --out $(BUILD)/ci/nzc.function
+
+# constraints and taps before routing
+early-tile: tile-ci-place
+	signoff run signoff/nzc_tile.toml --early $(TILE_PLACED_ODB) --out $(BUILD)/ci/nzc_tile.early
+
+early-top: top-place
+	signoff run signoff/nzc.toml --early $(TOP_PLACED_ODB) --out $(BUILD)/ci/nzc.early
+
+# floorplan, pin, layer and scan targets of both placed levels
+floorplan-check: tile-floorplan-check top-floorplan-check
+
+xcheck:
+	bash scripts/xcheck.sh $(BUILD)/xcheck
+
+ci: model-test function-tile function-top xcheck early-tile floorplan-check early-top
+
+clean:
+	rm -rf $(BUILD)/*

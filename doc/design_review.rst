@@ -1,0 +1,120 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began, by working
+concrete cases through it and recomputing its budgets. Each row gives the failing case,
+its severity, the fix that the specification now carries (or the reason for none), and
+the test or run that covers it. A second reading of the plan later added rows R2-1 to
+R2-3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - DR-1
+     - serious
+     - in_valid high for words 0 to 99 and low from word 100: output words 100 to 105
+       still carry the filter tails of words 94 to 99, so an output that is zero
+       whenever out_valid is low cannot be built. After a core reset in mid-traffic
+       about 20 datapath registers still hold live data, more than a 16-cycle reset
+       clears.
+     - out_valid marks the word whose own input word was valid; out_data always carries
+       the filter output of the zero-filled stream. The core reset forces the read
+       register to zero and lasts at least 32 cycles, longer than every register and
+       window behind it.
+     - ``nzc_tb`` runs ``bursts`` (out_data compared in every cycle), ``core_reset`` and
+       ``both_resets``; gatesim from random and all-ones starts
+   * - DR-2
+     - serious
+     - from an all-ones start with rst_n low and no AXI traffic, registers behind clock
+       gates enabled only by a write or commit get no edge, so their synchronous reset
+       never acts and the delay stays 255 (X in a four-state run).
+     - every clock gate's enable includes its domain's synchronized reset.
+     - four-state Icarus run (``scripts/xcheck.sh``); ``nzc_tb`` run ``core_reset``
+       (read-back reset values and the latency at the reset value of D); gatesim from
+       all ones
+   * - DR-3
+     - serious
+     - the hub draws 15 to 20 mW on about 6,400 um2, nearly 3 W/mm2; scaled from
+       measured ASAP7 drops this gives 2.2% to 2.9% at the top, over a 2.25% share.
+     - IR split of 0.5% for the tile and 2.5% for the top; each rail's bumps at most
+       35 um apart over the hub, modelled as source points on the M9 straps under each
+       pad.
+     - bump pattern in the top's power-grid script and ``signoff/nzc.toml``; signoff
+       ir at both levels from the first routed run (not yet run)
+   * - DR-4
+     - serious
+     - outlines sized from the netlist with DFFHQNx1 (0.29 um2) start at 62.6% (tile)
+       and 70% (hub) once the scan swap to SDFHx1 (0.36 um2) and the SRAM hold buffers
+       are in.
+     - outlines are sized from the scan-swapped cell area plus a hold allowance.
+     - ``scripts/check_floorplan.py`` in CI measures utilization after the scan swap at
+       both levels
+   * - DR-5
+     - minor
+     - D = 0 just after reset: the valid bit read from the array at the address being
+       written shows the word of 256 cycles earlier, so the first 256 words are zeroed.
+     - in_valid rides in the bypass register with the data.
+     - ``nzc_tb`` run ``delay_zero``
+   * - DR-6
+     - minor
+     - one commit edge loading delay, direction and coefficients at once makes about nine
+       output words mix new coefficients with the old direction or delay.
+     - the commit travels with the data: delay first, direction at the mixer, tile
+       coefficients at the multiply stage of the same word.
+     - ``nzc_tb`` run ``commit_all``
+   * - DR-7
+     - minor
+     - axi_rst_n falls while BVALID is high: through the synchronizer and synchronous
+       clears BVALID stays high until the third axi_clk edge.
+     - the specification states that the slave's valid and ready outputs are low from
+       the third axi_clk edge; the minimum AXI reset is 16 axi_clk cycles.
+     - ``nzc_tb`` run ``axi_reset``
+   * - DR-8
+     - minor
+     - scan_en registered at the tile edge: at the switch from shift to capture the
+       tile's flops still see SE = 1 and shift instead of capturing.
+     - clk, scan_en and the scan chains are exempt from the tile's edge registers.
+     - scan shift simulation with a capture cycle between two shifts (not yet built)
+   * - DR-9
+     - minor
+     - a horizontal 12 um channel has about 704 tracks, about 528 after the platform's
+       global-route adjustment, not 770; with c0r2 facing north the r2/r3 channel west
+       of the hub would carry 479 signals.
+     - horizontal capacity taken as 528; c0r2 is flipped (MX) so that its bus uses the
+       r1/r2 channel.
+     - top global route with no overflow (not yet run); channel loads in the
+       specification
+   * - R2-1
+     - serious
+     - a coefficient write issued right after COMMIT reaches the tile shadow banks
+       before the commit has reached them, and becomes active with it.
+     - the COMMIT is acknowledged only after every tile has loaded its active bank
+       (``COMMIT_ACK_CYCLES``), so no later write can start before then; on the tile a
+       write in the commit's own cycle does not join it.
+     - ``nzc_tb`` run ``commit_all`` (COMMIT followed at once by COEF and CTRL writes);
+       ``nzc_tile_tb`` run ``commit``
+   * - R2-2
+     - minor
+     - after a commit, output words combine new coefficients with samples in the filter
+       windows that were read with the old delay or mixed in the old direction, so a
+       rule that every word uses only the old or only the new set is false.
+     - the specification states where each setting acts (delay at the read, direction
+       at the mixer, coefficients at the multiply stage, each from word W) and that the
+       windows keep their samples; the model does the same.
+     - ``nzc_tb`` run ``commit_all``, every output word compared with the model
+   * - R2-3
+     - serious
+     - axi_clk is divided outside the block and enters on the north edge, clk at the
+       notch corner; with no stated tolerance, 60 ps of skew between the two pins breaks
+       hold on the handshake paths although block timing passes.
+     - the specification limits the skew between the two clock pins to 20 ps, and the
+       SDC adds it to the setup and hold uncertainty of every path between the two
+       clocks in both directions.
+     - signoff timing in mode func at every corner (paths between ``clk`` and
+       ``axi_clk``); integration checks the pin skew

@@ -1,0 +1,12 @@
+source $::env(PROJECT_ROOT)/constraints/nzc_func.sdc
+
+# The flow leaves scan_en free so that repair also sees the shift paths into SI and the
+# clock gates' test pins. Sign-off holds it by case analysis in each mode.
+unset_case_analysis [get_ports scan_en]
+
+# scan_en only switches at the shift rate, so its paths get the 10 ns of the shift period
+# at their capture clock, with hold kept at the launch edge. This holds in the flow alone.
+set_multicycle_path -setup -end 10 -from [get_ports scan_en] -to [get_clocks clk]
+set_multicycle_path -hold -end 9 -from [get_ports scan_en] -to [get_clocks clk]
+set_multicycle_path -setup -end 5 -from [get_ports scan_en] -to [get_clocks axi_clk]
+set_multicycle_path -hold -end 4 -from [get_ports scan_en] -to [get_clocks axi_clk]

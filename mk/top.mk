@@ -1,0 +1,108 @@
+# Each stage reruns when the content of the files that it reads changes, and every
+# later stage follows it.
+
+TOP_WORK := $(BUILD)/nzc
+TOP_RESULTS := $(TOP_WORK)/results/asap7/nzc/base
+TOP_REPORTS := $(TOP_WORK)/reports/asap7/nzc/base
+TOP_STAMPS := $(TOP_WORK)/stamps
+TOP_FLOORPLAN_DIR := $(TOP_WORK)/floorplan
+TOP_VIEWS := $(TOP_WORK)/views
+TOP_SYNTH_V := $(TOP_RESULTS)/1_2_yosys.v
+TOP_FLOORPLAN_ODB := $(TOP_RESULTS)/2_floorplan.odb
+TOP_PLACED_ODB := $(TOP_RESULTS)/3_place.odb
+TOP_CORES ?= 4
+
+# The platform sets DONT_USE_CELLS with '=', so the additions only hold from the
+# command line. DFFHQx4 has no scan twin, and the flops stay RVT.
+TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* \
+                DFFHQN*_ASAP7_75t_L DFFHQN*_ASAP7_75t_SL
+
+TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+           DESIGN_CONFIG=$(abspath flow/nzc/config.mk) \
+           WORK_HOME=$(abspath $(TOP_WORK)) \
+           TOP_FLOORPLAN=$(abspath $(TOP_FLOORPLAN_DIR)) \
+           TILE_VIEWS=$(abspath $(TOP_VIEWS)) \
+           NUM_CORES=$(TOP_CORES) \
+           DONT_USE_CELLS='$(TOP_DONT_USE)'
+
+ASAP7_DIR := $(FLOW_HOME)/platforms/asap7
+TILE_VIEW_FILES := $(addprefix $(TOP_VIEWS)/,nzc_tile.lef nzc_tile_slow.lib nzc_tile_typ.lib nzc_tile_fast.lib)
+
+# inputs of each stage
+TOP_RTL := $(filter-out rtl/nzc_tile.sv,$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/nzc.json"))["files"]))'))
+TOP_SYNTH_INPUTS := $(TOP_RTL) designs/nzc.json constraints/nzc_func.sdc flow/nzc/flow.sdc \
+                    flow/nzc/config.mk flow/nzc/layer_rc.tcl flow/scripts/scan_swap.tcl $(TILE_VIEW_FILES)
+TOP_FLOORPLAN_INPUTS := flow/floorplan/top_floorplan.py flow/nzc/floorplan.tcl flow/nzc/macros.tcl flow/nzc/blockages.tcl \
+                        flow/nzc/pdn.tcl flow/nzc/post_pdn.tcl flow/scripts/check_grid.tcl
+TOP_PLACE_INPUTS := flow/nzc/global_place.tcl flow/scripts/scan_stitch.tcl
+
+.PHONY: top-views top-synth top-floorplan top-place top-floorplan-check top-picture
+
+top-views: $(TILE_VIEW_FILES)
+top-synth: $(TOP_STAMPS)/synth.done
+top-floorplan: $(TOP_STAMPS)/floorplan.done
+top-place: $(TOP_STAMPS)/place.done
+
+# A hash file is rewritten only when its content changes, so its date moves
+# with the content of the inputs and never with their own dates.
+define top_hash
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# The tile's flow owns its build folder, so the top only reads the placed database there
+# and asks for tile-place rather than running it.
+$(TOP_STAMPS)/views.hash: FORCE
+	@test -f $(TILE_PLACED_ODB) || { echo "$(TILE_PLACED_ODB) is missing: run make tile-place"; exit 1; }
+	$(call top_hash,$(TILE_PLACED_ODB) flow/nzc/tile_views.tcl)
+
+$(TOP_STAMPS)/synth.hash: FORCE $(TILE_VIEW_FILES)
+	$(call top_hash,$(TOP_SYNTH_INPUTS),$(TOP_DONT_USE))
+
+$(TOP_STAMPS)/floorplan.hash: FORCE
+	$(call top_hash,$(TOP_FLOORPLAN_INPUTS))
+
+$(TOP_STAMPS)/place.hash: FORCE
+	$(call top_hash,$(TOP_PLACE_INPUTS))
+
+# Each Liberty view of the tile is written in a session with that corner alone.
+$(TILE_VIEW_FILES) &: $(TOP_STAMPS)/views.hash
+	@mkdir -p $(TOP_VIEWS)
+	for corner in slow typ fast lef; do \
+	  VIEW=$$corner TILE_ODB=$(abspath $(TILE_PLACED_ODB)) OUT=$(abspath $(TOP_VIEWS)) \
+	  ASAP7_DIR=$(ASAP7_DIR) \
+	  openroad -no_init -exit flow/nzc/tile_views.tcl > $(TOP_VIEWS)/tile_views_$$corner.log 2>&1 \
+	  || { tail -20 $(TOP_VIEWS)/tile_views_$$corner.log; exit 1; }; \
+	done
+
+$(TOP_STAMPS)/synth.done: $(TOP_STAMPS)/synth.hash
+	$(TOP_ORFS) clean_synth
+	$(TOP_ORFS) synth
+	touch $@
+
+$(TOP_STAMPS)/floorplan.done: $(TOP_STAMPS)/synth.done $(TOP_STAMPS)/floorplan.hash
+	$(PYTHON) flow/floorplan/top_floorplan.py --tile-lef $(TOP_VIEWS)/nzc_tile.lef \
+	  --sram-lef $(ASAP7_DIR)/lef/fakeregfile_128x64.lef \
+	  --synth-stat $(TOP_REPORTS)/synth_stat.txt \
+	  --seq-lib $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
+	  --buffer-lib $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz \
+	  --out $(TOP_FLOORPLAN_DIR)
+	$(TOP_ORFS) clean_floorplan
+	$(TOP_ORFS) do-floorplan
+	touch $@
+
+$(TOP_STAMPS)/place.done: $(TOP_STAMPS)/floorplan.done $(TOP_STAMPS)/place.hash
+	$(TOP_ORFS) clean_place
+	$(TOP_ORFS) do-place
+	touch $@
+
+
+top-floorplan-check: top-place
+	openroad -python -exit scripts/check_floorplan.py top \
+	  --floorplan $(TOP_FLOORPLAN_ODB) --placed $(TOP_PLACED_ODB) --config flow/nzc/config.mk
+
+top-picture: top-place
+	openroad -python -exit flow/nzc/layout_image.py $(TOP_PLACED_ODB) runs/nzc_placed.png --width 600
+
+FORCE:
