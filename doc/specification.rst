@@ -368,3 +368,111 @@ Clock gates (``nzc_clock_gate``, test enable on ``scan_en``) gate the coefficien
 banks, the register file and other registers that load rarely; the datapath is not
 gated. Each gate's enable includes its domain's synchronized reset, because a
 synchronous reset acts only on a clock edge.
+
+Floorplan
+---------
+
+The top is an L in a grid of three columns (c0 to c2, west to east) by four rows of
+slots (r0 to r3, south to north), with 12 um channels between slots. The notch is
+column c2 in rows r0 to r2 and holds the DAC core's clock receiver and serializer.
+The die is the L itself, as a polygon. The hub, slot c1r2, holds all of the top's own
+logic and the four SRAMs; its east edge is the notch's west edge and its north-east
+corner is the notch's inner corner.
+
+::
+
+            c0        c1        c2
+  r3    [tile 5]  [tile 6]  [tile 7]      north edge: AXI (west half), test (east half)
+  r2    [tile 2]  [  HUB  ]  .........
+  r1    [tile 1]  [tile 4]  : notch :    clk at the inner corner (hub NE)
+  r0    [tile 0]  [tile 3]  :.......:    outputs on the notch's edges beside the hub
+  west edge: input stream at the mouth of the r2/r3 channel
+
+The tile's signal pins lie on its south edge. Each tile is placed R0 or MX so that its
+pins face the channel that leads toward the hub. Output phases are assigned to slots
+so that the longest lane route is shortest:
+
+=====  ===========  ======  ============  =====================================
+slot   instance     orient  pins face     output pins
+=====  ===========  ======  ============  =====================================
+c0r0   ``u_tile0``  MX      north         lane 0, notch's west edge, southmost
+c0r1   ``u_tile1``  MX      north         lane 1, notch's west edge
+c0r2   ``u_tile2``  R0      south         lane 2, notch's west edge
+c1r0   ``u_tile3``  MX      north         lane 3, notch's west edge
+c1r1   ``u_tile4``  MX      north         lane 4, notch's west edge, at the corner
+c0r3   ``u_tile5``  R0      south         lane 5, notch's north edge, after ``clk``
+c1r3   ``u_tile6``  R0      south         lane 6, notch's north edge
+c2r3   ``u_tile7``  R0      south         lane 7, notch's north edge, then
+                                          ``out_valid``
+=====  ===========  ======  ============  =====================================
+
+The output pins therefore run in the serializer's lane order, from the south end of
+the notch's west edge round the inner corner, where ``clk`` sits, and east along the
+notch's north edge. Tiles c0r1 and c0r2 face each other across the r1/r2 channel, so
+the r2/r3 channel west of the hub carries only the input stream and c0r3's bus.
+
+Inside the hub the SRAMs stand in two columns on its west side, 2 um halos round each,
+with their pin edges facing an 8 um strip of logic between the columns. Data flows
+from the input registers and SRAMs on the west side through the half-band and mixer to
+the feeder registers on the hub's edges toward each tile, and to the output registers
+on the east side.
+
+Layers: the tiles use M1 to M6 for signals and supplies, with supply pins on M6; the
+top uses M1 to M7 for signals and M8 and M9 for power. M7, the one top signal layer
+above the tiles, may carry feeder buses over them.
+
+Sizes
+~~~~~
+
+Outlines are sized from the cell area after the scan swap (SDFHx1 at 0.36 um2 in
+place of DFFHQNx1 at 0.29 um2) plus an allowance for hold buffers, at 60% utilization:
+
+* tile: the side is the square root of that area divided by 0.60, snapped to the
+  placement grid (``flow/floorplan/tile_floorplan.py``);
+* hub: the top's own cells at 60% plus the four SRAMs with their halos, and five hold
+  buffers at each SRAM data, address and enable input (``flow/floorplan/top_floorplan.py``);
+* die: the tile grid with 12 um channels, the hub as wide as a slot and its channel.
+
+The figures of the last runs are in ``runs/``: the tile of 78.4 x 78.8 um, the hub of
+90.3 x 83.7 um and a bounding box of 271.1 x 368.3 um with the notch at 23%.
+
+Channel loads
+~~~~~~~~~~~~~
+
+Each tile has 176 signal pins: 128 of ``feed_data``, 16 of ``lane_data``, 21 of the
+coefficient bus, ``coef_commit``, ``rst_n``, ``scan_en`` and eight scan pins. A
+vertical 12 um channel has about 770 tracks on M3, M5 and M7, and a horizontal one
+about 704 on M2, M4 and M6, about 528 after the platform's global-route adjustment.
+The busiest channel, r1/r2 west of the hub, carries two tile buses (352 signals), and
+the r2/r3 channel west of the hub the input stream and one bus (305).
+
+Port budgets of the tile
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Tile inputs arrive 0.40 ns after the tile's mean register clock, and outputs have an
+output delay of 0.55 ns. A feeder register in the hub drives its tile over at most
+about 250 um; at about 1 ps/um with repeaters on M5 and M7 that leaves the 0.40 ns
+for the feeder's clock-to-output, the wire and skew. The lane outputs cross the same
+distance to the top's output register and get the remaining 0.45 ns of the cycle for
+the tile's own clock-to-output, so the budget for outside the tile is 0.55 ns. Both
+are refined from the top's routed lane and feeder wires.
+
+Power grid and IR drop
+----------------------
+
+The IR-drop limit of 3% per rail is shared: 0.5% for the tile and 2.5% for the top. The
+tile has followpins on M1 and M2, straps on M5 and M6, and its supply pins on M6. The
+top has followpins and M5/M6 straps in the hub, M7 straps onto the tiles' M6 pins, an
+M8/M9 mesh, and supply sources on M9. The hub draws about 15 to 20 mW on about
+6,400 um2 (the SRAMs at 3 mW each included), nearly 3 W/mm2, so each rail's bumps
+stand at most 35 um apart over the die, 16 um pads, each modelled as source points on
+the M9 straps under the pad (``signoff/nzc_power.toml``, generated by the top's
+power-grid step).
+
+Threshold voltages
+------------------
+
+At each level, SLVT cells are at most 35% and RVT cells at least 30% of all cells
+(fill, decap and tap cells aside), with timing met. Synthesis maps to RVT alone, flops
+and clock buffers are RVT, and the repair steps move a cell to LVT or SLVT only where
+timing needs it.
