@@ -1,0 +1,21 @@
+Runs
+====
+
+Each row is a run that decided something; its record is the file named in the last
+column. WNS, TNS and hold are at the slow corner (SS, 0.63 V, 100 C) with 5% derates
+and the specification's uncertainty, in ps. Area is the placed standard-cell area of
+the level's own cells, taps aside.
+
+=================  ========  ==========  ========  ========  ===========  ========  =====  ========  ==========================
+run                level     stage       WNS       TNS       hold         overflow  DRC    area um2  record
+=================  ========  ==========  ========  ========  ===========  ========  =====  ========  ==========================
+tile TAPS sweep    nzc_tile  synthesis   -         -         -            -         -      -         ``tile_taps.rst``
+tile place 1       nzc_tile  placement   +136.0    0         +4.9 ideal   -         -      3,859     ``tile_place_01.rst``
+top place 1        nzc       placement   -2.3      -2.3      -            0 (GR)    -      3,412     ``top_place_01.rst``
+function 1         both      RTL         -         -         -            -         -      -         ``function_01.rst``
+=================  ========  ==========  ========  ========  ===========  ========  =====  ========  ==========================
+
+The tile placement ran on commit 31494e3, the top placement on the top RTL of commit
+e43e1ae with the tile's placed views, and the function run on commit 8735a25. A dash
+is a figure that the stage does not give. The top's figures rest on the tile's placed
+abstract and the SRAM's typical-only view, so they are estimates.
