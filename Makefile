@@ -13,6 +13,7 @@ all: top-place
 include mk/model.mk
 include mk/tile.mk
 include mk/top.mk
+include mk/reports.mk
 
 # function checks of each level
 function-tile:

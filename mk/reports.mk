@@ -1,0 +1,75 @@
+REPORTS := $(BUILD)/reports
+SRAM_TYP_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
+
+# the routed database once it exists, the placed one before
+TILE_REPORT_ODB = $(if $(wildcard $(TILE_FINAL_ODB)),$(TILE_FINAL_ODB),$(TILE_PLACED_ODB))
+TOP_REPORT_ODB = $(if $(wildcard $(TOP_FINAL_ODB)),$(TOP_FINAL_ODB),$(TOP_PLACED_ODB))
+
+.PHONY: vt-report-tile vt-report-top flat-timing leakage-trial
+
+vt-report-tile:
+	$(PYTHON) scripts/vt_report.py nzc_tile $(TILE_REPORT_ODB) \
+	  --logs $(REPORTS)/logs --out $(REPORTS)/vt_nzc_tile.rst
+
+vt-report-top:
+	$(PYTHON) scripts/vt_report.py nzc $(TOP_REPORT_ODB) --lib $(SRAM_TYP_LIB) \
+	  --logs $(REPORTS)/logs --out $(REPORTS)/vt_nzc.rst
+
+# Flat timing reads the final netlists with the SPEF of each corner and the built tree.
+# FLAT_STAGE=placed writes netlists from the placed databases instead and times them
+# with ideal clocks and no parasitics at all.
+FLAT_STAGE ?= final
+TOP_SPEF_DIR ?= $(BUILD)/signoff/nzc/parasitics
+TILE_SPEF_DIR ?= $(BUILD)/signoff/nzc_tile/parasitics
+FLAT_DIR := $(REPORTS)/flat_$(FLAT_STAGE)
+
+ifeq ($(FLAT_STAGE),final)
+FLAT_TOP_NETLIST := $(TOP_RESULTS)/6_final.v
+FLAT_TILE_NETLIST := $(TILE_RESULTS)/6_final.v
+FLAT_SETTINGS = FLAT_PARASITICS=spef FLAT_CLOCKS=propagated \
+                FLAT_TOP_SPEF=$(TOP_SPEF_DIR)/$$corner.spef FLAT_TILE_SPEF=$(TILE_SPEF_DIR)/$$corner.spef
+else ifeq ($(FLAT_STAGE),placed)
+FLAT_TOP_NETLIST := $(FLAT_DIR)/nzc.v
+FLAT_TILE_NETLIST := $(FLAT_DIR)/nzc_tile.v
+FLAT_SETTINGS = FLAT_PARASITICS=none FLAT_CLOCKS=ideal
+else
+$(error FLAT_STAGE is final or placed)
+endif
+
+$(FLAT_DIR)/nzc.v: $(TOP_PLACED_ODB)
+	@mkdir -p $(@D)
+	echo 'read_db $(abspath $<); write_verilog $(abspath $@)' | openroad -no_init -exit > $@.log 2>&1
+
+$(FLAT_DIR)/nzc_tile.v: $(TILE_PLACED_ODB)
+	@mkdir -p $(@D)
+	echo 'read_db $(abspath $<); write_verilog $(abspath $@)' | openroad -no_init -exit > $@.log 2>&1
+
+# one session for each corner and mode; every session runs, and any failure fails the target
+flat-timing: $(if $(filter placed,$(FLAT_STAGE)),$(FLAT_TOP_NETLIST) $(FLAT_TILE_NETLIST))
+	@mkdir -p $(FLAT_DIR)
+	status=0; \
+	for corner in slow fast; do for mode in func shift; do \
+	  FLAT_CORNER=$$corner FLAT_MODE=$$mode $(FLAT_SETTINGS) \
+	  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) \
+	  sta -no_init -exit scripts/flat_timing.tcl > $(FLAT_DIR)/$${mode}_$$corner.log 2>&1 || status=1; \
+	  grep '^flat_timing:' $(FLAT_DIR)/$${mode}_$$corner.log || tail -5 $(FLAT_DIR)/$${mode}_$$corner.log; \
+	done; done; \
+	exit $$status
+
+# trial of the leakage recovery on the placed databases, with the functional constraints
+RECOVER_SETTINGS = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 RECOVER_CLOCKS=ideal RECOVER_PARASITICS=placement
+
+leakage-trial:
+	@mkdir -p $(REPORTS)/logs
+	$(RECOVER_SETTINGS) RECOVER_ODB=$(TILE_PLACED_ODB) RECOVER_OUT=$(REPORTS)/nzc_tile_recovered.odb \
+	  RECOVER_SDC=constraints/nzc_tile_func.sdc RECOVER_LAYER_RC=flow/nzc_tile/layer_rc.tcl \
+	  openroad -no_init -threads 4 -exit flow/scripts/recover_leakage.tcl > $(REPORTS)/logs/recover_nzc_tile.log 2>&1
+	$(RECOVER_SETTINGS) RECOVER_ODB=$(TOP_PLACED_ODB) RECOVER_OUT=$(REPORTS)/nzc_recovered.odb \
+	  RECOVER_SDC=constraints/nzc_func.sdc RECOVER_LAYER_RC=flow/nzc/layer_rc.tcl \
+	  RECOVER_SLOW_MACRO_LIBS="$(SRAM_TYP_LIB) $(TOP_VIEWS)/nzc_tile_slow.lib" \
+	  RECOVER_FAST_MACRO_LIBS="$(SRAM_TYP_LIB) $(TOP_VIEWS)/nzc_tile_fast.lib" \
+	  openroad -no_init -threads 4 -exit flow/scripts/recover_leakage.tcl > $(REPORTS)/logs/recover_nzc.log 2>&1
+	$(PYTHON) scripts/vt_report.py nzc_tile $(TILE_PLACED_ODB) $(REPORTS)/nzc_tile_recovered.odb \
+	  --logs $(REPORTS)/logs --out $(REPORTS)/vt_nzc_tile_recovery.rst
+	$(PYTHON) scripts/vt_report.py nzc $(TOP_PLACED_ODB) $(REPORTS)/nzc_recovered.odb --lib $(SRAM_TYP_LIB) \
+	  --logs $(REPORTS)/logs --out $(REPORTS)/vt_nzc_recovery.rst
