@@ -14,6 +14,7 @@ include mk/model.mk
 include mk/tile.mk
 include mk/top.mk
 include mk/reports.mk
+include mk/scan.mk
 
 # function checks of each level
 function-tile:

@@ -80,7 +80,8 @@ R2-3.
      - scan_en registered at the tile edge: at the switch from shift to capture the
        tile's flops still see SE = 1 and shift instead of capturing.
      - clk, scan_en and the scan chains are exempt from the tile's edge registers.
-     - scan shift simulation with a capture cycle between two shifts (not yet built)
+     - ``scripts/scan_sim.sh`` at both levels: every chain shifted, then a capture cycle
+       between two shifts (``make scan-sim-tile``, ``make scan-sim-top``)
    * - DR-9
      - minor
      - a horizontal 12 um channel has about 704 tracks, about 528 after the platform's

@@ -13,6 +13,8 @@ tile TAPS sweep    nzc_tile  synthesis   -         -         -            -     
 tile place 1       nzc_tile  placement   +136.0    0         +4.9 ideal   -         -      3,859     ``tile_place_01.rst``
 top place 1        nzc       placement   -2.3      -2.3      -            0 (GR)    -      3,412     ``top_place_01.rst``
 function 1         both      RTL         -         -         -            -         -      -         ``function_01.rst``
+scan shift 1       both      placement   -         -         -            -         -      -         ``scan_sim_01.rst``
+Vt and leakage 1   both      placement   -         -         -            -         -      -         ``vt_leakage_01.rst``
 =================  ========  ==========  ========  ========  ===========  ========  =====  ========  ==========================
 
 The tile placement ran on commit 31494e3, the top placement on the top RTL of commit
