@@ -75,5 +75,13 @@ Not checked
 
 Verilator is two-state, so a floating net reads 0 and the SRAM starts at zero. The
 capture check shows only that each chain's unload changes. It does not compare the
-captured bits with the flops' D inputs. The routed databases do not exist yet, so the
-final netlists, with their hold buffers and fill cells, have not been simulated.
+captured bits with the flops' D inputs. The routed top has not been simulated.
+
+Later runs
+----------
+
+The top was run again with the final testbench, and the tile on its first routed
+database (``6_final.odb``, built with the compressors flattened, so 2,361 flops)::
+
+   SCAN PASS top 38 chains 27559 flops
+   SCAN PASS tile 4 chains 2361 flops
