@@ -4,6 +4,8 @@ TILE_STAMPS := $(TILE_WORK)/stamps
 TILE_FLOORPLAN := $(TILE_WORK)/floorplan/nzc_tile_floorplan.mk
 TILE_SYNTH_V := $(TILE_RESULTS)/1_2_yosys.v
 TILE_PLACED_ODB := $(TILE_RESULTS)/3_place.odb
+TILE_FINAL_ODB := $(TILE_RESULTS)/6_final.odb
+TILE_VIEWS := $(TILE_WORK)/views
 TILE_CORES ?= 6
 
 # the platform sets DONT_USE_CELLS with '=', so the additions only hold from the
@@ -26,14 +28,24 @@ TILE_RTL := rtl/nzc_pkg.sv rtl/nzc_clock_gate.sv $(sort $(wildcard rtl/nzc_tile*
 TILE_SYNTH_INPUTS := $(TILE_RTL) constraints/nzc_tile_func.sdc flow/nzc_tile/config.mk
 TILE_FLOORPLAN_INPUTS := flow/floorplan/tile_floorplan.py flow/nzc_tile/pins.tcl \
                          flow/nzc_tile/pdn.tcl flow/scripts/dont_use.tcl \
-                         flow/scripts/scan_swap.tcl flow/scripts/check_grid.tcl
+                         flow/scripts/scan_swap.tcl flow/scripts/check_grid.tcl \
+                         flow/nzc_tile/layer_rc.tcl
 TILE_PLACE_INPUTS := flow/scripts/scan_stitch.tcl flow/scripts/check_place.tcl
+TILE_CTS_INPUTS := flow/nzc_tile/config.mk flow/scripts/post_cts.tcl
+TILE_ROUTE_INPUTS := flow/nzc_tile/config.mk
+TILE_FINAL_INPUTS := flow/nzc_tile/config.mk
+TILE_VIEW_INPUTS := flow/nzc_tile/views.tcl constraints/nzc_tile_views.sdc
 
-.PHONY: tile-synth tile-floorplan tile-place tile-ci-place tile-floorplan-check FORCE
+.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-views \
+        tile-ci-place tile-floorplan-check FORCE
 
 tile-synth: $(TILE_STAMPS)/synth.done
 tile-floorplan: $(TILE_STAMPS)/floorplan.done
 tile-place: $(TILE_STAMPS)/place.done
+tile-cts: $(TILE_STAMPS)/cts.done
+tile-route: $(TILE_STAMPS)/route.done
+tile-final: $(TILE_STAMPS)/final.done
+tile-views: $(TILE_STAMPS)/views.done
 tile-ci-place: tile-place
 
 # a hash file is rewritten only when its content changes, so its date moves
@@ -54,6 +66,18 @@ $(TILE_STAMPS)/floorplan.hash: FORCE
 $(TILE_STAMPS)/place.hash: FORCE
 	$(call tile_hash,$(TILE_PLACE_INPUTS),$(TILE_DONT_USE))
 
+$(TILE_STAMPS)/cts.hash: FORCE
+	$(call tile_hash,$(TILE_CTS_INPUTS),$(TILE_DONT_USE))
+
+$(TILE_STAMPS)/route.hash: FORCE
+	$(call tile_hash,$(TILE_ROUTE_INPUTS),$(TILE_DONT_USE))
+
+$(TILE_STAMPS)/final.hash: FORCE
+	$(call tile_hash,$(TILE_FINAL_INPUTS),$(TILE_DONT_USE))
+
+$(TILE_STAMPS)/views.hash: FORCE
+	$(call tile_hash,$(TILE_VIEW_INPUTS),views)
+
 $(TILE_STAMPS)/synth.done: $(TILE_STAMPS)/synth.hash
 	$(TILE_ORFS) clean_synth
 	$(TILE_ORFS) DONT_USE_CELLS='$(TILE_SYNTH_DONT_USE)' synth
@@ -69,6 +93,36 @@ $(TILE_STAMPS)/floorplan.done: $(TILE_STAMPS)/synth.done $(TILE_STAMPS)/floorpla
 $(TILE_STAMPS)/place.done: $(TILE_STAMPS)/floorplan.done $(TILE_STAMPS)/place.hash
 	$(TILE_ORFS) clean_place
 	$(TILE_ORFS) DONT_USE_CELLS='$(TILE_DONT_USE)' do-place
+	touch $@
+
+$(TILE_STAMPS)/cts.done: $(TILE_STAMPS)/place.done $(TILE_STAMPS)/cts.hash
+	$(TILE_ORFS) clean_cts
+	$(TILE_ORFS) DONT_USE_CELLS='$(TILE_DONT_USE)' do-cts
+	touch $@
+
+$(TILE_STAMPS)/route.done: $(TILE_STAMPS)/cts.done $(TILE_STAMPS)/route.hash
+	$(TILE_ORFS) clean_route
+	$(TILE_ORFS) DONT_USE_CELLS='$(TILE_DONT_USE)' do-route
+	touch $@
+
+$(TILE_STAMPS)/final.done: $(TILE_STAMPS)/route.done $(TILE_STAMPS)/final.hash
+	$(TILE_ORFS) clean_finish
+	$(TILE_ORFS) DONT_USE_CELLS='$(TILE_DONT_USE)' do-finish
+	$(TILE_ORFS) do-gds
+	touch $@
+
+# Each Liberty view and its SPEF are written in a session with that corner alone.
+$(TILE_STAMPS)/views.done: $(TILE_STAMPS)/final.done $(TILE_STAMPS)/views.hash
+	@mkdir -p $(TILE_VIEWS)
+	for view in lef slow typ fast; do \
+	  VIEW=$$view TILE_ODB=$(abspath $(TILE_FINAL_ODB)) VIEWS_DIR=$(abspath $(TILE_VIEWS)) \
+	  VIEWS_SDC=$(abspath constraints/nzc_tile_views.sdc) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  openroad -no_init -exit flow/nzc_tile/views.tcl > $(TILE_VIEWS)/views_$$view.log 2>&1 \
+	  || { tail -20 $(TILE_VIEWS)/views_$$view.log; exit 1; }; \
+	done
+	cp $(TILE_RESULTS)/6_final.v $(TILE_VIEWS)/nzc_tile.v
+	cp $(TILE_RESULTS)/6_final.sdc $(TILE_VIEWS)/nzc_tile.sdc
+	cp $(TILE_RESULTS)/6_final.gds $(TILE_VIEWS)/nzc_tile.gds
 	touch $@
 
 tile-floorplan-check: tile-place

@@ -10,7 +10,8 @@ TOP_VIEWS := $(TOP_WORK)/views
 TOP_SYNTH_V := $(TOP_RESULTS)/1_2_yosys.v
 TOP_FLOORPLAN_ODB := $(TOP_RESULTS)/2_floorplan.odb
 TOP_PLACED_ODB := $(TOP_RESULTS)/3_place.odb
-TOP_CORES ?= 4
+TOP_FINAL_ODB := $(TOP_RESULTS)/6_final.odb
+TOP_CORES ?= 6
 
 # The platform sets DONT_USE_CELLS with '=', so the additions only hold from the
 # command line. DFFHQx4 has no scan twin, and the flops stay RVT.
@@ -28,6 +29,13 @@ TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 ASAP7_DIR := $(FLOW_HOME)/platforms/asap7
 TILE_VIEW_FILES := $(addprefix $(TOP_VIEWS)/,nzc_tile.lef nzc_tile_slow.lib nzc_tile_typ.lib nzc_tile_fast.lib)
 
+# The tile's views and GDS come from one run of the tile's flow. The routed tile is the
+# default, and a run may name a database after the tile's clock tree instead, together
+# with the folder that holds it, to start the top before the tile is routed.
+TILE_SOURCE ?= $(TILE_RESULTS)
+TILE_VIEW_ODB ?= $(TILE_SOURCE)/6_final.odb
+TILE_GDS ?= $(TILE_SOURCE)/6_final.gds
+
 # inputs of each stage
 TOP_RTL := $(filter-out rtl/nzc_tile.sv,$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/nzc.json"))["files"]))'))
 TOP_SYNTH_INPUTS := $(TOP_RTL) designs/nzc.json constraints/nzc_func.sdc flow/nzc/flow.sdc \
@@ -35,13 +43,20 @@ TOP_SYNTH_INPUTS := $(TOP_RTL) designs/nzc.json constraints/nzc_func.sdc flow/nz
 TOP_FLOORPLAN_INPUTS := flow/floorplan/top_floorplan.py flow/nzc/floorplan.tcl flow/nzc/macros.tcl flow/nzc/blockages.tcl \
                         flow/nzc/pdn.tcl flow/nzc/post_pdn.tcl flow/scripts/check_grid.tcl
 TOP_PLACE_INPUTS := flow/nzc/global_place.tcl flow/scripts/scan_stitch.tcl
+TOP_CTS_INPUTS := flow/nzc/cts_pre.tcl flow/nzc/cts_post.tcl flow/scripts/post_cts.tcl
+TOP_ROUTE_INPUTS := flow/nzc/config.mk
+TOP_FINAL_INPUTS := $(TOP_VIEWS)/nzc_tile.gds flow/nzc/final_report.tcl
 
-.PHONY: top-views top-synth top-floorplan top-place top-floorplan-check top-picture
+.PHONY: top-views top-synth top-floorplan top-place top-cts top-route top-final \
+        top-floorplan-check top-picture top-routed-picture
 
 top-views: $(TILE_VIEW_FILES)
 top-synth: $(TOP_STAMPS)/synth.done
 top-floorplan: $(TOP_STAMPS)/floorplan.done
 top-place: $(TOP_STAMPS)/place.done
+top-cts: $(TOP_STAMPS)/cts.done
+top-route: $(TOP_STAMPS)/route.done
+top-final: $(TOP_STAMPS)/final.done
 
 # A hash file is rewritten only when its content changes, so its date moves
 # with the content of the inputs and never with their own dates.
@@ -51,11 +66,11 @@ define top_hash
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-# The tile's flow owns its build folder, so the top only reads the placed database there
-# and asks for tile-place rather than running it.
-$(TOP_STAMPS)/views.hash: FORCE
-	@test -f $(TILE_PLACED_ODB) || { echo "$(TILE_PLACED_ODB) is missing: run make tile-place"; exit 1; }
-	$(call top_hash,$(TILE_PLACED_ODB) flow/nzc/tile_views.tcl)
+# The tile's flow owns its build folder, so the top only reads the tile's results there.
+# The routed tile is built by tile-final, and any other source must exist already.
+$(TOP_STAMPS)/views.hash: FORCE $(if $(filter $(TILE_RESULTS)/6_final.odb,$(TILE_VIEW_ODB)),tile-final)
+	@test -f $(TILE_VIEW_ODB) || { echo "$(TILE_VIEW_ODB) is missing"; exit 1; }
+	$(call top_hash,$(TILE_VIEW_ODB) flow/nzc/tile_views.tcl)
 
 $(TOP_STAMPS)/synth.hash: FORCE $(TILE_VIEW_FILES)
 	$(call top_hash,$(TOP_SYNTH_INPUTS),$(TOP_DONT_USE))
@@ -66,15 +81,29 @@ $(TOP_STAMPS)/floorplan.hash: FORCE
 $(TOP_STAMPS)/place.hash: FORCE
 	$(call top_hash,$(TOP_PLACE_INPUTS))
 
+$(TOP_STAMPS)/cts.hash: FORCE
+	$(call top_hash,$(TOP_CTS_INPUTS))
+
+$(TOP_STAMPS)/route.hash: FORCE
+	$(call top_hash,$(TOP_ROUTE_INPUTS))
+
+$(TOP_STAMPS)/final.hash: FORCE $(TOP_VIEWS)/nzc_tile.gds
+	$(call top_hash,$(TOP_FINAL_INPUTS))
+
 # Each Liberty view of the tile is written in a session with that corner alone.
 $(TILE_VIEW_FILES) &: $(TOP_STAMPS)/views.hash
 	@mkdir -p $(TOP_VIEWS)
 	for corner in slow typ fast lef; do \
-	  VIEW=$$corner TILE_ODB=$(abspath $(TILE_PLACED_ODB)) OUT=$(abspath $(TOP_VIEWS)) \
+	  VIEW=$$corner TILE_ODB=$(abspath $(TILE_VIEW_ODB)) OUT=$(abspath $(TOP_VIEWS)) \
 	  ASAP7_DIR=$(ASAP7_DIR) \
 	  openroad -no_init -exit flow/nzc/tile_views.tcl > $(TOP_VIEWS)/tile_views_$$corner.log 2>&1 \
 	  || { tail -20 $(TOP_VIEWS)/tile_views_$$corner.log; exit 1; }; \
 	done
+
+# The GDS must come from the same tile run as the views, so it is copied only with them.
+$(TOP_VIEWS)/nzc_tile.gds: $(TOP_STAMPS)/views.hash
+	@test -f $(TILE_GDS) || { echo "$(TILE_GDS) is missing: the tile's GDS cannot be merged"; exit 1; }
+	cp $(TILE_GDS) $@
 
 $(TOP_STAMPS)/synth.done: $(TOP_STAMPS)/synth.hash
 	$(TOP_ORFS) clean_synth
@@ -97,6 +126,22 @@ $(TOP_STAMPS)/place.done: $(TOP_STAMPS)/floorplan.done $(TOP_STAMPS)/place.hash
 	$(TOP_ORFS) do-place
 	touch $@
 
+$(TOP_STAMPS)/cts.done: $(TOP_STAMPS)/place.done $(TOP_STAMPS)/cts.hash
+	$(TOP_ORFS) clean_cts
+	$(TOP_ORFS) do-cts
+	touch $@
+
+$(TOP_STAMPS)/route.done: $(TOP_STAMPS)/cts.done $(TOP_STAMPS)/route.hash
+	$(TOP_ORFS) clean_route
+	$(TOP_ORFS) do-route
+	touch $@
+
+$(TOP_STAMPS)/final.done: $(TOP_STAMPS)/route.done $(TOP_STAMPS)/final.hash
+	$(TOP_ORFS) clean_finish
+	$(TOP_ORFS) PRE_FINAL_REPORT_TCL=$(abspath flow/nzc/final_report.tcl) do-finish
+	$(TOP_ORFS) do-gds
+	touch $@
+
 
 top-floorplan-check: top-place
 	openroad -python -exit scripts/check_floorplan.py top \
@@ -104,5 +149,8 @@ top-floorplan-check: top-place
 
 top-picture: top-place
 	openroad -python -exit flow/nzc/layout_image.py $(TOP_PLACED_ODB) runs/nzc_placed.png --width 600
+
+top-routed-picture: top-final
+	openroad -python -exit flow/nzc/layout_image.py $(TOP_FINAL_ODB) runs/nzc_routed.png --width 600
 
 FORCE:

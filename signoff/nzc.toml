@@ -1,7 +1,7 @@
 include = ["signoff/nzc.limits.toml", "signoff/nzc_power.toml"]
 design = "designs/nzc.json"
 related_clocks = [["clk", "axi_clk"]]
-patience = 4
+patience = 8
 
 [files]
 synth = "build/nzc/results/asap7/nzc/base/1_2_yosys.v"
@@ -19,6 +19,7 @@ sdc = ["constraints/nzc_shift.sdc"]
 [[macro]]
 name = "nzc_tile"
 lef = "build/nzc/views/nzc_tile.lef"
+gds = "build/nzc/views/nzc_tile.gds"
 lib = { slow = "build/nzc/views/nzc_tile_slow.lib", typical = "build/nzc/views/nzc_tile_typ.lib", fast = "build/nzc/views/nzc_tile_fast.lib" }
 
 [[inserted]]
@@ -31,3 +32,34 @@ reason = "the top's own flops are swapped to scan flops after synthesis and stit
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.sv"]
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "address bits 1:0 are ignored, as every register is a 32-bit word"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]",
+         "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]",
+         "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]",
+         "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]",
+         "s_axi_wstrb[2]", "s_axi_wstrb[3]"]
+reason = "no writable register has a bit above 15, so the upper half-word and its strobes are never stored"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers only OKAY (0) or SLVERR (2), so bit 0 of a response is always 0"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "rst_n comes from outside the block with no timing to clk and drives only the first stage of its two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["axi_rst_n"]
+modes = ["func"]
+reason = "axi_rst_n comes from outside the block with no timing to axi_clk and drives only the first stage of its two-flop synchronizer"

@@ -17,7 +17,7 @@ export FLOW_SDC = $(SDC_FILE)
 export ABC_CLOCK_PERIOD_IN_PS = 1000
 
 # hardened tile and SRAM views
-TILE_VIEWS ?= $(WORK_HOME)/views
+export TILE_VIEWS ?= $(WORK_HOME)/views
 SRAM_LEF = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 export ADDITIONAL_LEFS = $(SRAM_LEF) $(TILE_VIEWS)/nzc_tile.lef
@@ -71,3 +71,6 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW)/cts_post.tcl
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 10
+
+# layout with the tile's GDS merged
+export ADDITIONAL_GDS = $(TILE_VIEWS)/nzc_tile.gds

@@ -46,4 +46,106 @@ foreach held $::nzc_sram_clock_pins {
 }
 utl::info FLW 973 "[llength $::nzc_sram_clock_pins] SRAM clock pins joined to the register tree"
 
+# clock balance between clk, axi_clk and the tiles
+# The tree builder balances each clock alone and treats a tile's insertion delay only
+# roughly, so axi_clk came out about 420 ps ahead of clk and the tiles' flops about
+# 120 ps ahead of the top's. Buffers are added at the axi_clk root and at each tile's
+# clock pin until they meet the mean arrival of clk at the slow corner, so that hold
+# repair only carries the remaining skew.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+estimate_parasitics -placement
+
+set delay_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_R]
+set ::nzc_delay_count 0
+
+proc delay_stage {block master iterms {location ""}} {
+  set net [[lindex $iterms 0] getNet]
+  if {$location eq ""} {
+    set location [[[lindex $iterms 0] getInst] getLocation]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set location [[$iterm getInst] getLocation] }
+    }
+  }
+  set buffer [odb::dbInst_create $block $master clock_delay_$::nzc_delay_count]
+  set output [odb::dbNet_create $block clock_delay_net_$::nzc_delay_count]
+  incr ::nzc_delay_count
+  $output setSigType CLOCK
+  $buffer setLocation {*}$location
+  $buffer setPlacementStatus PLACED
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+}
+
+proc tile_insertion {lib} {
+  set text [read [set channel [open $lib]]]
+  close $channel
+  set values {}
+  foreach kind {min max} {
+    regexp "timing_type : ${kind}_clock_tree_path;\\s*cell_rise\\(scalar\\)\\s*.\\s*values\\(.(\[0-9.\]+)" $text -> value
+    lappend values $value
+  }
+  return [expr {([lindex $values 0] + [lindex $values 1]) / 2}]
+}
+
+# The flow loads both corners, and the late arrival of a pin is that of the slow
+# corner with its 5% derate, so it is scaled back to the middle of the window.
+proc pin_arrival {name} {
+  return [expr {[get_property [get_pins $name] arrival_max_rise] / 1.05}]
+}
+
+set target [mean_clock_arrival clk slow]
+set stage 15.0
+
+set axi_port [$block findBTerm axi_clk]
+for {set count 0} {$count < 60} {incr count} {
+  if {[mean_clock_arrival axi_clk slow] > $target - $stage / 2} break
+  delay_stage $block $delay_master [lmap iterm [[$axi_port getNet] getITerms] { set iterm }]
+  estimate_parasitics -placement
+}
+utl::info FLW 974 "axi_clk: $count delay buffers at the root, mean arrival [format %.1f [mean_clock_arrival axi_clk slow]] ps against [format %.1f $target] ps"
+
+set tile_target [expr {$target - [tile_insertion $::env(TILE_VIEWS)/nzc_tile_slow.lib]}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "nzc_tile"} continue
+  set name [$inst getName]
+  for {set count 0} {$count < 30} {incr count} {
+    if {[pin_arrival $name/clk] > $tile_target - $stage / 2} break
+    set pin [$inst findITerm clk]
+    lassign [$pin getAvgXY] found x y
+    delay_stage $block $delay_master [list $pin] [list $x $y]
+    estimate_parasitics -placement
+  }
+  utl::info FLW 975 "$name/clk: $count delay buffers, arrival [format %.1f [pin_arrival $name/clk]] ps against [format %.1f $tile_target] ps"
+}
+
+# A few leaf nets with spread sinks reach 80 ps of clock-pin slew at the typical
+# corner, against 60. Their drivers are taken up to BUFx16f where the slow corner
+# reads over 70 ps.
+set strong_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_R]
+set upsized 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver ""
+  set worst 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[$iterm isInputSignal]} {
+      set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      if {$pin ne "NULL"} { set worst [expr {max($worst, [get_property $pin slew_max])}] }
+    }
+  }
+  if {$driver eq "" || $worst <= 70} continue
+  if {![string match BUFx*_ASAP7_75t_R [[$driver getMaster] getName]]} continue
+  $driver swapMaster $strong_master
+  incr upsized
+}
+utl::info FLW 976 "$upsized clock buffers taken to BUFx16f for slew"
+estimate_parasitics -placement
+
 source $::env(PROJECT_ROOT)/flow/scripts/post_cts.tcl

@@ -21,7 +21,22 @@ source $::env(ASAP7_DIR)/setRC.tcl
 # The view carries no port driver, which write_timing_model would fold into every arc
 # from clk, and no derate, which the top applies to the tile as to any cell.
 create_clock -name clk -period 1000 [get_ports clk]
+set_propagated_clock [all_clocks]
 set_input_transition 10 [all_inputs]
 
-estimate_parasitics -placement
+# parasitics
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getWire] ne "NULL"} { set routed 1; break }
+}
+if {$routed} {
+  define_process_corner -ext_model_index 0 $view
+  extract_parasitics -ext_model_file $::env(ASAP7_DIR)/rcx_patterns.rules
+  write_spef $out/nzc_tile_$view.spef
+  read_spef $out/nzc_tile_$view.spef
+} else {
+  estimate_parasitics -placement
+}
+
+report_clock_latency
 write_timing_model -library_name nzc_tile_$view -cell_name nzc_tile $out/nzc_tile_$view.lib

@@ -22,15 +22,15 @@ export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+export LAYER_PARASITICS_FILE = $(TILE_FLOW)/layer_rc.tcl
 
 # synthesis
 export SYNTH_HDL_FRONTEND = slang
-# a multiplier is about 860 gate equivalents and its first compressor about 740,
-# so 800 keeps each multiplier and the sum tree and flattens the compressor
-# levels, whose constant rows are then folded away.
-export SYNTH_HIERARCHICAL = 1
-export SYNTH_MINIMUM_KEEP_SIZE = 800
-export SYNTH_OPT_HIER = 1
+# Synthesis is flat. With the compressors kept as modules, their constant rows stopped
+# at the module ports and left 592 flops with a constant D. Keeping only the large
+# compressors (SYNTH_MINIMUM_KEEP_SIZE = 3000) folded all but 3 of them and cost the
+# pre-adder 85 ps at placement, while flat synthesis folds all but 2 and keeps it.
+export SYNTH_HIERARCHICAL = 0
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export ABC_AREA = 0
@@ -60,8 +60,11 @@ export POST_GLOBAL_PLACE_TCL = $(SHARED_FLOW)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(SHARED_FLOW)/check_place.tcl
 
 # clock tree and repair
-export CTS_BUF_LIST = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_R
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(SHARED_FLOW)/post_cts.tcl
 export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN = 10
+# Hold is repaired at both corners on estimated wires. At a margin of 15 ps the routed
+# tile read +9.9 ps at FF, and the top's flat timing reads a tile's hold 4 to 6 ps
+# worse, so the margin is 25 ps, which costs about 1,000 more hold buffers.
+export HOLD_SLACK_MARGIN = 25

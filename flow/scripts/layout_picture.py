@@ -13,6 +13,12 @@ SHOWN = {
     "M5.PIN": 0x1a73e8,
 }
 
+ROUTED = {
+    "M2": 0xc6dafc,
+    "M3": 0x81c995,
+    "M4": 0xc58af9,
+}
+
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
@@ -20,7 +26,9 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--pixels", type=int, default=900)
+    parser.add_argument("--routed", action="store_true", help="also draw the M2 to M4 wires")
     args = parser.parse_args()
+    shown = {**ROUTED, **SHOWN} if args.routed else SHOWN
 
     options = db.LoadLayoutOptions()
     options.lefdef_config.lef_files = args.lef
@@ -42,7 +50,7 @@ def main():
     while not layers.at_end():
         node = layers.current()
         name = layout.get_info(node.layer_index()).name if node.layer_index() >= 0 else ""
-        colour = SHOWN.get(name)
+        colour = shown.get(name)
         node.visible = colour is not None
         if colour is not None:
             node.fill_color = colour
