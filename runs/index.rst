@@ -12,6 +12,8 @@ run                level     stage       WNS       TNS       hold         overfl
 tile TAPS sweep    nzc_tile  synthesis   -         -         -            -         -      -         ``tile_taps.rst``
 tile place 1       nzc_tile  placement   +136.0    0         +4.9 ideal   -         -      3,859     ``tile_place_01.rst``
 top place 1        nzc       placement   -2.3      -2.3      -            0 (GR)    -      3,412     ``top_place_01.rst``
+tile route 1       nzc_tile  routed      +130.9    0         +20.9 FF     0         0      3,459     ``tile_route_01.rst``
+top route 1        nzc       routed      -87.8     -456.6    -11.6 SS     0         0      3,675     ``top_route_01.rst``
 function 1         both      RTL         -         -         -            -         -      -         ``function_01.rst``
 scan shift 1       both      placement   -         -         -            -         -      -         ``scan_sim_01.rst``
 Vt and leakage 1   both      placement   -         -         -            -         -      -         ``vt_leakage_01.rst``

@@ -1,0 +1,15 @@
+name,figure,value
+nzc_tile,bench_latency_cycles,7
+nzc_tile,bench_throughput_pct,100
+nzc_tile,cell_area_um2,3458.59
+nzc_tile,core_area_um2,5686.78
+nzc_tile,die_area_um2,6017.22
+nzc_tile,excepted_endpoints,0
+nzc_tile,exceptions,2
+nzc_tile,hold_slack_ns,0.02094
+nzc_tile,period_ns,1
+nzc_tile,power_mw,12.7236
+nzc_tile,setup_slack_ns,0.130878
+nzc_tile,synth_cells,24005
+nzc_tile,timed_endpoints,9506
+nzc_tile,wire_length_um,101354
