@@ -433,6 +433,12 @@ place of DFFHQNx1 at 0.29 um2) plus an allowance for hold buffers, at 60% utiliz
   buffers at each SRAM data, address and enable input (``flow/floorplan/top_floorplan.py``);
 * die: the tile grid with 12 um channels, the hub as wide as a slot and its channel.
 
+The top's own logic synthesizes to about 20,000 cells, over the plan's estimate of
+about 16,000. Its 3,887 flip-flops include the 1,024 feeder flops and a copy of the
+coefficient bus, commit and reset registers for each tile, kept apart so that each
+drives one tile, and the half-band's constant multiplies are carry-save trees so that
+each stage fits its cycle.
+
 The figures of the last runs are in ``runs/``: the tile of 78.4 x 78.8 um, the hub of
 90.3 x 83.7 um and a bounding box of 271.1 x 368.3 um with the notch at 23%.
 

@@ -17,8 +17,8 @@ The routed top: the L outline with the notch at the south-east, eight tiles on t
 ## Targets and results
 
 Figures are from the runs named in the last column, whose records are in `runs/`
-(`runs/index.rst` lists them). The tile passes a full `signoff` run (SIGNOFF PASS,
-commit 8324a1f plus the pending list and `runs/signoff.csv` of the next commit). The
+(`runs/index.rst` lists them). The tile passes a full `signoff` run (SIGNOFF PASS on
+commit 074a07a). The
 top does not: its open items are in `signoff/pending`. Top figures rest on the SRAM's
 typical-only view, so they are estimates.
 
