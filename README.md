@@ -18,8 +18,7 @@ The routed top: the L outline with the notch at the south-east, eight tiles on t
 
 Figures are from the runs named in the last column, whose records are in `runs/`
 (`runs/index.rst` lists them). The tile passes a full `signoff` run (SIGNOFF PASS on
-commit 074a07a). The
-top does not: its open items are in `signoff/pending`. Top figures rest on the SRAM's
+commit 074a07a). The top does not: its open items are in `signoff/pending`. Top figures rest on the SRAM's
 typical-only view, so they are estimates.
 
 | target | limit | tile (`nzc_tile`) | top (`nzc`) | run |
