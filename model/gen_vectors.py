@@ -42,7 +42,7 @@ def case_text(lines, digits):
     return HEADER + "".join(lines) + "f" + "0" * (digits - 1) + "\n"
 
 
-# stimulus helpers
+# stimulus builders
 
 def random_word(rng, amplitude=32768):
     samples = rng.integers(-amplitude, amplitude, 8)
