@@ -439,7 +439,7 @@ coefficient bus, commit and reset registers for each tile, kept apart so that ea
 drives one tile, and the half-band's constant multiplies are carry-save trees so that
 each stage fits its cycle.
 
-The figures of the last runs are in ``runs/``: the tile of 78.4 x 78.8 um, the hub of
+The figures of the last runs are in ``runs/``: the tile of 77.4 x 77.8 um, the hub of
 90.3 x 83.7 um and a bounding box of 271.1 x 368.3 um with the notch at 23%.
 
 Channel loads

@@ -3,9 +3,9 @@ nzc_tile clock tree, routing and views, first runs
 
 The tile was taken from synthesis to GDS and views with ``make tile-views`` (ORFS with
 ``flow/nzc_tile/config.mk``, six threads), on the tile RTL of commit 31494e3 with
-``TAPS`` = 23. The ORFS steps took 1,931 s in all, of which detailed routing took
-1,262 s, global routing 167 s and the clock tree stage 93 s. Figures marked sign-off
-come from ``signoff run signoff/nzc_tile.toml -j 6``, which took 7 min. The other
+``TAPS`` = 23. The ORFS steps took 1,761 s in all, of which detailed routing took
+1,080 s, global routing 147 s and the clock tree stage 98 s. Figures marked sign-off
+come from ``signoff run signoff/nzc_tile.toml -j 6``, which took 6 min. The other
 slacks were read in OpenSTA with one corner a session, the functional SDC as sign-off
 reads it (``scan_en`` held low) and propagated clocks after the tree. The picture
 ``nzc_tile_routed.png`` was drawn from the final DEF by
@@ -152,8 +152,8 @@ only in their date line.
 Sign-off and open points
 ------------------------
 
-The full run passed 27 checks and failed only ``record``, because
-``runs/signoff.csv`` has no row for the tile yet. That is the tile's one row in
+The full run gave SIGNOFF PASS, with 28 checks passed and frozen, macros, antenna,
+rebuilt, levels and faults not applicable. The tile has no row in
 ``signoff/pending``.
 
 * The first ``make tile-views`` from synthesis stopped after detailed routing, when

@@ -1,5 +1,5 @@
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-# The platform estimates clock wires at 51 ohm/um. The tree is routed on M4 to M6, so
-# its wires take M5's values (19 ohm/um).
+# The platform estimates clock wires at 51 ohm/um. With M5's values (19 ohm/um) the
+# estimated tree is still about 35 ps slower at TT than the extracted one.
 set_wire_rc -clock -layer M5
