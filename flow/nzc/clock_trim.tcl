@@ -15,8 +15,8 @@ set tiles [lsort [lmap inst [$block getInsts] {
   $inst getName
 }]]
 
-# The buffer that drives a tile's clock pin alone is a stage that can go, whether the
-# placement step or the tree builder put it there.
+# The buffer that drives a tile's clock pin alone is its stage, whether the placement
+# step or the tree builder put it there.
 proc pin_stage {block name} {
   set net [[[$block findInst $name] findITerm clk] getNet]
   set driver ""
@@ -33,13 +33,50 @@ proc pin_stage {block name} {
   return $driver
 }
 
-# Stages change through the resizer, so that the estimated parasitics stay consistent
-# with the netlist (stages destroyed in the database left EST-0104 at the flow's next
-# repair). remove_buffers with no match would strip every buffer, so the name is checked.
-proc remove_stage {stage} {
-  set cells [get_cells -quiet [$stage getName]]
-  if {[llength $cells] != 1} { utl::error FLW 982 "no delay stage [$stage getName]" }
-  remove_buffers $cells
+# A late pin keeps its own stage, so that its edge stays sharp: the route-4 top removed
+# u_tile4's only stage and its pin, left on an 86 um leaf wire, read 232 ps of clock slew
+# at TT. A late pin instead loses the buffer ahead of its stage where that buffer drives
+# the stage alone, or else its stage is fed from the net ahead of that buffer, one tree
+# level earlier. Either way the buffer at the pin stays.
+proc earlier_move {block name} {
+  set stage [pin_stage $block $name]
+  if {$stage eq ""} { return "" }
+  set net [[$stage findITerm A] getNet]
+  set driver ""
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  if {$driver eq "" || [llength [$net getBTerms]]} { return "" }
+  if {![string match BUF* [[$driver getMaster] getName]]} { return "" }
+  if {$loads == 1} { return [list remove $driver] }
+  set upstream [[$driver findITerm A] getNet]
+  if {$upstream eq "NULL"} { return "" }
+  return [list refeed $stage $net $upstream]
+}
+
+# Stages change through the resizer and the timer's own netlist edits, so that the
+# estimated parasitics stay consistent with the netlist (stages destroyed in the database
+# left EST-0104 at the flow's next repair). remove_buffers with no match would strip every
+# buffer, so the name is checked.
+proc apply_move {move} {
+  switch [lindex $move 0] {
+    remove {
+      set stage [lindex $move 1]
+      set cells [get_cells -quiet [$stage getName]]
+      if {[llength $cells] != 1} { utl::error FLW 982 "no delay stage [$stage getName]" }
+      remove_buffers $cells
+    }
+    refeed {
+      lassign $move action stage net upstream
+      disconnect_pin [$net getName] [$stage getName]/A
+      connect_pin [$upstream getName] [$stage getName]/A
+    }
+  }
 }
 
 proc add_stage {block master_name tile} {
@@ -67,10 +104,11 @@ for {set round 1} {$round <= 6} {incr round} {
     utl::info FLW 980 "round $round $name/clk: arrival [format %.1f [pin_arrival $name/clk]] ps against [format %.1f $target] ps"
     set last [expr {[dict exists $moved $name] ? [dict get $moved $name] : ""}]
     if {$error > 0.55 * $stage_delay && $last ne "add"} {
-      if {[pin_stage $block $name] ne ""} {
-        lappend moves [list $name remove]
+      set move [earlier_move $block $name]
+      if {$move ne ""} {
+        lappend moves [list $name remove $move]
       } else {
-        utl::warn FLW 983 "$name/clk: late by [format %.1f $error] ps with no stage to remove"
+        utl::warn FLW 983 "$name/clk: late by [format %.1f $error] ps with no earlier tap"
       }
     } elseif {$error < -0.55 * $stage_delay && $last ne "remove"} {
       lappend moves [list $name add]
@@ -80,10 +118,11 @@ for {set round 1} {$round <= 6} {incr round} {
 
   global_route -start_incremental
   foreach move $moves {
-    lassign $move name action
+    lassign $move name action edit
     dict set moved $name $action
     if {$action eq "remove"} {
-      remove_stage [pin_stage $block $name]
+      utl::info FLW 985 "$name/clk: [lindex $edit 0] [[lindex $edit 1] getName]"
+      apply_move $edit
     } else {
       add_stage $block BUFx8_ASAP7_75t_R $name
     }

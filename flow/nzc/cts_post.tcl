@@ -75,8 +75,10 @@ set tile_target [expr {$target - [tile_insertion $::env(TILE_VIEWS)/nzc_tile_slo
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "nzc_tile"} continue
   set name [$inst getName]
+  # Every tile pin keeps at least one stage of its own, placed at the pin: without it the
+  # pin of u_tile4 hung on an 86 um leaf wire and read 232 ps of clock slew at TT.
   for {set count 0} {$count < 30} {incr count} {
-    if {[pin_arrival $name/clk] > $tile_target - $stage / 2} break
+    if {$count > 0 && [pin_arrival $name/clk] > $tile_target - $stage / 2} break
     set pin [$inst findITerm clk]
     lassign [$pin getAvgXY] found x y
     delay_stage $block $delay_master [list $pin] [list $x $y]
@@ -87,32 +89,48 @@ foreach inst [$block getInsts] {
 
 # The tree builder leaves a few register leaves spread along the hub (12 flops over 48 um,
 # where the median leaf holds 10 over 7 um), and one of them read 66 ps of clock-pin slew
-# at TT against 60 on the routed top. Each leaf over 30 um is split in two along its
-# longer side, the second half on a copy of its buffer fed from the same net.
-set split 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" || ![string match *leaf* [$net getName]]} continue
+# at TT against 60 on the routed top. Halving each leaf over 30 um once still left halves
+# of 6 flops over 33 to 47 um at 70 to 78 ps. Each leaf is therefore split along its
+# longer side, the second half on a copy of its buffer fed from the same net, and the
+# halves again, until no leaf spans more than 20 um between its sink pins (the SRAM clock
+# pins that joined a leaf count by their own position).
+proc leaf_sinks {net} {
   set driver ""
   set sinks {}
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       set driver [$iterm getInst]
     } elseif {[$iterm isInputSignal]} {
-      lappend sinks [list {*}[[$iterm getInst] getLocation] $iterm]
+      lassign [$iterm getAvgXY] found x y
+      lappend sinks [list $x $y $iterm]
     }
   }
-  if {$driver eq "" || [llength $sinks] < 4 || ![string match BUF* [[$driver getMaster] getName]]} continue
+  return [list $driver $sinks]
+}
+
+set split 0
+set work {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK" && [string match *leaf* [$net getName]]} { lappend work $net }
+}
+set units [$block getDbUnitsPerMicron]
+while {[llength $work]} {
+  set net [lindex $work 0]
+  set work [lrange $work 1 end]
+  lassign [leaf_sinks $net] driver sinks
+  if {$driver eq "" || [llength $sinks] < 2 || ![string match BUF* [[$driver getMaster] getName]]} continue
   set xs [lmap sink $sinks { lindex $sink 0 }]
   set ys [lmap sink $sinks { lindex $sink 1 }]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {$width + $height <= 30 * [$block getDbUnitsPerMicron]} continue
+  if {$width + $height <= 20 * $units} continue
+  if {$split >= 4000} { utl::error FLW 978 "clock leaf split did not converge" }
 
   set axis [expr {$width >= $height ? 0 : 1}]
   set sorted [lsort -integer -index $axis $sinks]
   set half [expr {[llength $sorted] / 2}]
-  set buffer [odb::dbInst_create $block [$driver getMaster] [$driver getName]_split]
-  set output [odb::dbNet_create $block [$net getName]_split]
+  set buffer [odb::dbInst_create $block [$driver getMaster] [$driver getName]_split$split]
+  set output [odb::dbNet_create $block [$net getName]_split$split]
   $output setSigType CLOCK
   [$buffer findITerm A] connect [[$driver findITerm A] getNet]
   [$buffer findITerm Y] connect $output
@@ -131,9 +149,10 @@ foreach net [$block getNets] {
     $iterm disconnect
     $iterm connect $output
   }
+  lappend work $net $output
   incr split
 }
-utl::info FLW 977 "$split clock leaves over 30 um split in two"
+utl::info FLW 977 "$split clock leaf splits, none spans more than 20 um"
 estimate_parasitics -placement
 
 # A few leaf nets with spread sinks reach 80 ps of clock-pin slew at the typical
