@@ -89,6 +89,9 @@ proc add_stage {block master_name tile} {
   [[[$block findInst $tile] findITerm clk] getNet] setSigType CLOCK
 }
 
+# insert_buffer legalizes through the detailed placer, which crashes (signal 8 in
+# pointOffMacro) until it has been run once in the session
+detailed_placement
 pin_access
 global_route {*}$::env(GLOBAL_ROUTE_ARGS)
 set_propagated_clock [all_clocks]
