@@ -12,7 +12,8 @@ HANDOFF_MANIFEST = $(HANDOFF)/manifest.tsv
 HANDOFF_STALE_VIEWS ?= refuse
 
 HANDOFF_COMMIT := $(shell git rev-parse HEAD)
-HANDOFF_TREE := $(if $(shell git status --porcelain),dirty,clean)
+# make signoff renews runs/signoff.csv, so the manifest names the files that differ from the commit
+HANDOFF_TREE := $(shell git status --porcelain | awk '{ files = files (files ? "," : "") $$2 } END { print files ? "dirty:" files : "clean" }')
 
 HANDOFF_INPUTS = $(TOP_ECO_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_final.v $(TOP_ECO_RESULTS)/6_final.gds \
                  $(TOP_STAMPS)/views.hash $(TOP_VIEWS)/nzc_tile.lef $(TOP_VIEWS)/nzc_tile.gds \
@@ -25,6 +26,12 @@ handoff_row = printf '%s\t%s\t%s\t%s\t%s\t%s\t%s\t%s\t%s\n' $(1) $(2) $(3) $(4) 
 
 HANDOFF_CHECK = HANDOFF=$(abspath $(HANDOFF)) PLATFORM_DIR=$(ASAP7_DIR) \
                 openroad -no_init -threads $(HANDOFF_THREADS) -exit scripts/check_handoff.tcl
+
+# The project SDCs source the sign-off's at_mean_arrival, which an integrator does not have.
+# Each mode is therefore also delivered as OpenSTA writes it back after reading it at slow on
+# the built tree, with every port delay placed against a fixed register clock pin.
+HANDOFF_RESOLVE = HANDOFF=$(abspath $(HANDOFF)) PLATFORM_DIR=$(ASAP7_DIR) \
+                  openroad -no_init -threads $(HANDOFF_THREADS) -exit scripts/write_resolved_sdc.tcl
 
 .PHONY: handoff handoff-check
 
@@ -67,6 +74,9 @@ handoff:
 	for mode in func shift; do \
 	  cp constraints/nzc_tile_$$mode.sdc $(HANDOFF)/nzc_tile/; \
 	  $(call handoff_row,nzc_tile,sdc,$$mode,nzc_tile_$$mode.sdc,-,copy of constraints/nzc_tile_$$mode.sdc); \
+	  LEVEL=nzc_tile MODE=$$mode $(HANDOFF_RESOLVE) > $(HANDOFF)/nzc_tile/resolved_$$mode.log 2>&1 \
+	  || { tail -20 $(HANDOFF)/nzc_tile/resolved_$$mode.log; exit 1; }; \
+	  $(call handoff_row,nzc_tile,resolved_sdc,$$mode,nzc_tile_$${mode}_resolved.sdc,$(abspath $(TILE_VIEW_ODB)),scripts/write_resolved_sdc.tcl from nzc_tile_$$mode.sdc at slow); \
 	done
 
 # top, each view in a session of its own
@@ -88,6 +98,9 @@ handoff:
 	for mode in func shift; do \
 	  cp constraints/nzc_$$mode.sdc $(HANDOFF)/nzc/; \
 	  $(call handoff_row,nzc,sdc,$$mode,nzc_$$mode.sdc,-,copy of constraints/nzc_$$mode.sdc); \
+	  LEVEL=nzc MODE=$$mode $(HANDOFF_RESOLVE) > $(HANDOFF)/nzc/resolved_$$mode.log 2>&1 \
+	  || { tail -20 $(HANDOFF)/nzc/resolved_$$mode.log; exit 1; }; \
+	  $(call handoff_row,nzc,resolved_sdc,$$mode,nzc_$${mode}_resolved.sdc,$(abspath $(TOP_ECO_RESULTS))/6_final.odb,scripts/write_resolved_sdc.tcl from nzc_$$mode.sdc at slow); \
 	done
 
 	$(MAKE) --no-print-directory handoff-check

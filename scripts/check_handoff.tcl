@@ -33,8 +33,65 @@ proc read_lines {file} {
   return $lines
 }
 
+# One SDC on this level at the slow corner alone, in a session that the check below starts
+# for it. OpenSTA can't take back an SDC it has read, so every SDC gets a session of its own.
+if {[info exists ::env(CHECK_SDC)]} {
+  set sdc $::env(CHECK_SDC)
+  set kind $::env(CHECK_SDC_KIND)
+  foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*VT_SS_nldm_2\[12\]*.lib*]] {
+    read_liberty $lib
+  }
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach vt {R L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  if {$level eq "nzc"} {
+    read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
+    read_liberty $handoff/nzc_tile/nzc_tile_slow.lib
+    read_lef $platform/lef/fakeregfile_128x64.lef
+    read_lef $handoff/nzc_tile/nzc_tile.lef
+  }
+  read_verilog $::env(CHECK_NETLIST)
+  link_design $level
+  read_spef $::env(CHECK_SPEF)
+  unset -nocomplain ::env(SCAN_ENABLE_FREE)
+
+  # The source SDC places its port delays with at_mean_arrival, as the sign-off reads it
+  # after the tree. The resolved one must read without that proc.
+  if {$kind eq "source"} {
+    set ::clock_tree_built 1
+  } elseif {[info commands at_mean_arrival] ne ""} {
+    fail "$kind: at_mean_arrival is defined before the read"
+  }
+  set before [llength $failures]
+  set text [capture $kind "read_sdc $sdc"]
+  set unmatched [regexp -all -line -inline {^.*(not found|WARNING|ERROR).*$} $text]
+  if {[llength $failures] == $before} {
+    if {$unmatched ne ""} {
+      fail "$kind: [lindex $unmatched 0]"
+    } elseif {[llength [all_clocks]] == 0} {
+      fail "$kind: no clock defined"
+    } elseif {$kind eq "resolved" && [info commands at_mean_arrival] ne ""} {
+      fail "$kind: reading [file tail $sdc] defined at_mean_arrival"
+    } elseif {$kind eq "resolved"} {
+      pass "$kind: [file tail $sdc] read at slow without at_mean_arrival, [llength [all_clocks]] clocks and no unmatched name"
+    } else {
+      pass "$kind: [file tail $sdc] read at slow with at_mean_arrival after the tree, [llength [all_clocks]] clocks"
+    }
+  }
+  set_propagated_clock [all_clocks]
+  set slack [worst_slack -max]
+  if {abs($slack) > 1e20} {
+    fail "$kind: no constrained setup path"
+  } else {
+    puts "check_handoff: slack [format %.3f $slack]"
+  }
+  exit [expr {[llength $failures] != 0}]
+}
+
 # manifest
-set expected [list [list lef -] [list gds -] [list verilog -] [list sdc func] [list sdc shift]]
+set expected [list [list lef -] [list gds -] [list verilog -] [list sdc func] [list sdc shift] \
+  [list resolved_sdc func] [list resolved_sdc shift]]
 foreach corner $corners {
   lappend expected [list lib $corner] [list spef $corner]
 }
@@ -82,6 +139,64 @@ proc view {key} {
     return [dict get $files $key]
   }
   return ""
+}
+
+# Worst setup slack at slow with one SDC, from a session of its own. Every verdict of
+# that session is repeated here, and a session without a slack figure fails.
+proc slow_slack {mode kind sdc} {
+  global handoff level
+  set log $handoff/check_${level}_${mode}_$kind.log
+  set ::env(CHECK_SDC) $sdc
+  set ::env(CHECK_SDC_KIND) $kind
+  set ::env(CHECK_NETLIST) [view {verilog -}]
+  set ::env(CHECK_SPEF) [view {spef slow}]
+  set status [catch {
+    exec timeout 1800 openroad -no_init -threads [ord::thread_count] -exit $::check_script > $log 2>@1
+  } message]
+  unset ::env(CHECK_SDC) ::env(CHECK_SDC_KIND) ::env(CHECK_NETLIST) ::env(CHECK_SPEF)
+  set slack ""
+  set reported 0
+  foreach line [read_lines $log] {
+    if {[regexp {^check_handoff: FAIL (.*)$} $line -> reason]} {
+      fail "sdc $mode $reason"
+      incr reported
+    } elseif {[regexp {^check_handoff: pass (.*)$} $line -> reason]} {
+      pass "sdc $mode $reason"
+    }
+    regexp {^check_handoff: slack (\S+)$} $line -> slack
+  }
+  if {$reported == 0 && ($status || $slack eq "")} {
+    fail "sdc $mode $kind: session ended with '$message' and [expr {$slack eq "" ? "no" : "a"}] slack, see $log"
+  }
+  return $slack
+}
+
+# resolved constraints, which an integrator reads without the sign-off's procs
+set check_script [file normalize [info script]]
+foreach mode {func shift} {
+  set resolved [view [list resolved_sdc $mode]]
+  if {$resolved eq ""} { continue }
+  set channel [open $resolved]
+  set text [read $channel]
+  close $channel
+  if {[regexp -line {^\s*source\s.*$} $text line]} {
+    fail "sdc $mode resolved: [file tail $resolved] still has '$line'"
+  }
+  if {[regexp -line {^.*at_mean_arrival.*$} $text line]} {
+    fail "sdc $mode resolved: [file tail $resolved] still calls at_mean_arrival ('$line')"
+  }
+  if {[view [list sdc $mode]] eq "" || [view {verilog -}] eq "" || [view {spef slow}] eq ""} { continue }
+
+  set resolved_slack [slow_slack $mode resolved $resolved]
+  set source_slack [slow_slack $mode source [view [list sdc $mode]]]
+  if {$resolved_slack eq "" || $source_slack eq ""} { continue }
+  set figures "worst setup slack at slow $resolved_slack ps with [file tail $resolved],\
+    $source_slack ps with [file tail [view [list sdc $mode]]]"
+  if {abs($resolved_slack - $source_slack) > 0.1} {
+    fail "slack $mode: $figures, more than 0.1 ps apart"
+  } else {
+    pass "slack $mode: $figures"
+  }
 }
 
 # Liberty and LEF of this level
