@@ -44,18 +44,21 @@ R3-2).
      - the hub draws 15 to 20 mW on about 6,400 um2, nearly 3 W/mm2; scaled from
        measured ASAP7 drops this gives 2.2% to 2.9% at the top, over a 2.25% share.
      - IR split of 0.5% for the tile and 2.5% for the top; each rail's bumps at most
-       35 um apart over the hub, modelled as source points on the M9 straps under each
+       35 um apart over the die, modelled as source points on the M9 straps under each
        pad.
-     - bump pattern in the top's power-grid script and ``signoff/nzc.toml``; signoff
-       ir at both levels from the first routed run (not yet run)
+     - bump plan in ``flow/floorplan/top_floorplan.py``, source points in
+       ``signoff/nzc_power.toml`` from the top's power-grid step; signoff ir at both
+       levels, 0.40% at the tile and 2.06% at the top in closure 1
    * - DR-4
      - serious
      - outlines sized from the netlist with DFFHQNx1 (0.29 um2) start at 62.6% (tile)
        and 70% (hub) once the scan swap to SDFHx1 (0.36 um2) and the SRAM hold buffers
        are in.
      - outlines are sized from the scan-swapped cell area plus a hold allowance.
-     - ``scripts/check_floorplan.py`` in CI measures utilization after the scan swap at
-       both levels
+     - ``scripts/check_floorplan.py`` in CI measures the tile's utilization after the
+       scan swap (58.9% in closure 1, against 60% within 2%); the top's floorplan
+       script reports the hub's (59.8%), and the check covers the top's outline, channels, tiles, SRAMs
+       and pins
    * - DR-5
      - minor
      - D = 0 just after reset: the valid bit read from the array at the address being
@@ -90,8 +93,8 @@ R3-2).
        of the hub would carry 479 signals.
      - horizontal capacity taken as 528; c0r2 is flipped (MX) so that its bus uses the
        r1/r2 channel.
-     - top global route with no overflow (not yet run); channel loads in the
-       specification
+     - top global route with no overflow on any layer (closure 1); channel loads in
+       the specification
    * - R2-1
      - serious
      - a coefficient write issued right after COMMIT reaches the tile shadow banks
@@ -138,7 +141,9 @@ R3-2).
        of route 3 spread over 93 ps, so one tile's registers ran 60 ps after the
        channel's mean (limit 50) and flat hold missed by 1.9 ps at FF into that tile.
      - the delay stages at the tile pins are trimmed again on a trial global route
-       before the flow's own, and the tile views carry the edge at which they were
-       made as the pins' max_transition.
+       before the flow's own, every tile pin keeps a stage of its own, and the tile
+       views carry the edge at which they were made as the pins' max_transition.
      - ``make flat-timing`` (port skew and insertion delay over every register of the
-       channel, setup and hold at SS and FF, the tile-pin slack comparison)
+       channel, setup and hold at SS and FF, the tile-pin slack comparison). Closure 1
+       met it (port skew -34.6 ps at SS) but was built before every tile pin kept a
+       stage, so that part has not yet been through a full run

@@ -7,12 +7,16 @@ top's own logic, and it is clocked by ``clk`` at 1.0 GHz and ``axi_clk`` at 500 
 Its function, registers and cycle rules are given in the specification
 (*Nyquist-zone converter channel*) and in *Interface*, and are not repeated here.
 
-The figures below come from top route 3 and its ECO round (the run *top ECO 3* in
-*Runs*), built on the tile of *tile route 1*. Each table names the run and the tool
-that produced it. They have not yet been refreshed to the closure run (*Runs*,
-closure 1), which kept the floorplan and pin order but changed the timing, clock,
-power and leakage figures, and whose tile views now carry an 80 ps max_transition on
-every data pin.
+The figures that depend on a run come from closure 1 (*Runs*), one ``make signoff``
+from a clean checkout of commit 4bdd425, and from the ``make handoff`` that followed it.
+Their tables are generated from that build folder by ``scripts/integration_figures.py``
+and each names the run and the tool that produced it. The outline, pins, macros and
+bumps were first read from earlier runs, as noted where they are given, and are the same
+in the views of closure 1.
+
+.. include:: integration_figures.rst
+   :start-after: .. begin run
+   :end-before: .. end run
 
 Outline
 -------
@@ -20,7 +24,8 @@ Outline
 The die is the L itself, a polygon in the block's database. The notch at the south-east
 corner is reserved for the DAC core's clock receiver and serializer.
 The vertices below were read from the database of top ECO 3 by
-``scripts/integration_pins.py``.
+``scripts/integration_pins.py``, and the final DEF and the LEF abstract of closure 1
+give the same outline.
 
 .. list-table::
    :header-rows: 1
@@ -50,10 +55,12 @@ The vertices below were read from the database of top ECO 3 by
 The bounding box is 268.38 x 366.12 um (98,259 um2). The notch is 83.772 x 270.300 um
 and takes 23.0% of the bounding box, so the block covers 75,616 um2. The core is inset
 by 1 um from every edge. The LEF abstract gives the bounding box as its size, and its
-blockages cover the L alone on every layer, so the notch is free for the chip. The pins
-on the notch's edges reach 0.15 um into it.
+blockages cover the L on every layer and leave the notch free for the chip. Like the
+pins, the blockages reach 0.15 um beyond the west and north edges. The pins on the
+notch's edges reach 0.15 um into it.
 
-The macros were placed as follows (top ECO 3, ``scripts/integration_pins.py``).
+The macros were placed as follows (top ECO 3, ``scripts/integration_pins.py``). The
+final DEF of closure 1 places them at the same origins and orientations.
 
 .. list-table::
    :header-rows: 1
@@ -132,7 +139,8 @@ notch's west edge are on M4 or M6, and pins on the north edges are on M3 or M5. 
 group alternates between two layers, the even bits take the first layer named and the
 odd bits the second. Within a group the pins run in increasing bit order in the
 direction given. The positions are pin centres from the database of top ECO 3
-(``scripts/integration_pins.py``).
+(``scripts/integration_pins.py``), and the LEF abstract of closure 1 has the same
+centres, layers and order.
 
 .. list-table::
    :header-rows: 1
@@ -197,7 +205,8 @@ Output lanes
 The output pins run in the serializer's lane order, from the south end of the notch's
 west edge round the inner corner and east along the notch's north edge. The order is
 the one that the top's floorplan step records, and the spans are pin centres of top
-ECO 3 (``scripts/integration_pins.py``). The bit pitch is about 1.0 um on both edges.
+ECO 3 (``scripts/integration_pins.py``), the same in closure 1. The bit pitch is about
+1.0 um on both edges.
 
 .. list-table::
    :header-rows: 1
@@ -283,40 +292,31 @@ larger skew at the pins is not covered by the block's timing.
 Insertion delay
 ~~~~~~~~~~~~~~~
 
-The chip's tree must balance the block's insertion delay at every corner. The mean
-clock arrival below is the one that the sign-off run of top ECO 3 reports for the
-functional mode. The range is that of the top's own registers, as
-``report_clock_latency`` gives it in the read-back session of ``make handoff`` on the
-same database with the functional constraints. It leaves out the tiles' own trees, which
-add 247 to 283 ps at SS behind each tile's clock pin (the tile view session of tile
-route 1).
+The chip's tree must balance the block's insertion delay at every corner. The first
+table gives the clock arrival at the top's own registers in the functional mode, as the
+sign-off timing reports it: the mean, from which the port budgets count, and the range.
+It leaves out the tiles' registers, which sit behind each tile's own tree. The port skew
+is the distance of the port register farthest from the mean. The flat run times every
+register of the channel, the tiles' included, at SS and FF.
 
-.. list-table::
-   :header-rows: 1
+.. include:: integration_figures.rst
+   :start-after: .. begin insertion
+   :end-before: .. end insertion
 
-   * - corner
-     - ``clk`` mean arrival
-     - ``clk`` range, top's registers
-     - ``axi_clk`` mean arrival
-     - ``axi_clk`` range
-   * - SS
-     - 645.8 ps
-     - 391.0 to 612.6 ps
-     - 644.1 ps
-     - 548.4 to 620.9 ps
-   * - TT
-     - 455.9 ps
-     - 275.8 to 419.4 ps
-     - 457.0 ps
-     - 386.1 to 436.3 ps
-   * - FF
-     - 346.6 ps
-     - 208.6 to 316.2 ps
-     - 347.7 ps
-     - 290.9 to 328.5 ps
+Tile clock pins
+~~~~~~~~~~~~~~~
 
-The sign-off run of top ECO 3 measured a port skew of 24.6 ps on ``clk`` (limit 50 ps)
-and 6.0 ps on ``axi_clk`` (limit 100 ps) at SS.
+Each tile has its own tree behind its ``clk`` pin, and its views are characterised with
+a 25 ps edge at that pin. The arrival behind the pin below comes from the tile's own
+sign-off. The sign-off slew check of the top counts the registers' clock pins and not
+the tiles' clock pins, so the slew at each tile's pin is listed on its own. In closure 1
+the pin of ``u_tile4`` read 232.6 ps at TT, because the trim of the top's tree had
+removed its only stage, while the other tile pins read 16.0 to 18.3 ps. The clock tree
+step of the flow now keeps a stage at every tile clock pin.
+
+.. include:: integration_figures.rst
+   :start-after: .. begin tileclock
+   :end-before: .. end tileclock
 
 Port budgets
 ------------
@@ -398,6 +398,17 @@ only their hold is.
      - as in the functional mode
      -
 
+Slack
+~~~~~
+
+Each level was signed off on its own under these constraints, the top on the tile's
+Liberty views. The flat run times the top with all eight tiles' netlists and the
+sign-off parasitics of both levels.
+
+.. include:: integration_figures.rst
+   :start-after: .. begin timing
+   :end-before: .. end timing
+
 Resets
 ------
 
@@ -439,41 +450,17 @@ and chains 32 to 37 are the top's own. ``scan_en`` must be held at 0 outside shi
 because it also opens every clock gate (its test enable) and selects the scan input of
 every flop. In shift both clocks run at 10 ns.
 
-The lengths below were counted by ``make scan-sim-top`` on the database of top ECO 3
-with the tiles of tile route 1 (run *scan shift 2*, SCAN PASS on every chain, 22,775
-flops).
+Chain 37 is clocked by ``axi_clk`` and every other chain by ``clk``. The lengths below
+were counted by shifting through every chain of the final netlists of closure 1.
 
-.. list-table::
-   :header-rows: 1
-
-   * - chains
-     - source
-     - clock
-     - length
-   * - 4p, 4p + 1, 4p + 2 (p = 0 to 7)
-     - chains 0 to 2 of ``u_tileP``
-     - ``clk``
-     - 590
-   * - 4p + 3 (p = 0 to 7)
-     - chain 3 of ``u_tileP``
-     - ``clk``
-     - 591
-   * - 32, 33, 35
-     - top
-     - ``clk``
-     - 762
-   * - 34, 36
-     - top
-     - ``clk``
-     - 763
-   * - 37
-     - top
-     - ``axi_clk``
-     - 75
+.. include:: integration_figures.rst
+   :start-after: .. begin scan
+   :end-before: .. end scan
 
 Each chain's ``scan_in[n]`` is followed by its ``scan_out[n]``, at a pitch of about
-1.5 um, all on M5 on the north edge. The chains are grouped by tile, the farthest tiles first, and
-``scan_en`` closes the group (top ECO 3, ``scripts/integration_pins.py``).
+1.5 um, all on M5 on the north edge. The chains are grouped by tile, the farthest
+tiles first, and ``scan_en`` closes the group (top ECO 3,
+``scripts/integration_pins.py``, the same in closure 1).
 
 .. list-table::
    :header-rows: 1
@@ -518,9 +505,13 @@ Power
 The block has one supply, VDD, and its ground, VSS. Their pins are the M9 straps of the
 block's grid, 1.6 um wide at a pitch of 10.8 um, which run the full height of the west
 part (y = 1.071 to 365.049) and over the part north of the notch (y = 271.300 to
-365.049). Top ECO 3 has 24 VDD and 25 VSS straps. The top's grid uses M8 and M9 for
-its mesh, with M7 straps onto the tiles' M6 supply pins. The tiles have their own
-followpins on M1 and M2 and straps on M5 and M6.
+365.049). The top's grid uses M8 and M9 for its mesh, with M7 straps onto the tiles'
+M6 supply pins. The tiles have their own followpins on M1 and M2 and straps on M5 and
+M6.
+
+.. include:: integration_figures.rst
+   :start-after: .. begin supply
+   :end-before: .. end supply
 
 Bumps
 ~~~~~
@@ -528,8 +519,8 @@ Bumps
 The IR figures assume 16 um pads on a 35 um grid per rail, with the VSS grid offset by
 17.5 um in x and y from the VDD grid, and no pad over the notch. Each pad feeds the M9
 straps of its net under it, and is modelled as source points every 4 um along those
-straps. The bump plan below is that of the floorplan of top route 3
-(``make top-floorplan``).
+straps. The bump plan below is that of the top's floorplan
+(``make top-floorplan``), the same in top route 3 and closure 1.
 
 .. list-table::
    :header-rows: 1
@@ -553,25 +544,26 @@ IR drop and power
 ~~~~~~~~~~~~~~~~~
 
 The static IR drop limit of 3% per rail is shared as 0.5% for the tile and 2.5% for
-the top, at TT (0.70 V). Power is taken on the bench workload.
+the top, at TT (0.70 V). Power is taken on the bench workload. The top's power includes
+the tiles, each counted with the power of its own sign-off, and the SRAMs.
 
-.. list-table::
-   :header-rows: 1
-
-   * - level
-     - run
-     - IR drop, limit
-     - power on the workload
-   * - ``nzc_tile``
-     - sign-off of tile route 1
-     - 0.436% (3.05 mV), 0.5%
-     - 12.72 mW over 1,241 ns, 2.28 mW of it in the clock
-   * - ``nzc``
-     - sign-off of top ECO 3
-     - 2.07% on VDD (14.52 mV) and 1.91% on VSS, 2.5%
-     - 156.5 mW over 1,451 ns, tiles and SRAMs included, 135.8 mW of it in the macros
+.. include:: integration_figures.rst
+   :start-after: .. begin power
+   :end-before: .. end power
 
 The top's power and drop rest on the SRAM's typical-only view, so they are estimates.
+
+Leakage
+~~~~~~~
+
+Each level is given on its routed database, before the leakage recovery, and on the
+delivered database after it. The shares count each level's own cells, without fill,
+decap, tap cells and macros. The top's TT leakage includes the four SRAMs, whose
+leakage comes from their typical-only view.
+
+.. include:: integration_figures.rst
+   :start-after: .. begin leakage
+   :end-before: .. end leakage
 
 The SRAM's typical-only view
 ----------------------------
@@ -585,7 +577,7 @@ layout. The following rest on it.
   comment ``estimate at SS: fakeregfile_128x64 timed with its typical-only view`` (or
   ``FF``), and the TT view says that it uses that view.
 * The top's power, and so its IR drop, take the SRAMs' power from the typical view. The
-  SRAMs' leakage of 515.6 uW (run *Vt and leakage 2*) is an estimate.
+  SRAMs' leakage in the leakage table is an estimate.
 * The top's GDS holds the four ``fakeregfile_128x64`` cells empty, because the kit has
   no layout for them. The chip's layout must supply it.
 
@@ -629,17 +621,27 @@ Each Liberty view is written in a session with that corner alone (SS at 0.63 V a
 100 C, TT at 0.70 V and 25 C, FF), with a 10 ps edge at every input, 4 fF on every
 output and no driving cell, because the driving cell of the clock would be folded into
 every arc. They carry no derate or uncertainty, which the chip applies to the block as
-to any cell. The tile's Liberty and LEF are the views in the top's build folder that the top's flow
-and sign-off read, and its SPEF was written with them, so the top and its tile views
-agree. Every corner is extracted with the first model of the kit's extraction rules, so
-the three SPEF files of a level differ only in their header.
+to any cell. The tile's Liberty views carry an 80 ps max_transition on every input pin
+but ``clk``. The tile's Liberty and LEF are the views in the top's build folder that the
+top's flow and sign-off read, and its SPEF was written with them, so the top and its
+tile views agree. Every corner is extracted with the first model of the kit's
+extraction rules, so the three SPEF files of a level differ only in their header.
 
-The views are rebuilt from the databases of a complete run.
+The files of the hand-off of closure 1 are listed below as its manifest gives them.
+
+.. include:: integration_figures.rst
+   :start-after: .. begin views
+   :end-before: .. end views
+
+The views are rebuilt from the databases of a complete run, and the tables of this
+document from the same build folder, with the run's name as the label (``RUN`` below).
+The script fails, and writes nothing, if any figure is missing or cannot be read.
 
 .. code-block:: sh
 
    make signoff
    make handoff
+   python3 scripts/integration_figures.py build "RUN"
 
 ``make handoff`` runs no stage of the flow. It fails if a database is missing, if the
 tile's views in the top's build folder were not written from the delivered tile
@@ -660,22 +662,24 @@ of the SPEF count.
 Open items
 ----------
 
-The block is not signed off. The items below are those of top ECO 3, and the next full
-run will replace them.
+The block is not signed off. The items below are those of closure 1, and the next
+complete run will replace them.
 
-* Setup at SS misses on the test paths into ``u_tile0`` to ``u_tile2`` (-89.2 ps) and
-  out to ``scan_out`` (-27.5 ps) under the functional constraints of that run. The
-  present functional constraints time only the hold of the scan ports, so these rows
-  are to be judged again in the next run.
-* The clock-pin slew at TT is 66.1 ps on 7 pins of one leaf of the top's tree, against
-  60 ps.
-* Flat timing of the top with all eight tiles misses setup on test paths at SS
-  (-237.6 ps) and hold by 1.9 ps at FF into ``u_tile4``, whose registers run about
-  60 ps from the mean on port paths.
-* The views of the tile that top route 3 was built on predate the characterisation
-  with an 80 ps data edge, so they carry scalar pin constraints taken at a 10 ps edge
-  and no ``max_transition`` on the data pins. The next run builds the top on the tile
-  after its leakage recovery, with the new views.
+.. include:: integration_figures.rst
+   :start-after: .. begin signoff
+   :end-before: .. end signoff
+
+* The crossings and slack failures came from the sign-off configuration of commit
+  4bdd425, not from the design. A rerun of those checks on the same database with the
+  corrected configuration passed both (*Runs*, closure 1).
+* The clock-pin slew at TT is 114.8 ps on 79 register clock pins of the top, against
+  60 ps, and 232.6 ps at the clock pin of ``u_tile4`` (closure 1). The clock tree step
+  now splits long leaves and keeps a stage at every tile clock pin.
+* In closure 1 one pin is over the Liberty slew limit at SS (``place8074/A``, 321.3 ps
+  against 320 ps), at the end of a 135 um repeater span (*Runs*).
+* Flat timing met setup, hold and port skew in every session. The top's own slack at
+  the tile pins is optimistic against the flat slack, most at the pins of ``u_tile4``,
+  whose clock pin had no stage of its own (*Runs*, closure 1).
 * Both levels' SDC files source the sign-off tool's constraint helpers to reference
   the port delays to the mean register clock, so they can be read only where that tool
   is installed.

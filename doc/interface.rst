@@ -8,38 +8,41 @@ and Control), which this page does not repeat.
 Top ports
 ---------
 
-================  ===  =====  =========  =================================================
-port              dir  width  clock      function
-================  ===  =====  =========  =================================================
-``clk``           in   1      -          core clock, 1.0 GHz
-``rst_n``         in   1      clk        core reset, active low, at least 32 cycles
-``in_data``       in   128    clk        four complex samples, I low and Q high per sample
-``in_valid``      in   1      clk        ``in_data`` holds a word
-``out_data``      out  128    clk        eight real samples, lane p from tile p
-``out_valid``     out  1      clk        ``out_data`` is the output of a valid input word
-``axi_clk``       in   1      -          AXI clock, ``clk`` divided by two, rising together
-``axi_rst_n``     in   1      axi_clk    AXI reset, active low, at least 16 cycles
-``s_axi_awaddr``  in   12     axi_clk    write address
-``s_axi_awvalid`` in   1      axi_clk
-``s_axi_awready`` out  1      axi_clk
-``s_axi_wdata``   in   32     axi_clk
-``s_axi_wstrb``   in   4      axi_clk    byte strobes
-``s_axi_wvalid``  in   1      axi_clk
-``s_axi_wready``  out  1      axi_clk
-``s_axi_bresp``   out  2      axi_clk    OKAY (0) or SLVERR (2)
-``s_axi_bvalid``  out  1      axi_clk
-``s_axi_bready``  in   1      axi_clk
-``s_axi_araddr``  in   12     axi_clk    read address
-``s_axi_arvalid`` in   1      axi_clk
-``s_axi_arready`` out  1      axi_clk
-``s_axi_rdata``   out  32     axi_clk
-``s_axi_rresp``   out  2      axi_clk    OKAY (0) or SLVERR (2)
-``s_axi_rvalid``  out  1      axi_clk
-``s_axi_rready``  in   1      axi_clk
-``scan_en``       in   1      -          scan shift enable, 0 in functional mode
-``scan_in``       in   38     -          chain inputs; 4p + c is chain c of tile p
-``scan_out``      out  38     -          chain outputs
-================  ===  =====  =========  =================================================
+=================  ===  =====  =========  =================================================
+port               dir  width  clock      function
+=================  ===  =====  =========  =================================================
+``clk``            in   1      -          core clock, 1.0 GHz
+``rst_n``          in   1      -          core reset, active low, asynchronous, at least
+                                          32 cycles of ``clk``
+``in_data``        in   128    clk        four complex samples, I low and Q high per sample
+``in_valid``       in   1      clk        ``in_data`` holds a word
+``out_data``       out  128    clk        eight real samples, lane p from tile p
+``out_valid``      out  1      clk        ``out_data`` is the output of a valid input word
+``axi_clk``        in   1      -          AXI clock, ``clk`` divided by two, rising together
+``axi_rst_n``      in   1      -          AXI reset, active low, asynchronous, at least
+                                          16 cycles of ``axi_clk``
+``s_axi_awaddr``   in   12     axi_clk    write address
+``s_axi_awvalid``  in   1      axi_clk
+``s_axi_awready``  out  1      axi_clk
+``s_axi_wdata``    in   32     axi_clk
+``s_axi_wstrb``    in   4      axi_clk    byte strobes
+``s_axi_wvalid``   in   1      axi_clk
+``s_axi_wready``   out  1      axi_clk
+``s_axi_bresp``    out  2      axi_clk    OKAY (0) or SLVERR (2)
+``s_axi_bvalid``   out  1      axi_clk
+``s_axi_bready``   in   1      axi_clk
+``s_axi_araddr``   in   12     axi_clk    read address
+``s_axi_arvalid``  in   1      axi_clk
+``s_axi_arready``  out  1      axi_clk
+``s_axi_rdata``    out  32     axi_clk
+``s_axi_rresp``    out  2      axi_clk    OKAY (0) or SLVERR (2)
+``s_axi_rvalid``   out  1      axi_clk
+``s_axi_rready``   in   1      axi_clk
+``scan_en``        in   1      clk        scan shift enable, 0 in functional mode
+``scan_in``        in   38     clk        chain inputs; 4p + c is chain c of tile p,
+                                          chain 37 shifts on ``axi_clk``
+``scan_out``       out  38     clk        chain outputs, chain 37 on ``axi_clk``
+=================  ===  =====  =========  =================================================
 
 Tile ports
 ----------

@@ -44,9 +44,9 @@ module                 level     function
 ``nzc_axi_slave``      top       AXI4-Lite protocol on ``axi_clk``, four-phase handshake
 ``nzc_regs``           top       register file, commit, tile coefficient write bus
 ``nzc_tile``           tile      symmetric FIR of one output phase with its coefficient banks
-``nzc_sram_128x64``    both      wrapper of the ``fakeregfile_128x64`` macro
+``nzc_sram_128x64``    top       wrapper of the ``fakeregfile_128x64`` macro
 ``nzc_clock_gate``     both      wrapper of the ``ICGx1_ASAP7_75t_R`` clock gate
-``nzc_reset_sync``     both      two-flop reset synchronizer
+``nzc_reset_sync``     top       two-flop reset synchronizer
 =====================  ========  ==============================================================
 
 Cycle numbering
@@ -64,15 +64,15 @@ presented on ``out_data``. It equals the number of registers on the path.
 Data formats
 ------------
 
-=======================  =====================================================================
-signal                   content
-=======================  =====================================================================
-``in_data[32j+15:32j]``  I of sample j of the word, signed, j = 0 is the oldest
-``in_data[32j+31:32j+16]``  Q of sample j
-``out_data[16p+15:16p]``   real output sample 8k + p of output word k, signed, from tile p
-``feed_data[16i+15:16i]``  on the tile: sample x[8k + p - 7 + i], lane 7 is the newest
-``lane_data[15:0]``        on the tile: output sample y[8k + p]
-=======================  =====================================================================
+============================  ================================================================
+signal                        content
+============================  ================================================================
+``in_data[32j+15:32j]``       I of sample j of the word, signed, j = 0 is the oldest
+``in_data[32j+31:32j+16]``    Q of sample j
+``out_data[16p+15:16p]``      real output sample 8k + p of output word k, signed, from tile p
+``feed_data[16i+15:16i]``     on the tile: sample x[8k + p - 7 + i], lane 7 is the newest
+``lane_data[15:0]``           on the tile: output sample y[8k + p]
+============================  ================================================================
 
 Datapath
 --------
@@ -360,19 +360,34 @@ every cycle after it.
 Full scan uses ``scan_en``, ``scan_in[]`` and ``scan_out[]``. Chains hold at most
 1,000 flip-flops and one clock each. Each tile has ``TILE_SCAN_CHAINS`` (4) chains,
 brought out to the top's ports, and the top has ``TOP_SCAN_CHAINS`` (6) of its own
-(five on ``clk``, one on ``axi_clk``), 38 in all. Top chain index 4p + c is chain c of
-tile p; indices 32 to 37 are the top's own. The RTL declares the scan ports with
-outputs tied low; flops are swapped and stitched after placement.
+(chains 32 to 36 on ``clk``, chain 37 on ``axi_clk``), 38 in all. Top chain index
+4p + c is chain c of tile p. The RTL declares the scan ports with outputs tied low;
+flops are swapped and stitched after placement, and the flops of each clock are split
+evenly over its chains:
+
+=====================  ========  ==============  ============
+chains                 clock     flip-flops      chain length
+=====================  ========  ==============  ============
+0 to 3 of each tile    clk       2,361 per tile  590 or 591
+32 to 36               clk       3,812           762 or 763
+37                     axi_clk   75              75
+all 38                           22,775
+=====================  ========  ==============  ============
+
+The lengths are those that ``make scan-sim-tile`` and ``make scan-sim-top`` shifted
+through in closure 1 (*Runs*). They follow from the flop counts of the frozen RTL.
 
 The test ports carry data only in shift, where ``scan_in`` and ``scan_out`` have a
 budget of 3.0 ns of the 10 ns shift period at both levels. In the functional mode
-``scan_en`` is held at 0, so no scan flop takes its SI and nothing samples
-``scan_out``. The functional constraints keep the half-cycle input and output delays
-that every port has, and carry a setup-only false path from every ``scan_in`` and to
-every ``scan_out``, with hold still timed. The exception is proved by simulation: the
-workload runs on each level's final netlist with every ``scan_in`` bit random in every
-cycle and ``scan_en`` at 0, every output word matching the model, and the same run with
-``scan_en`` random must fail (``make func-proof-tile``, ``make func-proof-top``).
+``scan_en`` is held at 0, so no scan flop takes its SI and nothing samples ``scan_out``.
+The functional constraints keep the port delays that the test ports would have as
+ordinary ports (at the tile the 0.40 ns input and 0.55 ns output delay of every tile
+port, at the top half a cycle of the chain's clock), and carry a setup-only false path
+from every ``scan_in`` and to every ``scan_out``, with hold still timed. The exception
+is proved by simulation: the workload runs on each level's final netlist with every
+``scan_in`` bit random in every cycle and ``scan_en`` at 0, every output word matching
+the model, and the same run with ``scan_en`` random must fail (``make func-proof-tile``,
+``make func-proof-top``).
 
 Clock gates (``nzc_clock_gate``, test enable on ``scan_en``) gate the coefficient
 banks, the register file and other registers that load rarely; the datapath is not
@@ -383,7 +398,8 @@ Floorplan
 ---------
 
 The top is an L in a grid of three columns (c0 to c2, west to east) by four rows of
-slots (r0 to r3, south to north), with 12 um channels between slots. The notch is
+slots (r0 to r3, south to north), with 12 um channels between slots (11.898 um between
+columns, see *Sizes*). The notch is
 column c2 in rows r0 to r2 and holds the DAC core's clock receiver and serializer.
 The die is the L itself, as a polygon. The hub, slot c1r2, holds all of the top's own
 logic and the four SRAMs; its east edge is the notch's west edge and its north-east
@@ -427,51 +443,211 @@ from the input registers and SRAMs on the west side through the half-band and mi
 the feeder registers on the hub's edges toward each tile, and to the output registers
 on the east side.
 
-Layers: the tiles use M1 to M6 for signals and supplies, with supply pins on M6; the
-top uses M1 to M7 for signals and M8 and M9 for power. M7, the one top signal layer
-above the tiles, may carry feeder buses over them.
+The tile routes signals on M2 to M6. Its grid has followpins on M1 and M2 and straps
+on M5 and M6, and its supply pins are on M6. The top routes signals on M2 to M7, and
+its supply pins are the M9 straps of its grid. M7, the one top signal layer above the
+tiles, may carry feeder buses over them.
+
+Figures marked closure 1 come from the run of that name (*Runs*, closure 1). The
+outlines and pins below follow from the frozen RTL and the floorplan scripts, and the
+port budgets from the constraints, so a later build keeps them. The clock-tree steps of the flow have
+changed since closure 1, so a later build will change its clock-tree figures
+(insertion delays, clock buffers and delay stages, clock-pin slew).
 
 Sizes
 ~~~~~
 
 Outlines are sized from the cell area after the scan swap (SDFHx1 at 0.36 um2 in
-place of DFFHQNx1 at 0.29 um2) plus an allowance for hold buffers, at 60% utilization:
+place of DFFHQNx1 at 0.29 um2, 0.073 um2 more for each flop) plus an allowance for
+hold buffers, at 60% utilization. BUFx2 cells (0.073 um2) stand for the hold buffers.
 
-* tile: the side is the square root of that area divided by 0.60, snapped to the
-  placement grid (``flow/floorplan/tile_floorplan.py``);
-* hub: the top's own cells at 60% plus the four SRAMs with their halos, and five hold
-  buffers at each SRAM data, address and enable input (``flow/floorplan/top_floorplan.py``);
-* die: the tile grid with 12 um channels, the hub as wide as a slot and its channel.
+The tile is square (``flow/floorplan/tile_floorplan.py``):
 
-The top's own logic synthesizes to about 20,000 cells, over the plan's estimate of
-about 16,000. Its 3,887 flip-flops include the 1,024 feeder flops and a copy of the
-coefficient bus, commit and reset registers for each tile, kept apart so that each
-drives one tile, and the half-band's constant multiplies are carry-save trees so that
-each stage fits its cycle.
+=================================================  ===================
+step                                               value
+=================================================  ===================
+cells from synthesis, 2,361 of them flip-flops     24,005, 3,128.7 um2
+after the scan swap                                3,300.8 um2
+hold allowance, one buffer for every four flops    43.0 um2 (590)
+tap cells                                          49.0 um2
+side at 60%, the square root of 3,392.8 / 0.60     75.20 um
+core, snapped to the site and to two rows          75.222 x 75.600 um
+die, with a 1.08 um margin on every side           77.382 x 77.760 um
+die area                                           6,017 um2
+utilization at the floorplan, without allowance    58.9%
+=================================================  ===================
 
-The figures of the last runs are in ``runs/``: the tile of 77.4 x 77.8 um, the hub of
-90.3 x 83.7 um and a bounding box of 271.1 x 368.3 um with the notch at 23%.
+The hub holds the top's own cells at 60% and the four SRAMs with their halos, and its
+allowance is five hold buffers at each of the 80 data, address and enable inputs of
+every SRAM (``flow/floorplan/top_floorplan.py``):
+
+=================================================  ===================
+step                                               value
+=================================================  ===================
+cells from synthesis, 3,887 of them flip-flops     21,433, 3,016.5 um2
+scan swap                                          283.4 um2
+hold allowance (1,600 buffers)                     116.6 um2
+cells to place                                     3,416.5 um2
+at 60%                                             5,694.2 um2
+four SRAMs of 8.36 x 33.6 um with 2 um halos       1,858.9 um2
+area needed                                        7,553.1 um2
+width, a slot and its channel (89.382 um)          89.280 um
+height, 7,553.1 / 89.382 = 84.50 um                84.780 um
+hub area and utilization                           7,569 um2, 59.8%
+=================================================  ===================
+
+The die follows from the tile, the hub and the channels:
+
+* the columns start at x = 6.048, 95.328 and 184.608 um, 6 um from the west edge and
+  then a tile and a 12 um channel apart. Each is snapped down to the 0.144 um grid on
+  which ``place_macro`` keeps the tile's M3 and M5 pins on track, so the channels
+  between columns are 11.898 um and those between rows 12.000 um;
+* rows r0 to r2 start at y = 6.00, 95.76 and 185.52 um, a tile and a channel
+  (89.76 um) apart, and c0r3 at 275.28 um;
+* the hub is 7.02 um taller than a slot, so c1r3 and c2r3 stand a channel above it at
+  282.30 um, 7.02 um north of c0r3;
+* the bounding box is 184.608 + 77.382 + 6 = 267.99 um wide and 282.30 + 77.76 + 6 =
+  366.06 um tall, snapped up to 268.38 x 366.12 um (98,259 um2);
+* the notch is 83.772 x 270.30 um (22,644 um2), 23.0% of the bounding box, and the L
+  covers 75,616 um2.
+
+Sign-off reports the bounding box as the die area, and closure 1 met both goals with
+these outlines: 6,017 against 6,100 um2 for the tile and 98,259 against 100,000 um2
+for the top.
+
+The top's own logic synthesizes to 21,433 cells, 20,247 of them logic cells with
+buffers and ties aside, over the plan's estimate of about 16,000. Its 3,887
+flip-flops include the 1,024 feeder flops and a copy of the coefficient bus, commit
+and reset registers for each tile, kept apart so that each drives one tile, and the
+half-band's constant multiplies are carry-save trees so that each stage fits its
+cycle. The tile synthesizes to 24,005 cells, 21,738 of them logic cells. After
+routing, the tile's cells fill 61.3% of its core (closure 1).
+
+Pins
+~~~~
+
+The tile's signal pins lie on its south edge, alternately on M5 and M3
+(``flow/nzc_tile/pins.tcl``). ``clk`` is on M5 at the centre, x = 38.7 um. West of it,
+from 2 um off the corner, stand ``scan_in``, ``scan_en``, ``rst_n``, ``coef_commit``,
+``coef_wr_en``, ``coef_wr_addr``, ``coef_wr_data`` and ``feed_data[63:0]``, and east of
+it ``feed_data[127:64]``, ``lane_data`` and ``scan_out``, about 0.4 um apart.
+
+The top's pins are placed by group (``flow/floorplan/top_floorplan.py``):
+
+==================================  ===================  ============  ==================================
+group                               edge                 layers        place
+==================================  ===================  ============  ==================================
+``clk``                             notch's north edge   M5            1 um east of the inner corner
+``rst_n``                           notch's west edge    M4            1 um south of the inner corner
+``out_data[79:0]``                  notch's west edge    M4            y = 187.5 to 266.3 um, lane 0 at
+                                                                       the south end, about 1 um apart
+``out_data[127:80]``,               notch's north edge   M5            x = 187.6 to 235.5 um, west to
+``out_valid``                                                          east
+``in_data``, ``in_valid``           west edge            M4 and M6     y = 262.1 to 276.4 um, centred
+                                                                       on the mouth of the r2/r3 channel
+``axi_clk``, ``axi_rst_n``, AXI     north edge           M5 and M3     x = 81.7 to 97.1 um, centred
+                                                                       over the c0/c1 channel
+``scan_in``, ``scan_out``,          north edge           M5            x = 144.2 to 258.4 um, the chains
+``scan_en``                                                            of the tiles farthest from the
+                                                                       edge first, then 32 to 37, and
+                                                                       ``scan_en`` last
+==================================  ===================  ============  ==================================
+
+Where two layers are given, neighbouring pins alternate between them.
 
 Channel loads
 ~~~~~~~~~~~~~
 
-Each tile has 176 signal pins: 128 of ``feed_data``, 16 of ``lane_data``, 21 of the
-coefficient bus, ``coef_commit``, ``rst_n``, ``scan_en`` and eight scan pins. A
-vertical 12 um channel has about 770 tracks on M3, M5 and M7, and a horizontal one
-about 704 on M2, M4 and M6, about 528 after the platform's global-route adjustment.
-The busiest channel, r1/r2 west of the hub, carries two tile buses (352 signals), and
-the r2/r3 channel west of the hub the input stream and one bus (305).
+Each tile has 176 signal pins besides ``clk``: 128 of ``feed_data``, 16 of
+``lane_data``, 21 of the coefficient bus, ``coef_commit``, ``rst_n``, ``scan_en`` and
+eight scan pins. A 12 um channel between rows has about 704 horizontal tracks (266 on
+M2, where the rail takes one track in seven, 250 on M4 and 187 on M6), about 528 after
+the platform's global-route adjustment of 25%. An 11.898 um channel between columns
+has about 760 vertical tracks on M3, M5 and M7. The busiest channel, r1/r2 west of the
+hub, carries two tile buses (352 signals), and the r2/r3 channel west of the hub the
+input stream and one bus (305). The global route of closure 1 had no overflow on any
+layer, and no layer was more than 21% used.
 
 Port budgets of the tile
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 Tile inputs arrive 0.40 ns after the tile's mean register clock, and outputs have an
 output delay of 0.55 ns. A feeder register in the hub drives its tile over at most
-about 250 um; at about 1 ps/um with repeaters on M5 and M7 that leaves the 0.40 ns
-for the feeder's clock-to-output, the wire and skew. The lane outputs cross the same
-distance to the top's output register and get the remaining 0.45 ns of the cycle for
-the tile's own clock-to-output, so the budget for outside the tile is 0.55 ns. Both
-are refined from the top's routed lane and feeder wires.
+about 250 um (the floorplan's longest lane route, from ``u_tile0`` to its output pins,
+is 252 um). At about 1 ps/um with repeaters on M5 and M7 that leaves the 0.40 ns for the
+feeder's clock-to-output, the wire and skew. The lane outputs cross the same distance
+to the top's output register and get the remaining 0.45 ns of the cycle for the tile's
+own clock-to-output, so the budget for outside the tile is 0.55 ns. Closure 1 kept both
+values. The tile's own sign-off read +240 ps at its lane outputs at SS, and the flat
+timing of the channel, which puts the routed feeder and lane wires in place of the
+budgets, read +20.1 ps of setup at SS.
+
+In shift, the scan ports have 3.0 ns and every other port keeps its functional budget.
+
+Port budgets of the top
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The chip's budgets at the top's ports are fixed by the sign-off limits, against the
+block's mean register clock of each clock. What is left of the cycle covers the path
+inside the block:
+
+=============================  =======  ==========  ==========  ====================================
+ports                          clock    input       output      inside the block
+=============================  =======  ==========  ==========  ====================================
+``in_data``, ``in_valid``      clk      450 ps                  550 ps, from the west edge over at
+                                                                least 95 um into the hub
+``out_data``, ``out_valid``    clk                  350 ps      650 ps, from the hub's east side to
+                                                                the pins beside it, ``out_valid``
+                                                                51 um east of the hub's corner
+AXI4-Lite                      axi_clk  1,000 ps    1,000 ps    1,000 ps of the 2 ns cycle
+``scan_in``, ``scan_out``      clk      500 ps      500 ps      500 ps, hold timed only
+0 to 36
+``scan_in``, ``scan_out`` 37   axi_clk  1,000 ps    1,000 ps    1,000 ps, hold timed only
+=============================  =======  ==========  ==========  ====================================
+
+Every minimum delay is 0. In shift every port has 3.0 ns of the 10 ns period, and
+``scan_en`` has the shift period in the flow's own constraints. ``rst_n`` and
+``axi_rst_n`` are asynchronous and each drives only the first stage of its
+synchronizer, so the wire to that stage is held within 1.0 ns with no hold check.
+Closure 1 read +315 ps at the outputs at SS, and the inputs carry the top's least
+hold slack at SS, +20.2 ps.
+
+Timing margins
+~~~~~~~~~~~~~~
+
+Both levels are timed at SS, TT and FF in both modes, with these margins:
+
+==============================================  ===================================
+item                                            value
+==============================================  ===================================
+clock uncertainty, setup and hold               30 ps and 8 ps
+between ``clk`` and ``axi_clk``, both ways      50 ps and 28 ps
+derate on cell and net delays, early and late   0.95 and 1.05
+derate on SRAM cell delays, early and late      0.90 and 1.10
+setup repair margin                             0 ps
+hold repair margin                              25 ps tile, 20 ps top
+slew and capacitance repair margin, top         20% and 10%
+==============================================  ===================================
+
+The 20 ps between the two clocks is the pin skew allowed in *Clocks, resets and
+modes*. The SRAM has a typical view only, so its delays carry twice the derate of the
+cells. The tile's views carry no derate or uncertainty, which the top applies to the
+tile as to any other cell.
+
+The repair margins cover what the repairs do not see. At a hold margin of 15 ps the
+routed tile read +9.9 ps at FF, and the channel's flat timing reads a tile's hold 4 to
+6 ps worse than its own, so the tile repairs to 25 ps, which costs about 1,000 more
+hold buffers. The first routed top read hold 12 ps worse than the global-route
+estimates that its repairs see, so it repairs to 20 ps, which leaves about 8 ps after
+routing. In closure 1 the tile read
++22.5 ps and the top +8.4 ps of hold at FF. The same top read slew up to 38% worse than
+estimated, more than the 20% slew margin covers, so the top's ECO takes the driver of
+every pin still over its limit one flavour faster. In closure 1 one pin stayed 1.3 ps
+over the 320 ps Liberty limit at SS.
+
+The slew limits are 320 ps from Liberty on data pins, 80 ps at the tiles' data pins
+(*Tile views*) and 60 ps on register clock pins at TT. The port skew of ``clk`` must
+stay within 50 ps of the mean register clock in the functional mode.
 
 Tile views
 ~~~~~~~~~~
@@ -492,12 +668,34 @@ Tile clock balance
 
 Each tile's registers should meet the channel's mean register clock, so each tile's
 clock pin is aimed at the mean arrival of the top's registers less the tile's own mean
-insertion delay from its view. Delay stages (BUFx8, about 31 ps at SS) are added at each
-tile pin after the tree on placement estimates, and a trial global route before the
-flow's own times the pins again and adds or removes whole stages until every pin lies
-within 0.55 of a stage of its target. On placement estimates alone the tile pins of
-route 3 came out within 42 ps of each other, and routed they spread over 93 ps, which
-put one tile's registers 60 ps after the channel's mean against the 50 ps limit.
+insertion delay from its view. After the tree, on placement estimates, delay stages
+(BUFx8) are added at each tile pin until it is no more than 7.5 ps early, and every
+pin keeps at least one stage of its own, placed at the pin. A trial global route
+before the flow's own then times the pins again. In up to six rounds it adds a stage
+(about 31 ps at SS) to every pin that is early by more than 0.55 of a stage, and takes
+one tree level out ahead of every pin that is late by as much. The buffer ahead of a
+late pin's stage is removed where it drives that stage alone, and otherwise the stage
+is fed from the net ahead of it, so the stage at the pin stays. A pin that is still
+late with nothing left to move pulls the channel's mean only by its own share, about a
+tenth, so the other pins are aimed later by its lateness over 1.46, which leaves that
+tile and the top's registers about equally far from the mean.
+
+On placement estimates alone the tile pins of route 3 came out within 42 ps of each
+other, and routed they spread over 93 ps, which put one tile's registers 60 ps after
+the channel's mean against the 50 ps limit. Closure 1 was built before a stage was
+kept at every pin. Its trim took out the only stage of ``u_tile4``, whose pin still
+read 50.2 ps late on the trial route and hung on 86 um of a tree leaf, and the other
+pins were aimed 34.4 ps later. The channel's flat timing of closure 1 put the
+functional port skew at -34.6 ps at SS and -37.6 ps at FF, within the 50 ps.
+
+The top's tree uses BUFx4, BUFx8 and BUFx12, and ``axi_clk`` is delayed at its root to
+meet the mean arrival of ``clk``. In closure 1 the mean register clock arrived at
+585 ps at SS at the top (589 ps on ``axi_clk``, after 12 delay buffers at its root)
+and at 304 ps in the tile. Clock-pin slew at TT was 26.6 ps in the tile and 114.8 ps
+at the top, where 79 of 3,887 register clock pins were over 60 ps, because the
+cluster diameter of 20 um turned the tree builder's own cluster sizing off. The flow
+now sets a cluster size of 10 as well and splits every register leaf whose sinks span
+more than 20 um, so these figures will change with the next build.
 
 Power grid and IR drop
 ----------------------
@@ -505,11 +703,17 @@ Power grid and IR drop
 The IR-drop limit of 3% per rail is shared: 0.5% for the tile and 2.5% for the top. The
 tile has followpins on M1 and M2, straps on M5 and M6, and its supply pins on M6. The
 top has followpins and M5/M6 straps in the hub, M7 straps onto the tiles' M6 pins, an
-M8/M9 mesh, and supply sources on M9. The hub draws about 15 to 20 mW on about
-6,400 um2 (the SRAMs at 3 mW each included), nearly 3 W/mm2, so each rail's bumps
+M8/M9 mesh, and supply sources on M9. The plan put the hub at about 15 to 20 mW on
+about 6,400 um2 (the SRAMs at 3 mW each included), nearly 3 W/mm2, so each rail's bumps
 stand at most 35 um apart over the die, 16 um pads, each modelled as source points on
 the M9 straps under the pad (``signoff/nzc_power.toml``, generated by the top's
-power-grid step).
+power-grid step). The floorplan places 54 VDD and 56 VSS pads, and the VSS pattern is
+offset from the VDD pattern by half a pitch in both directions.
+
+In closure 1 the top's own cells drew 19.2 mW on the workload at TT and the four SRAMs
+34.1 mW by their typical-only view, an estimate, on a hub of 7,569 um2. The static drop
+was 2.06% (VDD) and 1.89% (VSS) at the top, and 0.35% (VDD) and 0.40% (VSS) in the
+tile.
 
 Threshold voltages
 ------------------
@@ -532,10 +736,11 @@ level                      cells counted  RVT %  LVT %  SLVT %  TT leakage uW
 ``nzc``, recovered         27,185         98.3   1.2    0.5     5.00
 =========================  =============  =====  =====  ======  =============
 
-Fill, decap and tap cells are not counted, and neither are the top's macros. The
-leakage is OpenSTA's at TT (0.70 V, 25 C) with default signal probabilities, and the
-top's figure is that of its own cells. The four SRAMs add 515.6 uW from their
-typical-only view, an estimate, and the tiles' views carry no leakage. Both recovered
-rows are the delivered databases of the closure run (*Runs*, closure 1): the tile's
-recovery is a stage of its flow, and the top was built on the views of the recovered
-tile.
+Fill, decap and tap cells are not counted, and neither are the top's macros. The leakage
+is OpenSTA's at TT (0.70 V, 25 C) with default signal probabilities, and the top's
+figure is that of its own cells. The four SRAMs add 515.6 uW from their typical-only
+view, an estimate, and the tiles' views carry no leakage. Both recovered rows are the
+delivered databases of the closure run (*Runs*, closure 1): the tile's recovery is a
+stage of its flow, and the top was built on the views of the recovered tile. The repairs
+and the ECO act on the clock tree's timing, so a later build of the top will change its
+rows.
