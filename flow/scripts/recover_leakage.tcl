@@ -64,21 +64,36 @@ proc tight_endpoints {side limit} {
 
 # Paths that were under the limit must not get worse, and no new ones may appear. A swap
 # can hurt a path that does not pass through the cell, by the load that its input puts
-# on a net of the path, so the swapped loads of every net of such a path go back.
+# on a net of the path, or by a slower edge at a side input of a cell on the path, since
+# the timer carries the worst input slew to the output. The swapped loads of every net of
+# such a path and the swapped drivers of its cells' other inputs go back.
+proc restore_swap {inst} {
+  set name [get_full_name $inst]
+  if {![dict exists $::swapped_from $name]} { return 0 }
+  [sta::sta_to_db_inst $inst] swapMaster [dict get $::swapped_from $name]
+  dict unset ::swapped_from $name
+  return 1
+}
+
 proc restore_hurt_paths {side limit before} {
   set restored 0
   foreach path [find_timing_paths -path_delay $side -group_path_count 100000 -endpoint_path_count 1 -slack_max $limit] {
     set endpoint [get_full_name [get_property $path endpoint]]
     if {[dict exists $before $endpoint] && [get_property $path slack] >= [dict get $before $endpoint] - 0.01} continue
     foreach point [get_property $path points] {
-      set net [[get_property $point pin] net]
-      if {$net eq "NULL"} continue
-      foreach load [get_pins -quiet -of_objects $net] {
-        set name [get_full_name [$load instance]]
-        if {[dict exists $::swapped_from $name]} {
-          [sta::sta_to_db_inst [$load instance]] swapMaster [dict get $::swapped_from $name]
-          dict unset ::swapped_from $name
-          incr restored
+      set pin [get_property $point pin]
+      set net [$pin net]
+      if {$net ne "NULL"} {
+        foreach load [get_pins -quiet -of_objects $net] {
+          incr restored [restore_swap [$load instance]]
+        }
+      }
+      if {[get_property $pin direction] ne "input"} continue
+      foreach side_input [get_pins -quiet -of_objects [$pin instance] -filter "direction == input"] {
+        set side_net [$side_input net]
+        if {$side_net eq "NULL"} continue
+        foreach driver [get_pins -quiet -of_objects $side_net -filter "direction == output"] {
+          incr restored [restore_swap [$driver instance]]
         }
       }
     }
