@@ -26,6 +26,8 @@ RTL freeze         both      RTL         -         -         -            -     
 tile route 2       nzc_tile  sign-off    +82.3     0         +22.5 FF     0         0      3,459     ``tile_route_02.rst``
 top route 4        nzc       sign-off    +20.1     0         +8.4 FF      0         0      3,865     ``top_route_04.rst``
 closure 1          both      sign-off    -         -         -            -         0      -         ``closure_01.rst``
+top route 5        nzc       sign-off    +17.1     0         +9.7 FF      0         -      3,901     ``top_route_05.rst``
+release 1.0        both      sign-off    -         -         -            -         0      -         ``release_1_0.rst``
 =================  ========  ==========  ========  ========  ===========  ========  =====  ========  ==========================
 
 The tile placement ran on commit 31494e3, the top placement on the top RTL of commit
@@ -36,4 +38,6 @@ flow's own final report. Top route 3 and its ECO were built from the files of co
 that the stage does not give. The top's place 1 figures rest on the tile's placed
 abstract, and every top figure rests on the SRAM's typical-only view, so they are
 estimates. Tile route 2, top route 4 and closure 1 are one run, ``make signoff`` from a
-clean checkout of commit 4bdd425.
+clean checkout of commit 4bdd425. Top route 5 was built in the working folder and its
+sign-off figures come from ``signoff run --only``, and release 1.0 rebuilt the same
+files from a clean checkout of commit a59fbf7 with the same figures.
