@@ -48,7 +48,7 @@ R3-2).
        pad.
      - bump plan in ``flow/floorplan/top_floorplan.py``, source points in
        ``signoff/nzc_power.toml`` from the top's power-grid step; signoff ir at both
-       levels, 0.40% at the tile and 2.06% at the top in closure 1
+       levels, 0.40% at the tile and 2.07% at the top in release 1.0
    * - DR-4
      - serious
      - outlines sized from the netlist with DFFHQNx1 (0.29 um2) start at 62.6% (tile)
@@ -56,7 +56,7 @@ R3-2).
        are in.
      - outlines are sized from the scan-swapped cell area plus a hold allowance.
      - ``scripts/check_floorplan.py`` in CI measures the tile's utilization after the
-       scan swap (58.9% in closure 1, against 60% within 2%); the top's floorplan
+       scan swap (58.9% in release 1.0, against 60% within 2%); the top's floorplan
        script reports the hub's (59.8%), and the check covers the top's outline, channels, tiles, SRAMs
        and pins
    * - DR-5
@@ -93,7 +93,7 @@ R3-2).
        of the hub would carry 479 signals.
      - horizontal capacity taken as 528; c0r2 is flipped (MX) so that its bus uses the
        r1/r2 channel.
-     - top global route with no overflow on any layer (closure 1); channel loads in
+     - top global route with no overflow on any layer (release 1.0); channel loads in
        the specification
    * - R2-1
      - serious
@@ -144,6 +144,6 @@ R3-2).
        before the flow's own, every tile pin keeps a stage of its own, and the tile
        views carry the edge at which they were made as the pins' max_transition.
      - ``make flat-timing`` (port skew and insertion delay over every register of the
-       channel, setup and hold at SS and FF, the tile-pin slack comparison). Closure 1
-       met it (port skew -34.6 ps at SS) but was built before every tile pin kept a
-       stage, so that part has not yet been through a full run
+       channel, setup and hold at SS and FF, the tile-pin slack comparison). Release
+       1.0, the first full run with a stage at every tile pin, met it (port skew
+       +22.7 ps at SS and -30.6 ps at FF)

@@ -7,12 +7,13 @@ top's own logic, and it is clocked by ``clk`` at 1.0 GHz and ``axi_clk`` at 500 
 Its function, registers and cycle rules are given in the specification
 (*Nyquist-zone converter channel*) and in *Interface*, and are not repeated here.
 
-The figures that depend on a run come from closure 1 (*Runs*), one ``make signoff``
-from a clean checkout of commit 4bdd425, and from the ``make handoff`` that followed it.
-Their tables are generated from that build folder by ``scripts/integration_figures.py``
-and each names the run and the tool that produced it. The outline, pins, macros and
-bumps were first read from earlier runs, as noted where they are given, and are the same
-in the views of closure 1.
+The figures that depend on a run come from release 1.0 (*Runs*), one ``make signoff``
+and one ``make handoff`` from a clean checkout of commit a59fbf7. Their tables are
+generated from that build folder by ``scripts/integration_figures.py`` and each names
+the run and the tool that produced it. The manifest gives the work tree as changed only
+in ``runs/signoff.csv``, which sign-off writes during the run. The outline, pins, macros
+and bumps were first read from earlier runs, as noted where they are given, and are the
+same in the views of release 1.0.
 
 .. include:: integration_figures.rst
    :start-after: .. begin run
@@ -24,7 +25,7 @@ Outline
 The die is the L itself, a polygon in the block's database. The notch at the south-east
 corner is reserved for the DAC core's clock receiver and serializer.
 The vertices below were read from the database of top ECO 3 by
-``scripts/integration_pins.py``, and the final DEF and the LEF abstract of closure 1
+``scripts/integration_pins.py``, and the final DEF and the LEF abstract of release 1.0
 give the same outline.
 
 .. list-table::
@@ -60,7 +61,7 @@ pins, the blockages reach 0.15 um beyond the west and north edges. The pins on t
 notch's edges reach 0.15 um into it.
 
 The macros were placed as follows (top ECO 3, ``scripts/integration_pins.py``). The
-final DEF of closure 1 places them at the same origins and orientations.
+final DEF of release 1.0 places them at the same origins and orientations.
 
 .. list-table::
    :header-rows: 1
@@ -139,7 +140,7 @@ notch's west edge are on M4 or M6, and pins on the north edges are on M3 or M5. 
 group alternates between two layers, the even bits take the first layer named and the
 odd bits the second. Within a group the pins run in increasing bit order in the
 direction given. The positions are pin centres from the database of top ECO 3
-(``scripts/integration_pins.py``), and the LEF abstract of closure 1 has the same
+(``scripts/integration_pins.py``), and the LEF abstract of release 1.0 has the same
 centres, layers and order.
 
 .. list-table::
@@ -205,7 +206,7 @@ Output lanes
 The output pins run in the serializer's lane order, from the south end of the notch's
 west edge round the inner corner and east along the notch's north edge. The order is
 the one that the top's floorplan step records, and the spans are pin centres of top
-ECO 3 (``scripts/integration_pins.py``), the same in closure 1. The bit pitch is about
+ECO 3 (``scripts/integration_pins.py``), the same in release 1.0. The bit pitch is about
 1.0 um on both edges.
 
 .. list-table::
@@ -309,10 +310,10 @@ Tile clock pins
 Each tile has its own tree behind its ``clk`` pin, and its views are characterised with
 a 25 ps edge at that pin. The arrival behind the pin below comes from the tile's own
 sign-off. The sign-off slew check of the top counts the registers' clock pins and not
-the tiles' clock pins, so the slew at each tile's pin is listed on its own. In closure 1
-the pin of ``u_tile4`` read 232.6 ps at TT, because the trim of the top's tree had
-removed its only stage, while the other tile pins read 16.0 to 18.3 ps. The clock tree
-step of the flow now keeps a stage at every tile clock pin.
+the tiles' clock pins, so the slew at each tile's pin is listed on its own. In release
+1.0 every tile clock pin is driven by a delay stage of its own, a ``BUFx8`` in the
+delivered netlist. Closure 1 was built before the clock tree step kept that stage, and
+there the pin of ``u_tile4``, whose only stage the trim had removed, read 232.6 ps at TT.
 
 .. include:: integration_figures.rst
    :start-after: .. begin tileclock
@@ -451,7 +452,7 @@ because it also opens every clock gate (its test enable) and selects the scan in
 every flop. In shift both clocks run at 10 ns.
 
 Chain 37 is clocked by ``axi_clk`` and every other chain by ``clk``. The lengths below
-were counted by shifting through every chain of the final netlists of closure 1.
+were counted by shifting through every chain of the final netlists of release 1.0.
 
 .. include:: integration_figures.rst
    :start-after: .. begin scan
@@ -460,7 +461,7 @@ were counted by shifting through every chain of the final netlists of closure 1.
 Each chain's ``scan_in[n]`` is followed by its ``scan_out[n]``, at a pitch of about
 1.5 um, all on M5 on the north edge. The chains are grouped by tile, the farthest
 tiles first, and ``scan_en`` closes the group (top ECO 3,
-``scripts/integration_pins.py``, the same in closure 1).
+``scripts/integration_pins.py``, the same in release 1.0).
 
 .. list-table::
    :header-rows: 1
@@ -520,7 +521,7 @@ The IR figures assume 16 um pads on a 35 um grid per rail, with the VSS grid off
 17.5 um in x and y from the VDD grid, and no pad over the notch. Each pad feeds the M9
 straps of its net under it, and is modelled as source points every 4 um along those
 straps. The bump plan below is that of the top's floorplan
-(``make top-floorplan``), the same in top route 3 and closure 1.
+(``make top-floorplan``), the same in top route 3 and release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -616,6 +617,9 @@ characterisation.
    * - SDC
      - ``nzc_func.sdc``, ``nzc_shift.sdc``
      - ``nzc_tile_func.sdc``, ``nzc_tile_shift.sdc``
+   * - SDC, resolved
+     - ``nzc_func_resolved.sdc``, ``nzc_shift_resolved.sdc``
+     - ``nzc_tile_func_resolved.sdc``, ``nzc_tile_shift_resolved.sdc``
 
 Each Liberty view is written in a session with that corner alone (SS at 0.63 V and
 100 C, TT at 0.70 V and 25 C, FF), with a 10 ps edge at every input, 4 fF on every
@@ -627,7 +631,19 @@ top's flow and sign-off read, and its SPEF was written with them, so the top and
 tile views agree. Every corner is extracted with the first model of the kit's
 extraction rules, so the three SPEF files of a level differ only in their header.
 
-The files of the hand-off of closure 1 are listed below as its manifest gives them.
+The SDC files named after a mode are the project's constraints. They source the
+sign-off tool's constraint helpers, which pick the register clock pin nearest the mean
+arrival at each corner, so they can be read only where that tool is installed. The
+resolved files need no helper. ``scripts/write_resolved_sdc.tcl`` reads the delivered
+netlist and the SS parasitics of the level, reads its SDC after the tree, and writes
+what the timer holds. Every port delay then counts from one fixed register clock pin
+per clock, chosen at SS. Against the sign-off's clock arrivals of release 1.0 these pins
+lie within 6.3 ps of the mean arrival at every corner and in both modes, the most for
+``clk`` of the top at FF in the functional mode. An integrator who times the block at TT
+or FF with the resolved files therefore counts the port budgets from a point a few
+picoseconds off the block's mean insertion delay.
+
+The files of the hand-off of release 1.0 are listed below as its manifest gives them.
 
 .. include:: integration_figures.rst
    :start-after: .. begin views
@@ -654,33 +670,48 @@ The target then reads every view back in a fresh OpenROAD session per level
 (``make handoff-check``), as the chip would. The check fails on a missing or changed
 file, a manifest entry missing, a LEF, Liberty and netlist that disagree on any pin, a
 cell without a Liberty view at any corner, a warning in the link, a top LEF that blocks
-its notch, a SPEF that leaves a net unannotated, or a name in either SDC that matches
+its notch, a SPEF that leaves a net unannotated, or a name in any SDC that matches
 nothing. Drivers that drive no net
 (the clock tree's dummy loads) and the unused AXI inputs above are listed and left out
-of the SPEF count.
+of the SPEF count. Each resolved SDC is read at SS in a session without the sign-off
+helpers, and must give the same worst setup slack as its source SDC to within 0.1 ps.
+In release 1.0 both gave +17.058 ps in the functional mode and +800.404 ps in shift at
+the top, and +82.295 ps and +6,699.780 ps at the tile.
 
 Open items
 ----------
 
-The block is not signed off. The items below are those of closure 1, and the next
-complete run will replace them.
+The block is not signed off. In release 1.0 the tile passed every check, and the top
+passed every check but the electrical one, whose failed items all stand on the pending
+list, so the top's verdict is open (*Runs*, release 1.0).
 
 .. include:: integration_figures.rst
    :start-after: .. begin signoff
    :end-before: .. end signoff
 
-* The crossings and slack failures came from the sign-off configuration of commit
-  4bdd425, not from the design. A rerun of those checks on the same database with the
-  corrected configuration passed both (*Runs*, closure 1).
-* The clock-pin slew at TT is 114.8 ps on 79 register clock pins of the top, against
-  60 ps, and 232.6 ps at the clock pin of ``u_tile4`` (closure 1). The clock tree step
-  now splits long leaves and keeps a stage at every tile clock pin.
-* In closure 1 one pin is over the Liberty slew limit at SS (``place8074/A``, 321.3 ps
-  against 320 ps), at the end of a 135 um repeater span (*Runs*).
+* At SS the tile input ``u_tile3/feed_data[19]`` sees an 82.8 ps edge against the
+  80 ps at which the tile's views were written, in both modes. The pin is the last
+  wire of a feeder bus from a ``BUFx12f`` repeater that the ECO already runs in SLVT,
+  and a further repeater would change the routing. The top's own slack at this pin is
+  26.1 ps better than the flat run's, the largest difference of any tile input at SS,
+  and the flat run still reads 364.2 ps of setup slack there.
+* At FF six loads of one net of 108 loads, from ``u_delay_buffer.fetch_ptr[0]`` to the
+  read-data select behind a ``BUFx24`` in SLVT, see up to 321.9 ps (``_25431_/B``)
+  against the 320 ps Liberty limit, in both modes. Neither Liberty nor the SDC limits
+  fanout, so placement's repair sized the buffer up instead of splitting the net. The
+  fix is a fanout limit at placement, which moves every later stage.
+* In the delivered top Liberty the ``clk`` pin's min_clock_tree_path exceeds its
+  max_clock_tree_path at TT and FF. For the rising edge they are 377.9 against
+  251.6 ps at TT and 291.0 against 208.4 ps at FF, and 528.6 and 612.2 ps at SS
+  (``nzc_typ.lib``, ``nzc_fast.lib`` and ``nzc_slow.lib`` of release 1.0). The chip's
+  tree must take the block's insertion delay from the tables in *Insertion delay*, not
+  from these attributes. The ``axi_clk`` pin's pair is in order at every corner.
 * Flat timing met setup, hold and port skew in every session. The top's own slack at
-  the tile pins is optimistic against the flat slack, most at the pins of ``u_tile4``,
-  whose clock pin had no stage of its own (*Runs*, closure 1).
-* Both levels' SDC files source the sign-off tool's constraint helpers to reference
-  the port delays to the mean register clock, so they can be read only where that tool
-  is installed.
+  the tile pins is optimistic against the flat slack, by at most 26.1 ps of setup at SS
+  (the pin above) and 31.5 ps of hold at FF (the tiles' ``scan_out`` pins).
+  In closure 1, built before every tile clock pin kept a stage, the largest difference
+  was 75.3 ps of hold at the pins of ``u_tile4``.
+* The source SDC files of both levels can be read only where the sign-off tool is
+  installed. The resolved files count the port delays from pins chosen at SS, as
+  described under *Views*.
 * The SRAM's views are typical only and it has no layout, as described above.

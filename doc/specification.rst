@@ -375,7 +375,7 @@ all 38                           22,775
 =====================  ========  ==============  ============
 
 The lengths are those that ``make scan-sim-tile`` and ``make scan-sim-top`` shifted
-through in closure 1 (*Runs*). They follow from the flop counts of the frozen RTL.
+through in release 1.0 (*Runs*). They follow from the flop counts of the frozen RTL.
 
 The test ports carry data only in shift, where ``scan_in`` and ``scan_out`` have a
 budget of 3.0 ns of the 10 ns shift period at both levels. In the functional mode
@@ -448,11 +448,11 @@ on M5 and M6, and its supply pins are on M6. The top routes signals on M2 to M7,
 its supply pins are the M9 straps of its grid. M7, the one top signal layer above the
 tiles, may carry feeder buses over them.
 
-Figures marked closure 1 come from the run of that name (*Runs*, closure 1). The
+Figures marked release 1.0 come from the run of that name (*Runs*, release 1.0),
+``make signoff`` and ``make handoff`` from a clean checkout of commit a59fbf7. The
 outlines and pins below follow from the frozen RTL and the floorplan scripts, and the
-port budgets from the constraints, so a later build keeps them. The clock-tree steps of the flow have
-changed since closure 1, so a later build will change its clock-tree figures
-(insertion delays, clock buffers and delay stages, clock-pin slew).
+port budgets from the constraints, so a later build keeps them. Closure 1, the earlier
+run of commit 4bdd425, is named only where its history explains a step of the flow.
 
 Sizes
 ~~~~~
@@ -511,7 +511,7 @@ The die follows from the tile, the hub and the channels:
 * the notch is 83.772 x 270.30 um (22,644 um2), 23.0% of the bounding box, and the L
   covers 75,616 um2.
 
-Sign-off reports the bounding box as the die area, and closure 1 met both goals with
+Sign-off reports the bounding box as the die area, and release 1.0 met both goals with
 these outlines: 6,017 against 6,100 um2 for the tile and 98,259 against 100,000 um2
 for the top.
 
@@ -521,7 +521,7 @@ flip-flops include the 1,024 feeder flops and a copy of the coefficient bus, com
 and reset registers for each tile, kept apart so that each drives one tile, and the
 half-band's constant multiplies are carry-save trees so that each stage fits its
 cycle. The tile synthesizes to 24,005 cells, 21,738 of them logic cells. After
-routing, the tile's cells fill 61.3% of its core (closure 1).
+routing, the tile's cells fill 61.3% of its core (release 1.0).
 
 Pins
 ~~~~
@@ -565,7 +565,7 @@ M2, where the rail takes one track in seven, 250 on M4 and 187 on M6), about 528
 the platform's global-route adjustment of 25%. An 11.898 um channel between columns
 has about 760 vertical tracks on M3, M5 and M7. The busiest channel, r1/r2 west of the
 hub, carries two tile buses (352 signals), and the r2/r3 channel west of the hub the
-input stream and one bus (305). The global route of closure 1 had no overflow on any
+input stream and one bus (305). The global route of release 1.0 had no overflow on any
 layer, and no layer was more than 21% used.
 
 Port budgets of the tile
@@ -577,10 +577,10 @@ about 250 um (the floorplan's longest lane route, from ``u_tile0`` to its output
 is 252 um). At about 1 ps/um with repeaters on M5 and M7 that leaves the 0.40 ns for the
 feeder's clock-to-output, the wire and skew. The lane outputs cross the same distance
 to the top's output register and get the remaining 0.45 ns of the cycle for the tile's
-own clock-to-output, so the budget for outside the tile is 0.55 ns. Closure 1 kept both
-values. The tile's own sign-off read +240 ps at its lane outputs at SS, and the flat
-timing of the channel, which puts the routed feeder and lane wires in place of the
-budgets, read +20.1 ps of setup at SS.
+own clock-to-output, so the budget for outside the tile is 0.55 ns. Release 1.0 kept
+both values. The tile's own sign-off read +240 ps at its lane outputs at SS, and the
+flat timing of the channel, which puts the routed feeder and lane wires in place of the
+budgets, read +17.1 ps of setup at SS.
 
 In shift, the scan ports have 3.0 ns and every other port keeps its functional budget.
 
@@ -609,8 +609,9 @@ Every minimum delay is 0. In shift every port has 3.0 ns of the 10 ns period, an
 ``scan_en`` has the shift period in the flow's own constraints. ``rst_n`` and
 ``axi_rst_n`` are asynchronous and each drives only the first stage of its
 synchronizer, so the wire to that stage is held within 1.0 ns with no hold check.
-Closure 1 read +315 ps at the outputs at SS, and the inputs carry the top's least
-hold slack at SS, +20.2 ps.
+In release 1.0 the outputs read +306 ps of setup slack at SS and the inputs at least
++27.2 ps of hold slack at SS (``s_axi_wdata[10]``). The top's least hold slack at SS,
++15.4 ps, is on a scan path inside the hub.
 
 Timing margins
 ~~~~~~~~~~~~~~
@@ -639,11 +640,12 @@ routed tile read +9.9 ps at FF, and the channel's flat timing reads a tile's hol
 6 ps worse than its own, so the tile repairs to 25 ps, which costs about 1,000 more
 hold buffers. The first routed top read hold 12 ps worse than the global-route
 estimates that its repairs see, so it repairs to 20 ps, which leaves about 8 ps after
-routing. In closure 1 the tile read
-+22.5 ps and the top +8.4 ps of hold at FF. The same top read slew up to 38% worse than
+routing. In release 1.0 the tile read
++22.5 ps and the top +9.7 ps of hold at FF. The same top read slew up to 38% worse than
 estimated, more than the 20% slew margin covers, so the top's ECO takes the driver of
-every pin still over its limit one flavour faster. In closure 1 one pin stayed 1.3 ps
-over the 320 ps Liberty limit at SS.
+every pin still over its limit one flavour faster. In release 1.0 the ECO swapped 15
+cells, and seven pins stayed over their limits: one tile input at 82.8 ps against 80 ps
+at SS, and six loads of one net at up to 321.9 ps against the 320 ps Liberty limit at FF.
 
 The slew limits are 320 ps from Liberty on data pins, 80 ps at the tiles' data pins
 (*Tile views*) and 60 ps on register clock pins at TT. The port skew of ``clk`` must
@@ -688,14 +690,21 @@ read 50.2 ps late on the trial route and hung on 86 um of a tree leaf, and the o
 pins were aimed 34.4 ps later. The channel's flat timing of closure 1 put the
 functional port skew at -34.6 ps at SS and -37.6 ps at FF, within the 50 ps.
 
+Release 1.0 keeps a stage at every pin. On its trial route the first round read
+``u_tile3`` 43.3 ps late and ``u_tile4`` 50.3 ps early against an aim of 356.9 ps. The
+buffer ahead of the stage of ``u_tile3`` was removed, and after three rounds every pin
+read between 0 and 16.2 ps late. The channel's flat timing put the functional port skew
+at +22.7 ps at SS and -30.6 ps at FF.
+
 The top's tree uses BUFx4, BUFx8 and BUFx12, and ``axi_clk`` is delayed at its root to
-meet the mean arrival of ``clk``. In closure 1 the mean register clock arrived at
-585 ps at SS at the top (589 ps on ``axi_clk``, after 12 delay buffers at its root)
-and at 304 ps in the tile. Clock-pin slew at TT was 26.6 ps in the tile and 114.8 ps
-at the top, where 79 of 3,887 register clock pins were over 60 ps, because the
-cluster diameter of 20 um turned the tree builder's own cluster sizing off. The flow
-now sets a cluster size of 10 as well and splits every register leaf whose sinks span
-more than 20 um, so these figures will change with the next build.
+meet the mean arrival of ``clk``. A cluster diameter of 20 um alone turns the tree
+builder's own cluster sizing off, so the flow sets a cluster size of 10 as well, and it
+splits every register leaf whose sinks span more than 20 um. In release 1.0 the mean
+register clock arrived at 592 ps at SS at the top (591 ps on ``axi_clk``, after 12
+delay buffers at its root) and at 304 ps in the tile. The top's tree had 49 leaves
+split. Clock-pin slew at TT was 26.6 ps in the tile and 54.6 ps at the top, with none of
+the 3,887 register clock pins over 60 ps. Closure 1, built with the diameter alone,
+read 114.8 ps at the top with 79 pins over.
 
 Power grid and IR drop
 ----------------------
@@ -710,10 +719,12 @@ the M9 straps under the pad (``signoff/nzc_power.toml``, generated by the top's
 power-grid step). The floorplan places 54 VDD and 56 VSS pads, and the VSS pattern is
 offset from the VDD pattern by half a pitch in both directions.
 
-In closure 1 the top's own cells drew 19.2 mW on the workload at TT and the four SRAMs
-34.1 mW by their typical-only view, an estimate, on a hub of 7,569 um2. The static drop
-was 2.06% (VDD) and 1.89% (VSS) at the top, and 0.35% (VDD) and 0.40% (VSS) in the
-tile.
+In release 1.0 the top's own cells drew 20.4 mW on the workload at TT and the four
+SRAMs 22.1 mW by their typical-only view, an estimate, on a hub of 7,569 um2 (sign-off's
+power report by instance). The eight tiles drew the remaining 113.9 mW of the block's
+156.4 mW, 14.2 mW each, more than the tile's own 12.74 mW on its own workload. The
+static drop was 2.07% (VDD) and 1.90% (VSS) at the top, and 0.35% (VDD) and 0.40% (VSS)
+in the tile.
 
 Threshold voltages
 ------------------
@@ -732,15 +743,16 @@ level                      cells counted  RVT %  LVT %  SLVT %  TT leakage uW
 =========================  =============  =====  =====  ======  =============
 ``nzc_tile``, routed       25,352         96.6   3.1    0.3     3.75
 ``nzc_tile``, recovered    25,352         99.6   0.1    0.3     3.06
-``nzc``, routed            27,185         71.9   15.7   12.4    41.93
-``nzc``, recovered         27,185         98.3   1.2    0.5     5.00
+``nzc``, routed            27,267         72.0   15.7   12.3    42.00
+``nzc``, recovered         27,267         98.1   1.1    0.7     5.55
 =========================  =============  =====  =====  ======  =============
 
 Fill, decap and tap cells are not counted, and neither are the top's macros. The leakage
 is OpenSTA's at TT (0.70 V, 25 C) with default signal probabilities, and the top's
 figure is that of its own cells. The four SRAMs add 515.6 uW from their typical-only
-view, an estimate, and the tiles' views carry no leakage. Both recovered rows are the
-delivered databases of the closure run (*Runs*, closure 1): the tile's recovery is a
-stage of its flow, and the top was built on the views of the recovered tile. The repairs
-and the ECO act on the clock tree's timing, so a later build of the top will change its
-rows.
+view, an estimate, and the tiles' views carry no leakage. The rows come from
+``make vt-report-tile`` and ``make vt-report-top`` of release 1.0 (*Runs*,
+release 1.0), and both recovered rows are the databases that it delivered. The tile's
+recovery is a stage of its flow, and the top was built on the views of the recovered
+tile. The repairs and the ECO act on the clock tree's timing, so a later build of the
+top changes its rows.
