@@ -25,6 +25,11 @@ seven pins over their slew limits, each behind a driver that already runs in SLV
    fail slew/func/FF: 6 pins over; worst _25431_/B 0.3219 ns (at most 0.32), _25240_/A2 0.3218 ns (at most 0.32)
    SIGNOFF OPEN nzc (not signed off): 27 passed; open: electrical
 
+After the run, ``signoff run --release`` on the same build folder, with its own output
+folder, applied the release bars: ``SIGNOFF PASS nzc_tile: 27 passed`` and
+``SIGNOFF FAIL nzc (not signed off): 28 passed; failed: electrical``, the same seven
+pins, since no item may stay open there.
+
 The first is the last wire of a feeder bus to a tile data pin, whose limit of 80 ps
 comes from the tile's views. The other six are loads of one net of 108 loads behind a
 BUFx24, which placement's repair sized up instead of splitting, since nothing limits

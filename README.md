@@ -28,6 +28,8 @@ a clean checkout with an empty build folder, 7,723 s and 406 s, both exiting 0
   and six loads of one 108-load net read up to 321.9 ps at FF against 320. Both stand
   in `signoff/pending`. `make signoff` exits 0 because `signoff` does for a verdict
   whose only misses are pending rows.
+- Under `signoff run --release` on the same build, `nzc_tile` passes (27 checks) and
+  `nzc` fails on electrical alone (28 checks passed), since no item may stay open there.
 - Every own check of `make signoff` passed, and the hand-off read back with no failure
   at either level.
 
