@@ -83,6 +83,7 @@ handoff:
 	for view in lef $(HANDOFF_CORNERS); do \
 	  VIEW=$$view TOP_ODB=$(abspath $(TOP_ECO_RESULTS))/6_final.odb VIEWS_DIR=$(abspath $(HANDOFF))/nzc \
 	  VIEWS_SDC=$(abspath constraints/nzc_views.sdc) TILE_VIEWS=$(abspath $(HANDOFF))/nzc_tile PLATFORM_DIR=$(ASAP7_DIR) \
+	  PYTHON=$(PYTHON) PROJECT_ROOT=$(CURDIR) \
 	  openroad -no_init -threads $(HANDOFF_THREADS) -exit flow/nzc/views.tcl > $(HANDOFF)/nzc/views_$$view.log 2>&1 \
 	  || { tail -20 $(HANDOFF)/nzc/views_$$view.log; exit 1; }; \
 	done

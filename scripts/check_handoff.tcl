@@ -89,6 +89,49 @@ if {[info exists ::env(CHECK_SDC)]} {
   exit [expr {[llength $failures] != 0}]
 }
 
+# Clock insertion delay of this level at one corner, in a session that the check below
+# starts for it. The clocks are made on the view's clock pins with the edge at which the
+# view was written, and no driver or derate, as in the session that wrote the view.
+if {[info exists ::env(CHECK_LATENCY_CORNER)]} {
+  set corner $::env(CHECK_LATENCY_CORNER)
+  set process [dict get {slow SS typ TT fast FF} $corner]
+  foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*VT_${process}_nldm_2\[12\]*.lib*]] {
+    read_liberty $lib
+  }
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach vt {R L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  if {$level eq "nzc"} {
+    read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
+    read_liberty $handoff/nzc_tile/nzc_tile_$corner.lib
+    read_lef $platform/lef/fakeregfile_128x64.lef
+    read_lef $handoff/nzc_tile/nzc_tile.lef
+  }
+  read_verilog $::env(CHECK_NETLIST)
+  link_design $level
+  read_spef $::env(CHECK_SPEF)
+  foreach pin $::env(CHECK_CLOCK_PINS) {
+    create_clock -name $pin -period 1000 [get_ports $pin]
+    set_input_transition $::env(CHECK_CLOCK_EDGE) [get_ports $pin]
+  }
+  set_propagated_clock [all_clocks]
+  sta::redirect_string_begin
+  report_clock_latency -include_internal_latency -digits 3
+  set text [sta::redirect_string_end]
+  puts $text
+  set clock ""
+  set edges ""
+  foreach line [split $text "\n"] {
+    if {[regexp {^Clock (\S+)} $line -> clock]} { set edges "" }
+    if {[regexp {^(rise|fall) -> (rise|fall)\s*$} $line -> from to]} { set edges "$from $to" }
+    if {$clock ne "" && $edges ne "" && [regexp {^\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+latency\s*$} $line -> early late]} {
+      puts "check_handoff: latency $clock $edges $early $late"
+    }
+  }
+  exit 0
+}
+
 # manifest
 set expected [list [list lef -] [list gds -] [list verilog -] [list sdc func] [list sdc shift] \
   [list resolved_sdc func] [list resolved_sdc shift]]
@@ -463,6 +506,102 @@ foreach corner $corners {
   } else {
     pass "spef $corner: every net annotated, $no_net drivers of no net and [llength $unloaded] unloaded ports left out"
     if {$unloaded ne ""} { puts "check_handoff: note unloaded ports: [lsort -dictionary $unloaded]" }
+  }
+}
+
+# Clock insertion delay of each view against the routed design at its corner, each
+# corner in a session of its own. The tile's own tree counts through its clock tree
+# paths. 5 ps is about 1% of the insertion delay: the two
+# figures come from the same netlist and extraction, so they differ by SPEF rounding
+# alone, while a dropped tile tree, a corner mix-up or a derate moves them by 15 ps or more.
+proc clock_tree_paths {file} {
+  set paths {}
+  set pin ""
+  set side ""
+  foreach line [read_lines $file] {
+    if {[regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)} $line -> pin]} { set side "" }
+    if {[regexp {^\s*timing\s*\(\s*\)} $line]} { set side "" }
+    regexp {timing_sense\s*:\s*(\w+)\s*;} $line -> sense
+    regexp {timing_type\s*:\s*(min|max)_clock_tree_path\s*;} $line -> side
+    regexp {^\s*cell_(rise|fall)} $line -> table
+    if {$side ne "" && [regexp {values\(\s*"\s*(-?[0-9.eE+-]+)\s*"\s*\)} $line -> value]} {
+      set to $table
+      set from [expr {$sense eq "negative_unate" ? [dict get {rise fall fall rise} $to] : $to}]
+      dict set paths $pin "$from $to" $side $value
+    }
+  }
+  return $paths
+}
+
+set clock_edge [dict get {nzc 10 nzc_tile 25} $level]
+set latency_tolerance 5.0
+set view_paths {}
+foreach corner $corners {
+  set own_lib [view [list lib $corner]]
+  if {$own_lib eq ""} { continue }
+  set paths [clock_tree_paths $own_lib]
+  if {![dict size $paths]} {
+    fail "clock $corner: $own_lib has no clock tree path"
+    continue
+  }
+  dict set view_paths $corner $paths
+}
+set clock_pins [lsort -unique [concat {*}[lmap {corner paths} $view_paths { dict keys $paths }]]]
+foreach corner [dict keys $view_paths] {
+  if {[view {verilog -}] eq "" || [view [list spef $corner]] eq ""} { continue }
+  set log $handoff/check_${level}_latency_$corner.log
+  set ::env(CHECK_LATENCY_CORNER) $corner
+  set ::env(CHECK_NETLIST) [view {verilog -}]
+  set ::env(CHECK_SPEF) [view [list spef $corner]]
+  set ::env(CHECK_CLOCK_PINS) $clock_pins
+  set ::env(CHECK_CLOCK_EDGE) $clock_edge
+  set status [catch {
+    exec timeout 1800 openroad -no_init -threads [ord::thread_count] -exit $::check_script > $log 2>@1
+  } message]
+  unset ::env(CHECK_LATENCY_CORNER) ::env(CHECK_NETLIST) ::env(CHECK_SPEF) ::env(CHECK_CLOCK_PINS) ::env(CHECK_CLOCK_EDGE)
+  set routed {}
+  foreach line [read_lines $log] {
+    if {[regexp {^check_handoff: latency (\S+) (rise|fall) (rise|fall) (\S+) (\S+)$} $line -> clock from to early late]} {
+      dict set routed $clock "$from $to" [dict create min $early max $late]
+    }
+  }
+  if {$status || ![dict size $routed]} {
+    fail "clock $corner: latency session ended with '$message' and [dict size $routed] clocks, see $log"
+    continue
+  }
+
+  set before [llength $failures]
+  set figures {}
+  dict for {pin edges} [dict get $view_paths $corner] {
+    dict for {edge sides} $edges {
+      if {![dict exists $sides min] || ![dict exists $sides max]} {
+        fail "clock $corner: $pin ($edge) lacks a min or a max clock tree path"
+        continue
+      }
+      set view_min [dict get $sides min]
+      set view_max [dict get $sides max]
+      if {$view_min > $view_max} {
+        fail "clock $corner: $pin ($edge) min_clock_tree_path [format %.2f $view_min] ps exceeds max_clock_tree_path [format %.2f $view_max] ps"
+      }
+      if {![dict exists $routed $pin $edge]} {
+        fail "clock $corner: no routed latency of $pin ($edge)"
+        continue
+      }
+      foreach side {min max} view_value [list $view_min $view_max] {
+        set routed_value [dict get $routed $pin $edge $side]
+        if {abs($view_value - $routed_value) > $latency_tolerance} {
+          fail "clock $corner: $pin ($edge) ${side}_clock_tree_path [format %.2f $view_value] ps,\
+            routed [format %.2f $routed_value] ps, more than $latency_tolerance ps apart"
+        }
+      }
+      if {[lindex $edge 0] eq "rise"} {
+        lappend figures [format "%s %.2f to %.2f ps (routed %.2f to %.2f)" $pin $view_min $view_max \
+                           [dict get $routed $pin $edge min] [dict get $routed $pin $edge max]]
+      }
+    }
+  }
+  if {[llength $failures] == $before} {
+    pass "clock $corner: clock tree paths within $latency_tolerance ps of the routed insertion delay, [join $figures {, }]"
   }
 }
 

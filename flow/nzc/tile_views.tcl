@@ -19,11 +19,13 @@ read_db $::env(TILE_ODB)
 source $::env(ASAP7_DIR)/setRC.tcl
 
 # The view carries no port driver, which write_timing_model would fold into every arc
-# from clk, and no derate, which the top applies to the tile as to any cell. The clock
-# pin gets the edge that the top's tree gives it (24 ps at SS on the routed top).
+# from clk, and its delay arcs no derate, which the top applies to the tile as to any
+# cell. The clock pin gets the edge that the top's tree gives it (24 ps at SS on the
+# routed top).
 create_clock -name clk -period 1000 [get_ports clk]
 set_propagated_clock [all_clocks]
 set clock_edge 25
+set clock_edge_fast 10
 set data_edge_fast 10
 set data_edge_slow $::env(TILE_PIN_EDGE)
 set data_inputs [lsearch -all -inline -not -exact [all_inputs] [get_ports clk]]
@@ -54,6 +56,75 @@ set_input_transition $data_edge_slow $data_inputs
 write_timing_model -library_name nzc_tile_$view -cell_name nzc_tile $out/nzc_tile_${view}_slow_edge.lib
 set_input_transition $data_edge_fast $data_inputs
 write_timing_model -library_name nzc_tile_$view -cell_name nzc_tile $out/nzc_tile_${view}_fast_edge.lib
+
+# write_timing_model gives each output one arc, from the latest path, which the top would
+# also take as the earliest. The earliest and latest arrival at each output are written out,
+# and the merge adds an early arc that is shorter by the difference. The earliest is taken
+# at a fast clock edge, the latest at the edge of the model.
+proc output_arrivals {side} {
+  sta::worst_slack_cmd max
+  set arrivals {}
+  foreach port [all_outputs] {
+    set vertex [lindex [[sta::get_port_pin $port] vertices] 0]
+    foreach transition {rise fall} {
+      set path [sta::vertex_worst_arrival_path_rf $vertex $transition $side]
+      if {$path ne "NULL"} { dict set arrivals [get_full_name $port] $transition [sta::time_sta_ui [$path arrival]] }
+    }
+  }
+  return $arrivals
+}
+set late [output_arrivals max]
+set_input_transition $clock_edge_fast [get_ports clk]
+set early [output_arrivals min]
+set_input_transition $clock_edge [get_ports clk]
+set channel [open $out/nzc_tile_${view}_early.tsv w]
+puts $channel [join {pin transition early_ps late_ps} \t]
+dict for {pin times} $late {
+  dict for {transition time} $times {
+    if {![dict exists $early $pin $transition]} { error "tile_views: no early arrival at $pin ($transition)" }
+    puts $channel [join [list $pin $transition [format %.5f [dict get $early $pin $transition]] [format %.5f $time]] \t]
+  }
+}
+close $channel
+
+# The top applies no derate to a check arc, while the flat design derates the tile's own
+# clock tree and data paths on either side of every check, so the hold constraints from the
+# models are optimistic by up to 21 ps at SS. write_timing_model drops the session's
+# derates, so each hold constraint is measured as the slack from a zero input delay at the
+# fast edge, once plain, which the merge matches against the model, and once with the
+# functional derates, which the merge puts in the view. Setup is left as the model has it:
+# its slow edge already covers the derates at every pin but a few, and derating it as well
+# would cost the top 12 ps of setup at the tile pins.
+proc hold_constraints {} {
+  global data_inputs
+  sta::worst_slack_cmd max
+  set found {}
+  foreach port $data_inputs {
+    foreach transition {rise fall} {
+      set slack [get_property $port slack_min_$transition]
+      if {$slack ne "INF"} { dict set found [get_full_name $port] $transition [expr {-$slack}] }
+    }
+  }
+  return $found
+}
+set_input_delay 0 -clock clk $data_inputs
+set_input_transition $data_edge_fast $data_inputs
+set plain [hold_constraints]
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+set derated [hold_constraints]
+set channel [open $out/nzc_tile_${view}_checks.tsv w]
+puts $channel [join {pin check transition plain_ps derated_ps} \t]
+dict for {pin transitions} $plain {
+  dict for {transition value} $transitions {
+    puts $channel [join [list $pin hold $transition [format %.5f $value] [format %.5f [dict get $derated $pin $transition]]] \t]
+  }
+}
+close $channel
+
 exec $::env(PYTHON) $::env(PROJECT_ROOT)/flow/scripts/merge_view_edges.py \
   $out/nzc_tile_${view}_slow_edge.lib $out/nzc_tile_${view}_fast_edge.lib $data_edge_slow \
-  $out/nzc_tile_$view.lib --clock clk --supply VDD --supply VSS >@ stdout
+  $out/nzc_tile_$view.lib --early $out/nzc_tile_${view}_early.tsv --checks $out/nzc_tile_${view}_checks.tsv \
+  --clock clk --supply VDD --supply VSS >@ stdout

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-"""Merge two timing views of one block, written by write_timing_model from the same
-database and corner with different input edges, into the view that the parent reads.
+"""Merge the timing views of one block, written by write_timing_model from the same
+database and corner, into the view that the parent reads.
 
 write_timing_model gives each input pin scalar setup and hold constraints, computed at
 the input transition that its session sets. A slower edge at the pin delays the data
@@ -11,11 +11,28 @@ pessimistic for any edge up to the slow one. It gives each data input the slow e
 its max_transition, so that the parent's repair and its slew check hold the drivers of
 the block's pins to the edge at which the view was made.
 
-The two files must be equal line for line apart from their numbers, and the merge
-fails otherwise.
+The parent derates the block's delay arcs as those of any cell, but not its check arcs,
+so the constraints must carry the derates of the block's own paths, which
+write_timing_model leaves out. With --checks, a table of constraints measured plain and
+with the derates (pin, check, transition, plain_ps, derated_ps), every constraint of a
+check that the table lists must be in it, its plain value must match the view's within
+0.05 ps, and the derated one replaces it.
+
+write_timing_model gives each output a single arc from the latest path, which the parent
+would also take for the earliest. With --early, a table of the earliest and latest
+arrival at each output (pin, transition, early_ps, late_ps), a second arc is added to
+each clocked output, with the delay tables shortened by the difference. The parent's
+timer keeps the larger of two parallel arcs for setup and the smaller for hold. The
+second arc carries an sdf_cond, without which OpenSTA merges it into the first.
+
+The views must be equal line for line apart from their numbers, and the merge fails
+otherwise.
+
+A view written at one edge only is given as both views, with MAX_TRANSITION "-", which
+leaves the input pins as they are.
 
 Usage: merge_view_edges.py SLOW_EDGE_LIB FAST_EDGE_LIB MAX_TRANSITION OUT_LIB
-       [--clock PIN ...] [--supply PIN ...]
+       [--early TSV] [--checks TSV] [--clock PIN ...] [--supply PIN ...]
 """
 
 import argparse
@@ -23,13 +40,91 @@ import re
 import sys
 
 NUMBER = re.compile(r"-?\d+(?:\.\d+)?(?:[eE][-+]?\d+)?")
+VALUES = re.compile(r'values\(\s*"([^"]*)"\s*\)')
+EARLY_CONDITION = "early"
+CHECK_TOLERANCE = 0.05
 
 
 def skeleton(line):
     return NUMBER.sub("#", line)
 
 
-def merge(slow_lines, fast_lines, max_transition, clocks, supplies=()):
+def read_early(path):
+    table = {}
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    if not lines or lines[0].split("\t") != ["pin", "transition", "early_ps", "late_ps"]:
+        raise SystemExit(f"merge_view_edges: {path} has no table header")
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split("\t")
+        try:
+            pin, transition, early, late = fields
+            early, late = float(early), float(late)
+        except ValueError:
+            raise SystemExit(f"merge_view_edges: {path} line {number} unparsed: {line}")
+        if transition not in ("rise", "fall") or early > late:
+            raise SystemExit(f"merge_view_edges: {path} line {number} is not an early and a late arrival: {line}")
+        table[(pin, transition)] = early - late
+    if not table:
+        raise SystemExit(f"merge_view_edges: {path} lists no output")
+    return table
+
+
+def read_checks(path):
+    table = {}
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    if not lines or lines[0].split("\t") != ["pin", "check", "transition", "plain_ps", "derated_ps"]:
+        raise SystemExit(f"merge_view_edges: {path} has no table header")
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split("\t")
+        try:
+            pin, check, transition, plain, derated = fields
+            table[(pin, check, transition)] = (float(plain), float(derated))
+        except ValueError:
+            raise SystemExit(f"merge_view_edges: {path} line {number} unparsed: {line}")
+        if check not in ("setup", "hold") or transition not in ("rise", "fall"):
+            raise SystemExit(f"merge_view_edges: {path} line {number} unparsed: {line}")
+    if not table:
+        raise SystemExit(f"merge_view_edges: {path} lists no constraint")
+    return table
+
+
+def derated_line(line, key, checks):
+    if key not in checks:
+        raise SystemExit(f"merge_view_edges: no measured constraint for {' '.join(key)}")
+    plain, derated = checks[key]
+    match = VALUES.search(line)
+    numbers = match.group(1).split(",") if match else []
+    if len(numbers) != 1:
+        raise SystemExit(f"merge_view_edges: {' '.join(key)} is not a scalar: {line.strip()}")
+    if abs(float(numbers[0]) - plain) > CHECK_TOLERANCE:
+        raise SystemExit(f"merge_view_edges: {' '.join(key)} is {float(numbers[0]):.3f} ps in the view, "
+                         f"measured {plain:.3f} ps")
+    return VALUES.sub(f'values("{derated:.5f}")', line)
+
+
+def early_group(lines, pin, early):
+    """The timing group in lines, with its delay tables moved by the early offsets."""
+    out = []
+    table = None
+    for line in lines:
+        text = line.strip()
+        match = re.match(r"(cell_rise|cell_fall|rise_transition|fall_transition)\b", text)
+        if match:
+            table = match.group(1)
+        if table in ("cell_rise", "cell_fall") and VALUES.search(text):
+            offset = early[(pin, "rise" if table == "cell_rise" else "fall")]
+            numbers = [float(value) + offset for value in VALUES.search(text).group(1).split(",")]
+            line = VALUES.sub('values("' + ",".join(f"{value:.5f}" for value in numbers) + '")', line)
+        out.append(line)
+        if re.match(r"timing_type\s*:", text):
+            indent = line[:len(line) - len(line.lstrip())]
+            out.append(f'{indent}sdf_cond : "{EARLY_CONDITION}";\n')
+    return out
+
+
+def merge(slow_lines, fast_lines, max_transition, clocks, supplies=(), early=None, checks=None):
     if len(slow_lines) != len(fast_lines):
         raise SystemExit(f"merge_view_edges: the views differ in length "
                          f"({len(slow_lines)} and {len(fast_lines)} lines)")
@@ -40,7 +135,11 @@ def merge(slow_lines, fast_lines, max_transition, clocks, supplies=()):
     depth = 0
     pin_depth = None
     timing_depth = None
-    counts = {"setup": 0, "hold": 0, "pins": 0}
+    group = None
+    checked = {check for _, check, _ in checks} if checks else set()
+    table = None
+    counts = {"setup": 0, "hold": 0, "pins": 0, "early": 0, "derated": 0}
+    early_pins = set()
     for number, (slow, fast) in enumerate(zip(slow_lines, fast_lines), 1):
         if skeleton(slow) != skeleton(fast):
             raise SystemExit(f"merge_view_edges: line {number} differs beyond its numbers:\n"
@@ -54,33 +153,60 @@ def merge(slow_lines, fast_lines, max_transition, clocks, supplies=()):
         if text.startswith("timing()") or text.startswith("timing ()"):
             timing_depth = depth
             timing_type = None
+            group = []
         match = re.match(r"timing_type\s*:\s*(\w+)\s*;", text)
         if match:
             timing_type = match.group(1)
+        match = re.match(r"(rise|fall)_constraint\b", text)
+        if match:
+            table = match.group(1)
         line = slow
         if timing_type is not None and text.startswith("values("):
+            check = None
             if timing_type.startswith("hold"):
                 line = fast
-                counts["hold"] += 1
+                check = "hold"
             elif timing_type.startswith("setup"):
-                counts["setup"] += 1
+                check = "setup"
+            if check:
+                counts[check] += 1
+                if checks is not None and check in checked:
+                    line = derated_line(line, (pin, check, table), checks)
+                    counts["derated"] += 1
         out.append(line)
+        if group is not None:
+            group.append(line)
         match = re.match(r"direction\s*:\s*(\w+)\s*;", text)
         if match and pin is not None:
             direction = match.group(1)
-            if direction == "input" and pin not in clocks and pin not in supplies:
+            if (max_transition is not None and direction == "input"
+                    and pin not in clocks and pin not in supplies):
                 indent = slow[:len(slow) - len(slow.lstrip())]
                 out.append(f"{indent}max_transition : {max_transition:.5f};\n")
                 counts["pins"] += 1
         depth += slow.count("{") - slow.count("}")
         if timing_depth is not None and depth <= timing_depth:
+            if (early is not None and direction == "output"
+                    and timing_type in ("rising_edge", "falling_edge")):
+                if (pin, "rise") not in early or (pin, "fall") not in early:
+                    raise SystemExit(f"merge_view_edges: no early arrival for output {pin}")
+                out.extend(early_group(group, pin, early))
+                counts["early"] += 1
+                early_pins.add(pin)
             timing_depth = None
             timing_type = None
+            table = None
+            group = None
         if pin_depth is not None and depth <= pin_depth:
             pin_depth = None
             pin = None
     if depth != 0:
         raise SystemExit("merge_view_edges: unbalanced braces")
+    if early is not None:
+        unused = sorted({pin for pin, _ in early} - early_pins)
+        if unused:
+            raise SystemExit(f"merge_view_edges: {len(unused)} outputs of the early table have no "
+                             f"clocked arc in the view, first {unused[0]}")
     return out, counts
 
 
@@ -88,8 +214,10 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.split("\n\n")[0])
     parser.add_argument("slow_lib")
     parser.add_argument("fast_lib")
-    parser.add_argument("max_transition", type=float)
+    parser.add_argument("max_transition", type=lambda text: None if text == "-" else float(text))
     parser.add_argument("out_lib")
+    parser.add_argument("--early")
+    parser.add_argument("--checks")
     parser.add_argument("--clock", action="append", default=[])
     parser.add_argument("--supply", action="append", default=[])
     args = parser.parse_args()
@@ -97,16 +225,23 @@ def main():
         slow = handle.readlines()
     with open(args.fast_lib) as handle:
         fast = handle.readlines()
-    out, counts = merge(slow, fast, args.max_transition, set(args.clock), set(args.supply))
-    if counts["setup"] == 0 or counts["hold"] == 0 or counts["pins"] == 0:
+    early = read_early(args.early) if args.early else None
+    checks = read_checks(args.checks) if args.checks else None
+    out, counts = merge(slow, fast, args.max_transition, set(args.clock), set(args.supply), early, checks)
+    if (counts["setup"] == 0 or counts["hold"] == 0 or (args.max_transition is not None and counts["pins"] == 0)
+            or (early and counts["early"] == 0)):
         raise SystemExit(f"merge_view_edges: nothing to merge ({counts})")
+    edge = "as written" if args.max_transition is None else f"{args.max_transition:g}"
     header = (f"/* Generated by merge_view_edges.py from {args.slow_lib} (setup, input edge "
-              f"{args.max_transition:g}) and {args.fast_lib} (hold). */\n")
+              f"{edge}) and {args.fast_lib} (hold)"
+              + (f", early output arcs from {args.early}" if args.early else "")
+              + (f", derated constraints from {args.checks}" if args.checks else "") + ". */\n")
     with open(args.out_lib, "w") as handle:
         handle.write(header)
         handle.writelines(out)
     print(f"merge_view_edges: {counts['setup']} setup and {counts['hold']} hold values, "
-          f"max_transition {args.max_transition:g} on {counts['pins']} input pins")
+          f"max_transition {edge} on {counts['pins']} input pins, "
+          f"{counts['early']} early output arcs, {counts['derated']} derated constraints")
 
 
 if __name__ == "__main__":
