@@ -45,7 +45,7 @@ ci: model-test function-tile function-top xcheck early-tile tile-floorplan-check
 # Every level to GDS, the sign-off of each level, then the project's own checks. Every
 # step runs even after a failure, and the target fails if any step failed.
 SIGNOFF_STEPS := xcheck scan-sim-tile scan-sim-top func-proof-tile func-proof-top \
-                 vt-report-tile vt-report-top flat-timing
+                 vt-report-tile vt-report-top flat-timing clock-slew
 
 signoff: tile-eco top-eco
 	status=0; \

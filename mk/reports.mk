@@ -5,7 +5,7 @@ SRAM_TYP_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
 TILE_REPORT_ODB = $(firstword $(wildcard $(TILE_ECO_ODB) $(TILE_FINAL_ODB)) $(TILE_PLACED_ODB))
 TOP_REPORT_ODB = $(firstword $(wildcard $(TOP_ECO_ODB) $(TOP_FINAL_ODB)) $(TOP_PLACED_ODB))
 
-.PHONY: vt-report-tile vt-report-top flat-timing leakage-trial
+.PHONY: vt-report-tile vt-report-top flat-timing clock-slew leakage-trial
 
 # the routed tile and, once it exists, the delivered tile after its leakage recovery
 vt-report-tile:
@@ -68,6 +68,28 @@ flat-timing: $(if $(filter placed,$(FLAT_STAGE)),$(FLAT_TOP_NETLIST) $(FLAT_TILE
 	  sta -no_init -exit scripts/tile_pin_compare.tcl > $(FLAT_DIR)/$${mode}_$${corner}_tile_pins.log 2>&1 || status=1; \
 	  grep '^flat_timing:' $(FLAT_DIR)/$${mode}_$${corner}_tile_pins.log || tail -5 $(FLAT_DIR)/$${mode}_$${corner}_tile_pins.log; \
 	done; done; \
+	exit $$status
+
+# Slew at every pin of the top's clock trees on the final netlist and the sign-off's SPEF
+# of each corner, judged at TT. The SRAM has a typical view only, which the SS and FF
+# sessions use as well. CLOCK_SLEW_PLANT names a Tcl fragment that every session sources
+# after the constraints, to see the check fail.
+CLOCK_SLEW_DIR ?= $(REPORTS)/clock_slew
+CLOCK_SLEW_NETLIST ?= $(firstword $(wildcard $(TOP_ECO_RESULTS)/6_final.v) $(TOP_RESULTS)/6_final.v)
+CLOCK_SLEW_SPEF_DIR ?= $(BUILD)/signoff/nzc/parasitics
+CLOCK_SLEW_VIEWS ?= $(TOP_VIEWS)
+
+clock-slew:
+	@mkdir -p $(CLOCK_SLEW_DIR)
+	rm -f $(CLOCK_SLEW_DIR)/*.tsv
+	status=0; \
+	for pair in SS:slow FF:fast TT:typ; do corner=$${pair%:*}; view=$${pair#*:}; \
+	  CLOCK_SLEW_CORNER=$$corner CLOCK_SLEW_DIR=$(CLOCK_SLEW_DIR) CLOCK_SLEW_NETLIST=$(CLOCK_SLEW_NETLIST) \
+	  CLOCK_SLEW_SPEF=$(CLOCK_SLEW_SPEF_DIR)/$$corner.spef CLOCK_SLEW_TILE_VIEW=$(CLOCK_SLEW_VIEWS)/nzc_tile_$$view.lib \
+	  CLOCK_SLEW_PLANT=$(CLOCK_SLEW_PLANT) \
+	  sta -no_init -exit scripts/clock_slew.tcl > $(CLOCK_SLEW_DIR)/$$corner.log 2>&1 || status=1; \
+	  grep '^clock_slew:' $(CLOCK_SLEW_DIR)/$$corner.log || tail -5 $(CLOCK_SLEW_DIR)/$$corner.log; \
+	done; \
 	exit $$status
 
 # trial of the leakage recovery on the placed databases, with the functional constraints
