@@ -43,10 +43,19 @@ TILE_GDS ?= $(TILE_SOURCE)/6_final.gds
 # of route 3, which had no such limit, brought 213 ps (median) and up to 706 ps at SS.
 TILE_PIN_EDGE ?= 80
 
+# The flow repairs the drivers of tile data pins to a faster edge than the views allow,
+# from copies of the slow and fast views with that max_transition. Release 1.0 repaired
+# them to 64 ps on global-route estimates (80 ps less the 20% slew margin) and read up to
+# 82.8 ps after detailed routing (u_tile3/feed_data[19], 88 um of M4 and M5 from its
+# repeater), 1.29 times the target. At 60 ps the repairs aim at 48 ps, which the same
+# ratio puts at 62 ps routed, under the 70 ps that leaves a margin to the views' 80 ps.
+TILE_PIN_REPAIR_EDGE ?= 60
+TILE_FLOW_VIEW_FILES := $(addprefix $(TOP_VIEWS)/,nzc_tile_flow_slow.lib nzc_tile_flow_fast.lib)
+
 # inputs of each stage
 TOP_RTL := $(filter-out rtl/nzc_tile.sv,$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/nzc.json"))["files"]))'))
 TOP_SYNTH_INPUTS := $(TOP_RTL) designs/nzc.json constraints/nzc_func.sdc flow/nzc/flow.sdc \
-                    flow/nzc/config.mk flow/nzc/layer_rc.tcl flow/scripts/scan_swap.tcl $(TILE_VIEW_FILES)
+                    flow/nzc/config.mk flow/nzc/layer_rc.tcl flow/scripts/scan_swap.tcl $(TILE_VIEW_FILES) $(TILE_FLOW_VIEW_FILES)
 TOP_FLOORPLAN_INPUTS := flow/floorplan/top_floorplan.py flow/nzc/floorplan.tcl flow/nzc/macros.tcl flow/nzc/blockages.tcl \
                         flow/nzc/pdn.tcl flow/nzc/post_pdn.tcl flow/scripts/check_grid.tcl
 TOP_PLACE_INPUTS := flow/nzc/global_place.tcl flow/scripts/scan_stitch.tcl
@@ -81,7 +90,7 @@ $(TOP_STAMPS)/views.hash: FORCE $(if $(filter $(TILE_ECO_RESULTS)/6_final.odb,$(
 	@test -f $(TILE_VIEW_ODB) || { echo "$(TILE_VIEW_ODB) is missing"; exit 1; }
 	$(call top_hash,$(TILE_VIEW_ODB) flow/nzc/tile_views.tcl flow/scripts/merge_view_edges.py,$(TILE_PIN_EDGE))
 
-$(TOP_STAMPS)/synth.hash: FORCE $(TILE_VIEW_FILES)
+$(TOP_STAMPS)/synth.hash: FORCE $(TILE_VIEW_FILES) $(TILE_FLOW_VIEW_FILES)
 	$(call top_hash,$(TOP_SYNTH_INPUTS),$(TOP_DONT_USE))
 
 $(TOP_STAMPS)/floorplan.hash: FORCE
@@ -111,6 +120,12 @@ $(TILE_VIEW_FILES) &: $(TOP_STAMPS)/views.hash
 	  openroad -no_init -exit flow/nzc/tile_views.tcl > $(TOP_VIEWS)/tile_views_$$corner.log 2>&1 \
 	  || { tail -20 $(TOP_VIEWS)/tile_views_$$corner.log; exit 1; }; \
 	done
+
+$(TOP_VIEWS)/nzc_tile_flow_%.lib: $(TOP_VIEWS)/nzc_tile_%.lib
+	sed -E 's/max_transition : [0-9.]+;/max_transition : $(TILE_PIN_REPAIR_EDGE).00000;/' $< > $@.tmp
+	test "$$(grep -c 'max_transition : $(TILE_PIN_REPAIR_EDGE).00000;' $@.tmp)" = "$$(grep -c 'max_transition' $<)"
+	test "$$(grep -c 'max_transition' $<)" -gt 100
+	mv $@.tmp $@
 
 # The GDS must come from the same tile run as the views, so it is copied only with them.
 $(TOP_VIEWS)/nzc_tile.gds: $(TOP_STAMPS)/views.hash

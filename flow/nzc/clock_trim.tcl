@@ -53,30 +53,40 @@ proc earlier_move {block name} {
   }
   if {$driver eq "" || [llength [$net getBTerms]]} { return "" }
   if {![string match BUF* [[$driver getMaster] getName]]} { return "" }
-  if {$loads == 1} { return [list remove $driver] }
   set upstream [[$driver findITerm A] getNet]
   if {$upstream eq "NULL"} { return "" }
+
+  # Either move puts the stage on the upstream net, which must not bring back a tree wire
+  # longer than the 70 um that the tree's repair allows.
+  set feed ""
+  foreach iterm [$upstream getITerms] {
+    if {[$iterm isOutputSignal]} { set feed $iterm }
+  }
+  if {$feed eq ""} { return "" }
+  lassign [$feed getAvgXY] found x0 y0
+  lassign [[$stage findITerm A] getAvgXY] found x1 y1
+  set units [[ord::get_db_tech] getDbUnitsPerMicron]
+  if {abs($x1 - $x0) + abs($y1 - $y0) > 70 * $units} { return "" }
+
+  if {$loads == 1} { return [list remove $driver] }
   return [list refeed $stage $net $upstream]
 }
 
-# Stages change through the resizer and the timer's own netlist edits, so that the
-# estimated parasitics stay consistent with the netlist (stages destroyed in the database
-# left EST-0104 at the flow's next repair). remove_buffers with no match would strip every
-# buffer, so the name is checked.
-proc apply_move {move} {
-  switch [lindex $move 0] {
-    remove {
-      set stage [lindex $move 1]
-      set cells [get_cells -quiet [$stage getName]]
-      if {[llength $cells] != 1} { utl::error FLW 982 "no delay stage [$stage getName]" }
-      remove_buffers $cells
-    }
-    refeed {
-      lassign $move action stage net upstream
-      disconnect_pin [$net getName] [$stage getName]/A
-      connect_pin [$upstream getName] [$stage getName]/A
-    }
-  }
+# Removals go through the resizer, so that the estimated parasitics follow the netlist
+# (stages destroyed in the database left EST-0104 at the flow's next repair). remove_buffers
+# with no match would strip every buffer, so the name is checked.
+proc remove_stage {stage} {
+  set cells [get_cells -quiet [$stage getName]]
+  if {[llength $cells] != 1} { utl::error FLW 982 "no delay stage [$stage getName]" }
+  remove_buffers $cells
+}
+
+# A refeed has no resizer command. Made inside an incremental global route it left the
+# estimator inconsistent, and the next removal stopped with EST-0104, so it is made after
+# the round's incremental route, and the round ends with a fresh global route.
+proc refeed_stage {stage net upstream} {
+  disconnect_pin [$net getName] [$stage getName]/A
+  connect_pin [$upstream getName] [$stage getName]/A
 }
 
 proc add_stage {block master_name tile} {
@@ -120,18 +130,31 @@ for {set round 1} {$round <= 6} {incr round} {
   if {![llength $moves]} break
 
   global_route -start_incremental
+  set refeeds {}
   foreach move $moves {
     lassign $move name action edit
     dict set moved $name $action
-    if {$action eq "remove"} {
-      utl::info FLW 985 "$name/clk: [lindex $edit 0] [[lindex $edit 1] getName]"
-      apply_move $edit
-    } else {
+    if {$action eq "add"} {
       add_stage $block BUFx8_ASAP7_75t_R $name
+      continue
+    }
+    utl::info FLW 985 "$name/clk: [lindex $edit 0] [[lindex $edit 1] getName]"
+    if {[lindex $edit 0] eq "remove"} {
+      remove_stage [lindex $edit 1]
+    } else {
+      lappend refeeds $name
     }
   }
   detailed_placement
   global_route -end_incremental
+
+  if {[llength $refeeds]} {
+    foreach name $refeeds {
+      set edit [earlier_move $block $name]
+      if {[lindex $edit 0] eq "refeed"} { refeed_stage {*}[lrange $edit 1 end] }
+    }
+    global_route {*}$::env(GLOBAL_ROUTE_ARGS)
+  }
 }
 utl::info FLW 981 "tile clock pins trimmed in [expr {min($round, 6)}] rounds"
 

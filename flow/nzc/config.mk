@@ -21,15 +21,17 @@ export TILE_VIEWS ?= $(WORK_HOME)/views
 SRAM_LEF = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 export ADDITIONAL_LEFS = $(SRAM_LEF) $(TILE_VIEWS)/nzc_tile.lef
-export ADDITIONAL_LIBS = $(SRAM_LIB) $(TILE_VIEWS)/nzc_tile_slow.lib
+export ADDITIONAL_LIBS = $(SRAM_LIB) $(TILE_VIEWS)/nzc_tile_flow_slow.lib
 export GDS_ALLOW_EMPTY = fakeregfile.*
 
 # libraries and corners
 export ASAP7_USE_VT = RVT LVT SLVT
 export CORNER = WC
 export CORNERS = slow fast
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIB) $(TILE_VIEWS)/nzc_tile_slow.lib
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIB) $(TILE_VIEWS)/nzc_tile_fast.lib
+# The flow reads copies of the tile's views whose data pins allow a faster edge than
+# sign-off's views, so that the repairs leave room for detailed routing (mk/top.mk).
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIB) $(TILE_VIEWS)/nzc_tile_flow_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIB) $(TILE_VIEWS)/nzc_tile_flow_fast.lib
 export LAYER_PARASITICS_FILE = $(TOP_FLOW)/layer_rc.tcl
 
 # synthesis

@@ -4,6 +4,11 @@ source $::env(PROJECT_ROOT)/constraints/nzc_func.sdc
 # clock gates' test pins. Sign-off holds it by case analysis in each mode.
 unset_case_analysis [get_ports scan_en]
 
+# One register drove the SRAM read-data select over 108 loads, and six of them read
+# 321.9 ps at FF behind a BUFx24 against the cells' 320 ps. The flow's repairs split
+# every net above this fanout into a buffer tree.
+set_max_fanout 32 [current_design]
+
 # scan_en only switches at the shift rate, so its paths get the 10 ns of the shift period
 # at their capture clock, with hold kept at the launch edge. This holds in the flow alone.
 set_multicycle_path -setup -end 10 -from [get_ports scan_en] -to [get_clocks clk]
