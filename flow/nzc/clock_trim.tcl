@@ -53,22 +53,9 @@ proc earlier_move {block name} {
   }
   if {$driver eq "" || [llength [$net getBTerms]]} { return "" }
   if {![string match BUF* [[$driver getMaster] getName]]} { return "" }
+  if {$loads == 1} { return [list remove $driver] }
   set upstream [[$driver findITerm A] getNet]
   if {$upstream eq "NULL"} { return "" }
-
-  # Either move puts the stage on the upstream net, which must not bring back a tree wire
-  # longer than the 70 um that the tree's repair allows.
-  set feed ""
-  foreach iterm [$upstream getITerms] {
-    if {[$iterm isOutputSignal]} { set feed $iterm }
-  }
-  if {$feed eq ""} { return "" }
-  lassign [$feed getAvgXY] found x0 y0
-  lassign [[$stage findITerm A] getAvgXY] found x1 y1
-  set units [[ord::get_db_tech] getDbUnitsPerMicron]
-  if {abs($x1 - $x0) + abs($y1 - $y0) > 70 * $units} { return "" }
-
-  if {$loads == 1} { return [list remove $driver] }
   return [list refeed $stage $net $upstream]
 }
 

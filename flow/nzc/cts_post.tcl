@@ -46,6 +46,12 @@ foreach held $::nzc_sram_clock_pins {
 }
 utl::info FLW 973 "[llength $::nzc_sram_clock_pins] SRAM clock pins joined to the register tree"
 
+# clock balance between clk, axi_clk and the tiles
+# The tree builder balances each clock alone and treats a tile's insertion delay only
+# roughly, so axi_clk came out about 420 ps ahead of clk and the tiles' flops about
+# 120 ps ahead of the top's. Buffers are added at the axi_clk root and at each tile's
+# clock pin until they meet the mean arrival of clk at the slow corner, so that hold
+# repair only carries the remaining skew.
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
@@ -53,6 +59,33 @@ estimate_parasitics -placement
 set delay_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_R]
 set ::nzc_delay_count 0
 source $::env(PROJECT_ROOT)/flow/nzc/clock_stages.tcl
+
+set target [mean_clock_arrival clk slow]
+set stage 15.0
+
+set axi_port [$block findBTerm axi_clk]
+for {set count 0} {$count < 60} {incr count} {
+  if {[mean_clock_arrival axi_clk slow] > $target - $stage / 2} break
+  delay_stage $block $delay_master [lmap iterm [[$axi_port getNet] getITerms] { set iterm }]
+  estimate_parasitics -placement
+}
+utl::info FLW 974 "axi_clk: $count delay buffers at the root, mean arrival [format %.1f [mean_clock_arrival axi_clk slow]] ps against [format %.1f $target] ps"
+
+set tile_target [expr {$target - [tile_insertion $::env(TILE_VIEWS)/nzc_tile_slow.lib]}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "nzc_tile"} continue
+  set name [$inst getName]
+  # Every tile pin keeps at least one stage of its own, placed at the pin: without it the
+  # pin of u_tile4 hung on an 86 um leaf wire and read 232 ps of clock slew at TT.
+  for {set count 0} {$count < 30} {incr count} {
+    if {$count > 0 && [pin_arrival $name/clk] > $tile_target - $stage / 2} break
+    set pin [$inst findITerm clk]
+    lassign [$pin getAvgXY] found x y
+    delay_stage $block $delay_master [list $pin] [list $x $y]
+    estimate_parasitics -placement
+  }
+  utl::info FLW 975 "$name/clk: $count delay buffers, arrival [format %.1f [pin_arrival $name/clk]] ps against [format %.1f $tile_target] ps"
+}
 
 # The tree builder leaves a few register leaves spread along the hub (12 flops over 48 um,
 # where the median leaf holds 10 over 7 um), and one of them read 66 ps of clock-pin slew
@@ -75,26 +108,33 @@ proc leaf_sinks {net} {
   return [list $driver $sinks]
 }
 
-proc split_net {block net driver sinks {at_driver 0}} {
+set split 0
+set work {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK" && [string match *leaf* [$net getName]]} { lappend work $net }
+}
+set units [$block getDbUnitsPerMicron]
+while {[llength $work]} {
+  set net [lindex $work 0]
+  set work [lrange $work 1 end]
+  lassign [leaf_sinks $net] driver sinks
+  if {$driver eq "" || [llength $sinks] < 2 || ![string match BUF* [[$driver getMaster] getName]]} continue
   set xs [lmap sink $sinks { lindex $sink 0 }]
   set ys [lmap sink $sinks { lindex $sink 1 }]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$width + $height <= 20 * $units} continue
+  if {$split >= 4000} { utl::error FLW 978 "clock leaf split did not converge" }
+
   set axis [expr {$width >= $height ? 0 : 1}]
   set sorted [lsort -integer -index $axis $sinks]
   set half [expr {[llength $sorted] / 2}]
-  set buffer [odb::dbInst_create $block [$driver getMaster] [$driver getName]_split$::nzc_split_count]
-  set output [odb::dbNet_create $block [$net getName]_split$::nzc_split_count]
-  incr ::nzc_split_count
+  set buffer [odb::dbInst_create $block [$driver getMaster] [$driver getName]_split$split]
+  set output [odb::dbNet_create $block [$net getName]_split$split]
   $output setSigType CLOCK
   [$buffer findITerm A] connect [[$driver findITerm A] getNet]
   [$buffer findITerm Y] connect $output
   foreach part [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]] inst [list $driver $buffer] {
-    if {$at_driver} {
-      $inst setLocation {*}[$driver getLocation]
-      $inst setPlacementStatus PLACED
-      continue
-    }
     set sum_x 0
     set sum_y 0
     foreach sink $part {
@@ -109,47 +149,17 @@ proc split_net {block net driver sinks {at_driver 0}} {
     $iterm disconnect
     $iterm connect $output
   }
-  return $output
+  lappend work $net $output
+  incr split
 }
-
-set ::nzc_split_count 0
-set work {}
-foreach net [$block getNets] {
-  if {[$net getSigType] eq "CLOCK" && [string match *leaf* [$net getName]]} { lappend work $net }
-}
-set units [$block getDbUnitsPerMicron]
-while {[llength $work]} {
-  set net [lindex $work 0]
-  set work [lrange $work 1 end]
-  lassign [leaf_sinks $net] driver sinks
-  if {$driver eq "" || [llength $sinks] < 2 || ![string match BUF* [[$driver getMaster] getName]]} continue
-  set xs [lmap sink $sinks { lindex $sink 0 }]
-  set ys [lmap sink $sinks { lindex $sink 1 }]
-  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {$span <= 20 * $units} continue
-  if {$::nzc_split_count >= 4000} { utl::error FLW 978 "clock leaf split did not converge" }
-  lappend work $net [split_net $block $net $driver $sinks]
-}
-set split $::nzc_split_count
 utl::info FLW 977 "$split clock leaf splits, none spans more than 20 um"
 estimate_parasitics -placement
 
-# The tree builder hangs the tiles on a few nets that span the die, and the leaf splits
-# take the tiles' leaf buffers out to the tile pins, so release 1.0's clknet_1_1_0_clk
-# ran 284 um from a BUFx16f to nine loads with 183 ps of slew at the far input at TT.
-# With the M5 clock wire (19 ohm/um, 0.17 fF/um) a 70 um branch adds about 17 ps of
-# edge, so repeaters leave no tree wire longer, on the final topology.
-repair_clock_nets -max_wire_length 70
-estimate_parasitics -placement
-
 # Clock nets whose slowest input reads over a limit at the slow corner get a stronger
-# driver. Nets that reach a register, SRAM or tile pin keep the 70 ps of route 5, at which
-# no register clock pin read over 54.6 ps at TT in release 1.0. Nets inside the tree,
-# whose loads are all buffers, are held to 50 ps, because the register tree's second
-# level, a BUFx12 into 21 buffers over 83 um, read 72 ps at its far buffers at TT. Each
-# driver goes up to BUFx16f, then BUFx24, and an inner net still slow is split in halves
-# by position onto a copy of its driver placed beside it, so that the net above keeps
-# its span.
+# driver. Leaves keep the 70 ps and the BUFx16f of route 5, at which no register clock
+# pin read over 54.6 ps at TT in release 1.0. A net whose loads are all buffers is held
+# to 50 ps and may go on to BUFx24, because the register tree's second level, a BUFx12
+# into 21 buffers over 83 um, read 72 ps at its far buffers at TT.
 proc clock_net_slews {block} {
   set slews {}
   foreach net [$block getNets] {
@@ -172,25 +182,16 @@ proc clock_net_slews {block} {
 }
 
 set upsized 0
-set slew_splits 0
-for {set round 0} {$round < 6} {incr round} {
+for {set round 0} {$round < 3} {incr round} {
   set changed 0
   foreach entry [clock_net_slews $block] {
     lassign $entry driver worst inner
     set master_name [[$driver getMaster] getName]
-    if {$worst <= ($inner ? 50 : 70) || ![string match BUFx*_ASAP7_75t_* $master_name]} continue
-    if {[string match BUFx16f_* $master_name]} {
+    if {$worst <= ($inner ? 50 : 70) || ![string match BUFx*_ASAP7_75t_R $master_name]} continue
+    if {$master_name eq "BUFx16f_ASAP7_75t_R" && $inner} {
       $driver swapMaster [[ord::get_db] findMaster BUFx24_ASAP7_75t_R]
-    } elseif {![string match BUFx16f_* $master_name] && ![string match BUFx24_* $master_name]} {
+    } elseif {$master_name ni {BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}} {
       $driver swapMaster [[ord::get_db] findMaster BUFx16f_ASAP7_75t_R]
-    } elseif {$inner && [string match BUFx24_* $master_name]} {
-      set net [[$driver findITerm Y] getNet]
-      lassign [leaf_sinks $net] driver sinks
-      if {[llength $sinks] < 4} continue
-      split_net $block $net $driver $sinks 1
-      incr slew_splits
-      incr changed
-      continue
     } else {
       continue
     }
@@ -200,68 +201,7 @@ for {set round 0} {$round < 6} {incr round} {
   estimate_parasitics -placement
   if {!$changed} break
 }
-utl::info FLW 976 "$upsized clock buffer sizings and $slew_splits splits for slew"
 set worst_entry [lindex [lsort -real -decreasing -index 1 [clock_net_slews $block]] 0]
-utl::info FLW 979 "worst clock input slew [format %.1f [lindex $worst_entry 1]] ps behind [[lindex $worst_entry 0] getName]"
-
-# clock balance between clk, axi_clk and the tiles
-# The tree builder balances each clock alone and treats a tile's insertion delay only
-# roughly, so axi_clk came out about 420 ps ahead of clk and the tiles' flops about
-# 120 ps ahead of the top's. Once the tree's wires and sizes are final, buffers are added
-# at the axi_clk root and at each tile's clock pin until they meet the mean arrival of
-# clk at the slow corner, so that hold repair only carries the remaining skew.
-set stage 15.0
-set tile_insertion [tile_insertion $::env(TILE_VIEWS)/nzc_tile_slow.lib]
-set tiles [lsort [lmap inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "nzc_tile"} continue
-  $inst getName
-}]]
-
-# Every tile pin keeps at least one stage of its own, placed at the pin: without it the
-# pin of u_tile4 hung on an 86 um leaf wire and read 232 ps of clock slew at TT.
-foreach name $tiles {
-  set pin [[$block findInst $name] findITerm clk]
-  lassign [$pin getAvgXY] found x y
-  delay_stage $block $delay_master [list $pin] [list $x $y]
-}
-estimate_parasitics -placement
-
-# The tiles hang on a longer tree than the top's registers, and a tile that comes out
-# late even with its one stage can only be met by clocking the registers later. Stages
-# at the root of the register tree hold its mean arrival within half a stage of the
-# latest tile.
-set register_root [$block findInst clkbuf_0_clk_regs]
-if {$register_root eq "NULL"} { utl::error FLW 986 "no register tree root clkbuf_0_clk_regs" }
-for {set count 0} {$count < 30} {incr count} {
-  set late [tcl::mathfunc::max {*}[lmap name $tiles {
-    expr {[pin_arrival $name/clk] - ([mean_clock_arrival clk slow] - $tile_insertion)}
-  }]]
-  if {$late < $stage / 2} break
-  delay_stage $block $delay_master [list [$register_root findITerm A]] [$register_root getLocation]
-  estimate_parasitics -placement
-}
-utl::info FLW 987 "register tree: $count delay buffers at its root, latest tile [format %.1f $late] ps after its target"
-
-set target [mean_clock_arrival clk slow]
-
-set axi_port [$block findBTerm axi_clk]
-for {set count 0} {$count < 60} {incr count} {
-  if {[mean_clock_arrival axi_clk slow] > $target - $stage / 2} break
-  delay_stage $block $delay_master [lmap iterm [[$axi_port getNet] getITerms] { set iterm }]
-  estimate_parasitics -placement
-}
-utl::info FLW 974 "axi_clk: $count delay buffers at the root, mean arrival [format %.1f [mean_clock_arrival axi_clk slow]] ps against [format %.1f $target] ps"
-
-set tile_target [expr {$target - $tile_insertion}]
-foreach name $tiles {
-  for {set count 1} {$count < 30} {incr count} {
-    if {[pin_arrival $name/clk] > $tile_target - $stage / 2} break
-    set pin [[$block findInst $name] findITerm clk]
-    lassign [$pin getAvgXY] found x y
-    delay_stage $block $delay_master [list $pin] [list $x $y]
-    estimate_parasitics -placement
-  }
-  utl::info FLW 975 "$name/clk: $count delay buffers, arrival [format %.1f [pin_arrival $name/clk]] ps against [format %.1f $tile_target] ps"
-}
+utl::info FLW 976 "$upsized clock buffers taken up for slew, worst clock input [format %.1f [lindex $worst_entry 1]] ps behind [[lindex $worst_entry 0] getName]"
 
 source $::env(PROJECT_ROOT)/flow/scripts/post_cts.tcl
