@@ -36,8 +36,10 @@ proc pin_stage {block name} {
 # A late pin keeps its own stage, so that its edge stays sharp: the route-4 top removed
 # u_tile4's only stage and its pin, left on an 86 um leaf wire, read 232 ps of clock slew
 # at TT. A late pin instead loses the buffer ahead of its stage where that buffer drives
-# the stage alone, or else its stage is fed from the net ahead of that buffer, one tree
-# level earlier. Either way the buffer at the pin stays.
+# the stage alone. Feeding the stage from the net one level earlier has no resizer
+# command, and both ways of making it by hand (inside the round's incremental global
+# route, and after it with a fresh global route) stopped a later resizer edit with
+# EST-0104, so a pin whose stage shares its driver is left to the late-tile step below.
 proc earlier_move {block name} {
   set stage [pin_stage $block $name]
   if {$stage eq ""} { return "" }
@@ -53,10 +55,8 @@ proc earlier_move {block name} {
   }
   if {$driver eq "" || [llength [$net getBTerms]]} { return "" }
   if {![string match BUF* [[$driver getMaster] getName]]} { return "" }
-  if {$loads == 1} { return [list remove $driver] }
-  set upstream [[$driver findITerm A] getNet]
-  if {$upstream eq "NULL"} { return "" }
-  return [list refeed $stage $net $upstream]
+  if {$loads != 1} { return "" }
+  return [list remove $driver]
 }
 
 # Removals go through the resizer, so that the estimated parasitics follow the netlist
@@ -66,14 +66,6 @@ proc remove_stage {stage} {
   set cells [get_cells -quiet [$stage getName]]
   if {[llength $cells] != 1} { utl::error FLW 982 "no delay stage [$stage getName]" }
   remove_buffers $cells
-}
-
-# A refeed has no resizer command. Made inside an incremental global route it left the
-# estimator inconsistent, and the next removal stopped with EST-0104, so it is made after
-# the round's incremental route, and the round ends with a fresh global route.
-proc refeed_stage {stage net upstream} {
-  disconnect_pin [$net getName] [$stage getName]/A
-  connect_pin [$upstream getName] [$stage getName]/A
 }
 
 proc add_stage {block master_name tile} {
@@ -117,31 +109,18 @@ for {set round 1} {$round <= 6} {incr round} {
   if {![llength $moves]} break
 
   global_route -start_incremental
-  set refeeds {}
   foreach move $moves {
     lassign $move name action edit
     dict set moved $name $action
-    if {$action eq "add"} {
-      add_stage $block BUFx8_ASAP7_75t_R $name
-      continue
-    }
-    utl::info FLW 985 "$name/clk: [lindex $edit 0] [[lindex $edit 1] getName]"
-    if {[lindex $edit 0] eq "remove"} {
+    if {$action eq "remove"} {
+      utl::info FLW 985 "$name/clk: [lindex $edit 0] [[lindex $edit 1] getName]"
       remove_stage [lindex $edit 1]
     } else {
-      lappend refeeds $name
+      add_stage $block BUFx8_ASAP7_75t_R $name
     }
   }
   detailed_placement
   global_route -end_incremental
-
-  if {[llength $refeeds]} {
-    foreach name $refeeds {
-      set edit [earlier_move $block $name]
-      if {[lindex $edit 0] eq "refeed"} { refeed_stage {*}[lrange $edit 1 end] }
-    }
-    global_route {*}$::env(GLOBAL_ROUTE_ARGS)
-  }
 }
 utl::info FLW 981 "tile clock pins trimmed in [expr {min($round, 6)}] rounds"
 
