@@ -6,7 +6,8 @@ concrete cases through it and recomputing its budgets. Each row gives the failin
 its severity, the fix that the specification now carries (or the reason for none), and
 the test or run that covers it. A second reading of the plan later added rows R2-1 to
 R2-3, and the routed runs showed two more faults whose cause was in the plan (R3-1 and
-R3-2).
+R3-2). The slew misses of release 1.0 traced two more to the plan (R4-1 and
+R4-2).
 
 .. list-table::
    :header-rows: 1
@@ -147,3 +148,26 @@ R3-2).
        channel, setup and hold at SS and FF, the tile-pin slack comparison). Release
        1.0, the first full run with a stage at every tile pin, met it (port skew
        +22.7 ps at SS and -30.6 ps at FF)
+   * - R4-1
+     - serious
+     - the plan meets the feeder wires inside one cycle by placement and repeaters and
+       sets no edge for them at the tile pins. The tile's views are made for an 80 ps
+       edge at a data pin, and the repairs, which aimed at 64 ps on global-route estimates, left the
+       last wire of ``u_tile3/feed_data[19]`` 88 um long behind a BUFx12f: 82.8 ps at SS
+       after detailed routing, 1.29 times the estimate.
+     - the specification plans the last feeder wire from the wire's RC and gives the
+       repairs a 60 ps edge at every tile data pin (48 ps on estimates), so that the
+       routed edge stays near 60 ps, 20 ps inside the views' 80 ps.
+     - signoff electrical (slew at every tile data pin at SS and FF) on the release 1.1
+       build; the figures are in the release record
+   * - R4-2
+     - serious
+     - the plan selects the bank of a read word by address bit 7, so one pointer
+       register drives the read-data select. Its bit 0 reached 108 loads across the
+       four SRAM macros, and neither Liberty nor
+       the SDC limits fanout, so placement sized its buffer up to a BUFx24 instead of
+       splitting the net; six loads read 321.9 ps at FF against the cells' 320 ps.
+     - the flow's constraints limit fanout to 32, so that the repairs build a buffer
+       tree on every larger net; the RTL is unchanged.
+     - signoff electrical on the release 1.1 build, and the select tree's worst edge
+       at SS and FF in the release record

@@ -622,11 +622,20 @@ characterisation.
      - ``nzc_tile_func_resolved.sdc``, ``nzc_tile_shift_resolved.sdc``
 
 Each Liberty view is written in a session with that corner alone (SS at 0.63 V and
-100 C, TT at 0.70 V and 25 C, FF), with a 10 ps edge at every input, 4 fF on every
-output and no driving cell, because the driving cell of the clock would be folded into
-every arc. They carry no derate or uncertainty, which the chip applies to the block as
-to any cell. The tile's Liberty views carry an 80 ps max_transition on every input pin
-but ``clk``. The tile's Liberty and LEF are the views in the top's build folder that the
+100 C, TT at 0.70 V and 25 C, FF), with a 10 ps edge at every input, no driving cell,
+because the driving cell of the clock would be folded into every arc, and no output
+load, because the model anchors each output table at the port's own wire capacitance
+and a load set in the session would be counted again in the chip. Their delay arcs carry no derate or uncertainty, which the chip applies to
+the block as to any cell. A hold constraint folds the block's clock tree and its first
+data path into one check arc, which a timer does not derate, so every hold constraint
+is written with the block's own functional derates (0.95 early, 1.05 late). Each
+clocked output has two clock-to-output arcs: the latest path, and an earlier arc that
+differs from it by the spread between the earliest and latest arrival at that output
+(the second arc carries ``sdf_cond : "early"`` so that a timer keeps both). A timer
+then takes the later arc for setup and the earlier for hold. The clock pins'
+min_clock_tree_path and max_clock_tree_path give the insertion delay to the registers,
+the tiles' own trees included. The tile's Liberty views carry an 80 ps max_transition
+on every input pin but ``clk``. The tile's Liberty and LEF are the views in the top's build folder that the
 top's flow and sign-off read, and its SPEF was written with them, so the top and its
 tile views agree. Every corner is extracted with the first model of the kit's
 extraction rules, so the three SPEF files of a level differ only in their header.

@@ -665,6 +665,27 @@ Without that limit the routed top of route 3 brought a median edge of 213 ps and
 706 ps to the tile pins at SS, and its own slack at those pins read up to 130 ps better
 than the flat run's.
 
+A hold constraint folds the tile's clock tree and its path to the first register into
+one check arc, which the top does not derate, while flat timing derates both. The hold
+constraints are therefore written with the functional derates (0.95 early, 1.05 late).
+The timing model gives each output one clock-to-output arc from the latest path, which
+the top would also take as the earliest, so each clocked output gets a second arc that
+is shorter by the difference between the earliest and latest arrival, the earliest
+taken at a 10 ps clock edge. In release 1.0, without both, the top's own hold at the
+tile pins read up to 21.1 ps (inputs) and 21.5 ps (outputs) better than flat timing at
+SS, and up to 31.3 ps at FF. Setup constraints stay as the model writes them: derated,
+they put the top's own setup 18.5 ps below flat timing at ``u_tile0/feed_data[84]``.
+
+The top's flow repairs the drivers of the tile data pins to a 60 ps edge, from copies
+of the slow and fast views with that max_transition. Release 1.0 repaired them to 64 ps
+on global-route estimates (80 ps less the 20% slew margin) and read up to 82.8 ps after
+detailed routing at ``u_tile3/feed_data[19]``, whose last wire ran 88 um from a BUFx12f
+repeater. With M4 and M5 at about 20 ohm/um and 0.18 fF/um, such a wire adds about
+25 ps of edge on its own, and a BUFx2 33 um away gave 69.9 ps, so the length and the
+drive of the last wire both count. The routed edge was 1.29 times the repair target,
+which puts the 48 ps that the repairs now aim at near 62 ps routed, 18 ps inside the
+views' 80 ps.
+
 Tile clock balance
 ~~~~~~~~~~~~~~~~~~
 
@@ -675,12 +696,13 @@ insertion delay from its view. After the tree, on placement estimates, delay sta
 pin keeps at least one stage of its own, placed at the pin. A trial global route
 before the flow's own then times the pins again. In up to six rounds it adds a stage
 (about 31 ps at SS) to every pin that is early by more than 0.55 of a stage, and takes
-one tree level out ahead of every pin that is late by as much. The buffer ahead of a
-late pin's stage is removed where it drives that stage alone, and otherwise the stage
-is fed from the net ahead of it, so the stage at the pin stays. A pin that is still
-late with nothing left to move pulls the channel's mean only by its own share, about a
-tenth, so the other pins are aimed later by its lateness over 1.46, which leaves that
-tile and the top's registers about equally far from the mean.
+one tree level out ahead of every pin that is late by as much: the buffer ahead of a
+late pin's stage is removed where it drives that stage alone, so the stage at the pin
+stays. Feeding the stage from the net one level earlier instead has no resizer command,
+and made by hand it stopped the next repair with EST-0104, so it is not done. A pin
+that is still late with nothing left to move pulls the channel's mean only by its own
+share, about a tenth, so the other pins are aimed later by its lateness over 1.46,
+which leaves that tile and the top's registers about equally far from the mean.
 
 On placement estimates alone the tile pins of route 3 came out within 42 ps of each
 other, and routed they spread over 93 ps, which put one tile's registers 60 ps after

@@ -145,6 +145,7 @@ OpenSTA (`sta`), Verilator, Icarus Verilog, and Python 3 with NumPy and pytest.
 | `make handoff` | hand-off views of both levels with a manifest, each level's SDC per mode as written and as a self-contained copy, read back in a fresh session (`build/handoff`) |
 | `python3 scripts/integration_figures.py build RUN` | regenerates `doc/integration_figures.rst` from a build folder after `make signoff` and `make handoff` |
 | `make flat-timing` | the top with all eight tiles, flat, at SS and FF in both modes, and the top's own slack at the tile pins against it |
+| `make clock-slew` | slew at every pin of the top's clock trees (ports, buffers, gates, registers, SRAM and tile clock pins) at TT against 60 ps, with SS and FF beside it, on sign-off's SPEF |
 | `make func-proof-tile`, `make func-proof-top` | the workload on each final netlist with `scan_in` random, and the run with `scan_en` random that must fail |
 | `make signoff` | every level to GDS, then `signoff` at each level and the project's own checks; every step runs, and it fails if any failed (an OPEN verdict, whose misses are all pending rows, does not fail it) |
 
