@@ -156,10 +156,11 @@ utl::info FLW 977 "$split clock leaf splits, none spans more than 20 um"
 estimate_parasitics -placement
 
 # Clock nets whose slowest input reads over a limit at the slow corner get a stronger
-# driver. Leaves keep the 70 ps and the BUFx16f of route 5, at which no register clock
-# pin read over 54.6 ps at TT in release 1.0. A net whose loads are all buffers is held
-# to 50 ps and may go on to BUFx24, because the register tree's second level, a BUFx12
-# into 21 buffers over 83 um, read 72 ps at its far buffers at TT.
+# driver, BUFx16f and then BUFx24. Leaves keep the 70 ps of route 5, at which no register
+# clock pin read over 54.6 ps at TT in release 1.0, but the leaf that also carries an
+# SRAM's clock pins read 61.1 ps behind a BUFx16f on route 8. A net whose loads are all
+# buffers is held to 50 ps, because the register tree's second level, a BUFx12 into 21
+# buffers over 83 um, read 72 ps at its far buffers at TT.
 proc clock_net_slews {block} {
   set slews {}
   foreach net [$block getNets] {
@@ -187,10 +188,10 @@ for {set round 0} {$round < 3} {incr round} {
   foreach entry [clock_net_slews $block] {
     lassign $entry driver worst inner
     set master_name [[$driver getMaster] getName]
-    if {$worst <= ($inner ? 50 : 70) || ![string match BUFx*_ASAP7_75t_R $master_name]} continue
-    if {$master_name eq "BUFx16f_ASAP7_75t_R" && $inner} {
+    if {$worst <= ($inner ? 50 : 70) || ![string match BUFx*_ASAP7_75t_* $master_name]} continue
+    if {[string match BUFx16f_* $master_name]} {
       $driver swapMaster [[ord::get_db] findMaster BUFx24_ASAP7_75t_R]
-    } elseif {$master_name ni {BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}} {
+    } elseif {![string match BUFx24_* $master_name]} {
       $driver swapMaster [[ord::get_db] findMaster BUFx16f_ASAP7_75t_R]
     } else {
       continue
