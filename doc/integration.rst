@@ -626,15 +626,21 @@ Each Liberty view is written in a session with that corner alone (SS at 0.63 V a
 because the driving cell of the clock would be folded into every arc, and no output
 load, because the model anchors each output table at the port's own wire capacitance
 and a load set in the session would be counted again in the chip. Their delay arcs carry no derate or uncertainty, which the chip applies to
-the block as to any cell. A hold constraint folds the block's clock tree and its first
-data path into one check arc, which a timer does not derate, so every hold constraint
+the block as to any cell. The views of the current scripts, which the next release will
+carry and release 1.0's do not, differ in three ways. A hold constraint folds the
+block's clock tree and its first data path into one check arc, which a timer does not derate, so every hold constraint
 is written with the block's own functional derates (0.95 early, 1.05 late). Each
 clocked output has two clock-to-output arcs: the latest path, and an earlier arc that
 differs from it by the spread between the earliest and latest arrival at that output
 (the second arc carries ``sdf_cond : "early"`` so that a timer keeps both). A timer
 then takes the later arc for setup and the earlier for hold. The clock pins'
 min_clock_tree_path and max_clock_tree_path give the insertion delay to the registers,
-the tiles' own trees included. The tile's Liberty views carry an 80 ps max_transition
+the tiles' own trees included. Written from release 1.0's database this way, the top's
+view reads the channel's output hold between 16.7 ps pessimistic and 1.0 ps
+optimistic against flat timing at SS and FF, and its input hold between 12.3 ps
+pessimistic and 11.3 ps optimistic (``scan_in[13]``, whose path ends in a tile's view;
+``in_data[114]`` reads +4.6 ps at SS and +7.4 ps at FF), because the view takes each
+input at an ideal 10 ps edge where the chip's driver charges the port's wire. The tile's Liberty views carry an 80 ps max_transition
 on every input pin but ``clk``. The tile's Liberty and LEF are the views in the top's build folder that the
 top's flow and sign-off read, and its SPEF was written with them, so the top and its
 tile views agree. Every corner is extracted with the first model of the kit's
@@ -689,6 +695,11 @@ the top, and +82.295 ps and +6,699.780 ps at the tile.
 
 Open items
 ----------
+
+The items below are those of release 1.0, whose views and layout this hand-off
+carries. The flow and view scripts have since removed the two slew misses (a fanout
+limit and a 60 ps repair edge at the tile pins), the inverted clock tree paths and the
+tile-pin hold optimism; a release with them has not been built.
 
 The block is not signed off. In release 1.0 the tile passed every check, and the top
 passed every check but the electrical one, whose failed items all stand on the pending

@@ -648,7 +648,11 @@ cells, and seven pins stayed over their limits: one tile input at 82.8 ps agains
 at SS, and six loads of one net at up to 321.9 ps against the 320 ps Liberty limit at FF.
 
 The slew limits are 320 ps from Liberty on data pins, 80 ps at the tiles' data pins
-(*Tile views*) and 60 ps on register clock pins at TT. The port skew of ``clk`` must
+(*Tile views*) and 60 ps on register clock pins at TT. Neither Liberty nor these
+constraints limit fanout, so the flow's own constraints limit it to 32: in release 1.0
+the register that drives the SRAMs' read-data select reached 108 loads behind one
+BUFx24, and six of them read 321.9 ps at FF. Route 6 split that net into 17 nets of at
+most 30 loads and read 95.4 ps. The port skew of ``clk`` must
 stay within 50 ps of the mean register clock in the functional mode.
 
 Tile views
@@ -719,7 +723,9 @@ read between 0 and 16.2 ps late. The channel's flat timing put the functional po
 at +22.7 ps at SS and -30.6 ps at FF.
 
 The top's tree uses BUFx4, BUFx8 and BUFx12, and ``axi_clk`` is delayed at its root to
-meet the mean arrival of ``clk``. A cluster diameter of 20 um alone turns the tree
+meet the mean arrival of ``clk``. After the tree, a clock net whose slowest input reads
+over 70 ps at SS on placement estimates (50 ps where all its loads are buffers) gets
+a BUFx16f and then a BUFx24 as its driver. A cluster diameter of 20 um alone turns the tree
 builder's own cluster sizing off, so the flow sets a cluster size of 10 as well, and it
 splits every register leaf whose sinks span more than 20 um. In release 1.0 the mean
 register clock arrived at 592 ps at SS at the top (591 ps on ``axi_clk``, after 12

@@ -28,6 +28,10 @@ top route 4        nzc       sign-off    +20.1     0         +8.4 FF      0     
 closure 1          both      sign-off    -         -         -            -         0      -         ``closure_01.rst``
 top route 5        nzc       sign-off    +17.1     0         +9.7 FF      0         -      3,901     ``top_route_05.rst``
 release 1.0        both      sign-off    -         -         -            -         0      -         ``release_1_0.rst``
+top route 6        nzc       sign-off    +20.1     0         +3.3 FF      0         -      -         ``top_route_06.rst``
+top route 7        nzc       GRT trial   -         -         -            -         -      -         ``top_route_06.rst``
+top route 8        nzc       sign-off    +20.1     0         +4.9 FF      0         -      -         ``top_route_08.rst``
+top route 9        nzc       sign-off    +20.2     0         +6.4 FF      0         0      3,901     ``top_route_08.rst``
 =================  ========  ==========  ========  ========  ===========  ========  =====  ========  ==========================
 
 The tile placement ran on commit 31494e3, the top placement on the top RTL of commit
@@ -40,4 +44,7 @@ abstract, and every top figure rests on the SRAM's typical-only view, so they ar
 estimates. Tile route 2, top route 4 and closure 1 are one run, ``make signoff`` from a
 clean checkout of commit 4bdd425. Top route 5 was built in the working folder and its
 sign-off figures come from ``signoff run --only``, and release 1.0 rebuilt the same
-files from a clean checkout of commit a59fbf7 with the same figures.
+files from a clean checkout of commit a59fbf7 with the same figures. Top routes 6, 8 and 9 were
+built in separate working folders on the delivered tile, route 6 and route 8 with
+sign-off's slack, clock and electrical checks alone, and route 9 with the full sign-off
+of both levels; route 7 was stopped at its trial global route.

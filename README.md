@@ -33,6 +33,44 @@ a clean checkout with an empty build folder, 7,723 s and 406 s, both exiting 0
 - Every own check of `make signoff` passed, and the hand-off read back with no failure
   at either level.
 
+## Towards release 1.1
+
+Release 1.1 has not been built yet, and release 1.0 is the latest release. The flow
+and views of commit 26b9c6b were built in a working folder on the delivered tile
+(route 9, `runs/top_route_08.rst`), and the sign-off command was run on that build;
+the figures below are from it, not from a release run. On route 9 the tile passes
+(SIGNOFF PASS, 27 checks), and the top passes 28 checks and fails only sign-off's clock
+check, on two register clock pins (below), which stand in `signoff/pending`.
+
+- The seven slew misses of release 1.0 are gone at their cause. The flow's constraints
+  limit fanout to 32, so the 108-load read-data select became a buffer tree (95.4 ps at
+  FF on route 6, against 321.9), and the flow repairs the drivers of the tile data pins
+  to 60 ps from its own copy of the tile's views (at most 56.5 ps at SS on route 6,
+  against 82.8).
+- The tile's views carry derated hold constraints and an early clock-to-output arc on
+  every clocked output, and the top's Liberty takes its clock tree paths from the
+  latency with the tiles' internal trees, with no output load in the writing session.
+  The hand-off read-back fails on a view whose min_clock_tree_path exceeds its max or
+  lies more than 5 ps off the routed insertion delay.
+- The clock trim no longer refeeds a stage: no way of making that move kept the
+  estimator consistent, and a tree that needs it now goes to the late-tile step.
+- `make clock-slew` reads the slew at every pin of the top's clock trees at TT.
+- Route 9 against release 1.0: setup +20.2 ps at SS (+17.1), hold +6.4 ps at FF (+9.7),
+  clk port skew 27.0 ps (22.3), IR drop 2.07% (2.07%), flat timing met at SS in
+  both modes (setup +20.16 ps, hold +22.43 ps, clk port skew +24.20 ps) and at FF in
+  the functional mode (hold +6.42 ps), the top's own
+  hold at the tile pins within +0.60 ps of flat timing at inputs and -2.36 ps at
+  outputs (+21.14 and +21.48 ps), delivered top Vt 98.3/1.3/0.5% with 4.77 uW of TT
+  leakage (5.55).
+- Open on route 9: sign-off's clock check fails on two register clock pins at 62.3 ps
+  at TT (limit 60), on the leaf that also carries the clock pins of
+  `u_delay_buffer.u_bank0_low`, and `make clock-slew` finds 17 pins over 60 ps, most of
+  them inputs of buffers on the two long nets that carry the tiles' clock across the
+  die (up to 175.5 ps). Flat timing misses hold in shift at FF by 0.87 ps at
+  `s_axi_wdata[14]`, where its session refers the port budget to another register than
+  sign-off does (sign-off reads +6.4 ps on the same path). All three stand in
+  `signoff/pending`.
+
 ## Targets and results
 
 Every figure is from the release 1.0 run (commit a59fbf7) unless the last column names
@@ -118,17 +156,28 @@ Closed:
   report, flat timing with the tile-pin slack comparison.
 
 Open:
-- `nzc` electrical: seven slew pins (above), in `signoff/pending` with their cause. A
-  fanout limit at placement and one more feeder repeater are the fixes; both move every
-  later stage of the top, so they wait for the next build;
-- the clock trim's refeed move (a late tile pin's stage fed from one tree level
-  earlier) stopped a trial build with EST-0104; the release build did not need it
-  (`runs/release_1_0.rst`);
-- the top's delivered Liberty gives `clk` a min_clock_tree_path above its
-  max_clock_tree_path at TT and FF (377.9 against 251.6 ps at TT), so the insertion
-  delay must be taken from the integration notes;
-- the tile-pin hold difference between the top's own run and the flat run, 16 to 21 ps,
-  is not traced.
+- release 1.1, the release run of the current flow from a clean checkout, has not been
+  made; release 1.0 is the latest release and its seven slew pins, inverted top clock
+  tree paths and tile-pin hold optimism stand in it (fixed in the flow and view scripts
+  since, as above);
+- `nzc` clock-pin slew at TT on route 9: two register clock pins at 62.3 ps against 60
+  on the leaf that also carries the clock pins of `u_delay_buffer.u_bank0_low`, in
+  `signoff/pending`; the SRAM's clock pins on a leaf of their own is the next step;
+- `make clock-slew` on route 9: 17 of 5,369 clock-tree pins over 60 ps at TT, up to
+  175.5 ps on the buffers fed by the two nets that carry the tiles' clock across the
+  die, in `signoff/pending` with three attempts (`runs/top_route_06.rst`);
+- the clock trim has no refeed move: no way of making it kept the estimator consistent,
+  so a late tile pin whose stage shares its driver is met by aiming the other tiles
+  later;
+- flat timing on route 9: hold in shift at FF -0.87 ps at `s_axi_wdata[14]`, from the
+  register that its FF session takes for the port budget's reference, in
+  `signoff/pending`;
+- the top's own setup at the tile inputs is up to 18.4 ps optimistic against flat
+  timing, because the tile's setup constraints are written without derates (derated,
+  they were 18.5 ps pessimistic);
+- the top's Liberty reads input hold up to 11.3 ps optimistic at `scan_in[13]` and
+  7.4 ps at `in_data[114]` against flat timing, from the ideal edge at which each input
+  is taken (`doc/integration.rst`).
 
 ## Use
 
