@@ -56,6 +56,8 @@ proc earlier_move {block name} {
   if {$driver eq "" || [llength [$net getBTerms]]} { return "" }
   if {![string match BUF* [[$driver getMaster] getName]]} { return "" }
   if {$loads != 1} { return "" }
+  # the long-net repeaters of the tree step stay, or the stage hangs on the long wire again
+  if {[string match {*_rep[0-9]*} [$driver getName]] || [string match {*_half[0-9]*} [$driver getName]]} { return "" }
   return [list remove $driver]
 }
 

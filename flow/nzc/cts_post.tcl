@@ -44,7 +44,33 @@ foreach held $::nzc_sram_clock_pins {
   }
   $iterm connect $best
 }
-utl::info FLW 973 "[llength $::nzc_sram_clock_pins] SRAM clock pins joined to the register tree"
+# Each SRAM's two clock pins then move to a buffer of their own, a copy of the leaf's
+# driver fed from the same net and placed at the rclk pin. On route 9 the leaf that also
+# carried u_bank0_low's rclk and wclk read 62.3 ps at its far flops at TT behind a BUFx24;
+# on route 9's placement the trial put that leaf at 15.2 ps behind a BUFx8.
+set sram_count 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} continue
+  set leaf [[$inst findITerm rclk] getNet]
+  set driver ""
+  foreach other [$leaf getITerms] { if {[$other isOutputSignal]} { set driver [$other getInst] } }
+  if {$driver eq ""} { utl::error FLW 979 "no driver on the clock leaf of [$inst getName]" }
+  set buffer [odb::dbInst_create $block [$driver getMaster] [$driver getName]_sram$sram_count]
+  set output [odb::dbNet_create $block [$leaf getName]_sram$sram_count]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+  [$buffer findITerm Y] connect $output
+  lassign [[$inst findITerm rclk] getAvgXY] found x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  foreach pin {rclk wclk} {
+    set iterm [$inst findITerm $pin]
+    $iterm disconnect
+    $iterm connect $output
+  }
+  incr sram_count
+}
+utl::info FLW 973 "[llength $::nzc_sram_clock_pins] SRAM clock pins joined to the register tree, $sram_count SRAMs on buffers of their own"
 
 # clock balance between clk, axi_clk and the tiles
 # The tree builder balances each clock alone and treats a tile's insertion delay only
@@ -202,6 +228,106 @@ for {set round 0} {$round < 3} {incr round} {
   estimate_parasitics -placement
   if {!$changed} break
 }
+# A BUFx24 does not mend a long wire: on route 9 the net from the tree builder's repeater
+# wire9610 to four tile delay stages at the corners of a 90 by 90 um square read 175.5 ps
+# at TT at its far stage, and a BUFx24 into two leaf buffers 107 and 120 um away read up
+# to 129.9 ps, both on the wire's resistance. Where a net stays over its limit behind a
+# BUFx24, loads more than 50 um from the driver go, in groups within 20 um of each other,
+# to a repeater of their own halfway to them; a net with only near loads is halved along
+# its longer side with a copy of its driver, as the leaves are. The trim keeps these
+# repeaters (their names end in _rep or _half).
+set repeated 0
+set halved 0
+for {set round 0} {$round < 4} {incr round} {
+  set changed 0
+  foreach entry [clock_net_slews $block] {
+    lassign $entry driver worst inner
+    if {$worst <= ($inner ? 50 : 70)} continue
+    set master_name [[$driver getMaster] getName]
+    if {![string match BUFx*_ASAP7_75t_* $master_name]} continue
+    if {![string match BUFx24_* $master_name]} {
+      $driver swapMaster [[ord::get_db] findMaster [expr {[string match BUFx16f_* $master_name] ? "BUFx24_ASAP7_75t_R" : "BUFx16f_ASAP7_75t_R"}]]
+      incr upsized
+      incr changed
+      continue
+    }
+    set net [[$driver findITerm Y] getNet]
+    lassign [[$driver findITerm Y] getAvgXY] found dx dy
+    lassign [leaf_sinks $net] unused sinks
+    set far {}
+    foreach sink $sinks {
+      lassign $sink x y
+      if {abs($x - $dx) + abs($y - $dy) > 50 * $units} { lappend far $sink }
+    }
+    if {[llength $far]} {
+      while {[llength $far]} {
+        lassign [lindex $far 0] sx sy
+        set group {}
+        set rest {}
+        foreach sink $far {
+          lassign $sink x y
+          if {abs($x - $sx) + abs($y - $sy) <= 20 * $units} { lappend group $sink } else { lappend rest $sink }
+        }
+        set far $rest
+        set sum_x 0
+        set sum_y 0
+        foreach sink $group {
+          incr sum_x [lindex $sink 0]
+          incr sum_y [lindex $sink 1]
+        }
+        set cx [expr {$sum_x / [llength $group]}]
+        set cy [expr {$sum_y / [llength $group]}]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_R] [$driver getName]_rep$repeated]
+        set output [odb::dbNet_create $block [$net getName]_rep$repeated]
+        $output setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $output
+        $buffer setLocation [expr {($dx + $cx) / 2}] [expr {($dy + $cy) / 2}]
+        $buffer setPlacementStatus PLACED
+        foreach sink $group {
+          set iterm [lindex $sink 2]
+          $iterm disconnect
+          $iterm connect $output
+        }
+        incr repeated
+      }
+      incr changed
+    } elseif {[llength $sinks] >= 4 && [[$driver findITerm A] getNet] ne "NULL"} {
+      set xs [lmap sink $sinks { lindex $sink 0 }]
+      set ys [lmap sink $sinks { lindex $sink 1 }]
+      set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+      set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+      set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $sinks]
+      set half [expr {[llength $sorted] / 2}]
+      set buffer [odb::dbInst_create $block [$driver getMaster] [$driver getName]_half$halved]
+      set output [odb::dbNet_create $block [$net getName]_half$halved]
+      $output setSigType CLOCK
+      [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+      [$buffer findITerm Y] connect $output
+      foreach part [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]] inst [list $driver $buffer] {
+        set sum_x 0
+        set sum_y 0
+        foreach sink $part {
+          incr sum_x [lindex $sink 0]
+          incr sum_y [lindex $sink 1]
+        }
+        $inst setLocation [expr {$sum_x / [llength $part]}] [expr {$sum_y / [llength $part]}]
+        $inst setPlacementStatus PLACED
+      }
+      foreach sink [lrange $sorted $half end] {
+        set iterm [lindex $sink 2]
+        $iterm disconnect
+        $iterm connect $output
+      }
+      incr halved
+      incr changed
+    }
+  }
+  estimate_parasitics -placement
+  if {!$changed} break
+}
+utl::info FLW 986 "long clock nets: $repeated repeaters to far loads, $halved nets halved, in [expr {$round + 1}] rounds"
+
 set worst_entry [lindex [lsort -real -decreasing -index 1 [clock_net_slews $block]] 0]
 utl::info FLW 976 "$upsized clock buffers taken up for slew, worst clock input [format %.1f [lindex $worst_entry 1]] ps behind [[lindex $worst_entry 0] getName]"
 

@@ -15,3 +15,10 @@ set_multicycle_path -setup -end 10 -from [get_ports scan_en] -to [get_clocks clk
 set_multicycle_path -hold -end 9 -from [get_ports scan_en] -to [get_clocks clk]
 set_multicycle_path -setup -end 5 -from [get_ports scan_en] -to [get_clocks axi_clk]
 set_multicycle_path -hold -end 4 -from [get_ports scan_en] -to [get_clocks axi_clk]
+
+# Flat timing of route 9 read -0.87 ps of hold at FF in shift on s_axi_wdata[14], where its
+# session referred the AXI ports' budget to another register near the mean of axi_clk
+# than sign-off did (+6.4 ps there). The flow repairs the AXI inputs' hold 10 ps beyond
+# the budget, so that the choice of reference register cannot take the path under.
+# Their setup keeps about half of axi_clk's period.
+set_input_delay {*}[at_mean_arrival axi_clk] -min -10 $axi_inputs
