@@ -49,6 +49,7 @@ TILE_PIN_EDGE ?= 80
 # 82.8 ps after detailed routing (u_tile3/feed_data[19], 88 um of M4 and M5 from its
 # repeater), 1.29 times the target. At 60 ps the repairs aim at 48 ps, which the same
 # ratio puts at 62 ps routed, under the 70 ps that leaves a margin to the views' 80 ps.
+# The route stage's 30% margin (below) aims at 42 ps.
 TILE_PIN_REPAIR_EDGE ?= 60
 TILE_FLOW_VIEW_FILES := $(addprefix $(TOP_VIEWS)/,nzc_tile_flow_slow.lib nzc_tile_flow_fast.lib)
 
@@ -102,8 +103,14 @@ $(TOP_STAMPS)/place.hash: FORCE
 $(TOP_STAMPS)/cts.hash: FORCE
 	$(call top_hash,$(TOP_CTS_INPUTS))
 
+# Global route's repairs work on estimates that detailed routing exceeded by 26% on a
+# feeder repeater hop of route 10 (feed_data[420], a 154 um detour on M2 and M3: 253.4 ps
+# estimated at SS against the 256 ps that a 20% margin allows, 320.1 ps routed against
+# 320), so the route stage repairs slew with a 30% margin.
+TOP_ROUTE_SLEW_MARGIN := 30
+
 $(TOP_STAMPS)/route.hash: FORCE
-	$(call top_hash,$(TOP_ROUTE_INPUTS))
+	$(call top_hash,$(TOP_ROUTE_INPUTS),$(TOP_ROUTE_SLEW_MARGIN))
 
 $(TOP_STAMPS)/final.hash: FORCE $(TOP_VIEWS)/nzc_tile.gds
 	$(call top_hash,$(TOP_FINAL_INPUTS))
@@ -160,7 +167,7 @@ $(TOP_STAMPS)/cts.done: $(TOP_STAMPS)/place.done $(TOP_STAMPS)/cts.hash
 
 $(TOP_STAMPS)/route.done: $(TOP_STAMPS)/cts.done $(TOP_STAMPS)/route.hash
 	$(TOP_ORFS) clean_route
-	$(TOP_ORFS) do-route
+	$(TOP_ORFS) SLEW_MARGIN=$(TOP_ROUTE_SLEW_MARGIN) do-route
 	touch $@
 
 $(TOP_STAMPS)/final.done: $(TOP_STAMPS)/route.done $(TOP_STAMPS)/final.hash

@@ -72,6 +72,27 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 973 "[llength $::nzc_sram_clock_pins] SRAM clock pins joined to the register tree, $sram_count SRAMs on buffers of their own"
 
+# Each clock port drives a buffer placed at the port alone. On route 10 the clk port drove
+# 76 um of wire to the tree's first repeater, whose input read 65.8 ps at TT behind the
+# BUFx2 that the constraints put at the port.
+foreach port_name {clk axi_clk} {
+  set bterm [$block findBTerm $port_name]
+  set port_net [$bterm getNet]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_R] ${port_name}_port_buffer]
+  set output [odb::dbNet_create $block ${port_name}_port_net]
+  $output setSigType CLOCK
+  foreach iterm [$port_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm Y] connect $output
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  $buffer setPlacementStatus PLACED
+}
+
 # clock balance between clk, axi_clk and the tiles
 # The tree builder balances each clock alone and treats a tile's insertion delay only
 # roughly, so axi_clk came out about 420 ps ahead of clk and the tiles' flops about
@@ -326,7 +347,7 @@ for {set round 0} {$round < 4} {incr round} {
   estimate_parasitics -placement
   if {!$changed} break
 }
-utl::info FLW 986 "long clock nets: $repeated repeaters to far loads, $halved nets halved, in [expr {$round + 1}] rounds"
+utl::info FLW 986 "long clock nets: $repeated repeaters to far loads, $halved nets halved, in [expr {min($round + 1, 4)}] rounds"
 
 set worst_entry [lindex [lsort -real -decreasing -index 1 [clock_net_slews $block]] 0]
 utl::info FLW 976 "$upsized clock buffers taken up for slew, worst clock input [format %.1f [lindex $worst_entry 1]] ps behind [[lindex $worst_entry 0] getName]"
