@@ -58,7 +58,7 @@ flat-timing: $(if $(filter placed,$(FLAT_STAGE)),$(FLAT_TOP_NETLIST) $(FLAT_TILE
 	for pair in slow:SS fast:FF; do corner=$${pair%:*}; lib_corner=$${pair#*:}; for mode in func shift; do \
 	  FLAT_CORNER=$$corner FLAT_MODE=$$mode $(FLAT_SETTINGS) \
 	  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) \
-	  FLAT_TILE_PIN_SLACKS=$(FLAT_DIR)/$${mode}_$$corner.flat_pins.tsv \
+	  FLAT_TILE_PIN_SLACKS=$(FLAT_DIR)/$${mode}_$$corner.flat_pins.tsv FLAT_DIR=$(FLAT_DIR) \
 	  sta -no_init -exit scripts/flat_timing.tcl > $(FLAT_DIR)/$${mode}_$$corner.log 2>&1 || status=1; \
 	  grep '^flat_timing:' $(FLAT_DIR)/$${mode}_$$corner.log || tail -5 $(FLAT_DIR)/$${mode}_$$corner.log; \
 	  FLAT_CORNER=$$corner FLAT_MODE=$$mode $(FLAT_SETTINGS) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
