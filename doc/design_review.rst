@@ -156,7 +156,8 @@ R4-2).
        last wire of ``u_tile3/feed_data[19]`` 88 um long behind a BUFx12f: 82.8 ps at SS
        after detailed routing, 1.29 times the estimate.
      - the specification plans the last feeder wire from the wire's RC and gives the
-       repairs a 60 ps edge at every tile data pin (48 ps on estimates), so that the
+       repairs a 60 ps edge at every tile data pin (48 ps on placement estimates, and
+       42 ps at global route, where the repairs keep a 30% slew margin), so that the
        routed edge stays near 60 ps, 20 ps inside the views' 80 ps.
      - signoff electrical (slew at every tile data pin at SS and FF) on the release 1.1
        build; the figures are in the release record

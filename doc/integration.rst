@@ -7,13 +7,14 @@ top's own logic, and it is clocked by ``clk`` at 1.0 GHz and ``axi_clk`` at 500 
 Its function, registers and cycle rules are given in the specification
 (*Nyquist-zone converter channel*) and in *Interface*, and are not repeated here.
 
-The figures that depend on a run come from release 1.0 (*Runs*), one ``make signoff``
-and one ``make handoff`` from a clean checkout of commit a59fbf7. Their tables are
-generated from that build folder by ``scripts/integration_figures.py`` and each names
-the run and the tool that produced it. The manifest gives the work tree as changed only
-in ``runs/signoff.csv``, which sign-off writes during the run. The outline, pins, macros
-and bumps were first read from earlier runs, as noted where they are given, and are the
-same in the views of release 1.0.
+The figures that depend on a run come from release 1.1 (*Runs*), one ``make signoff``
+and one ``make handoff`` of commit 5c5da73 in a clone of the project, whose tile and
+top stages up to placement were kept from an earlier start with the same inputs. Their
+tables are generated from that build folder by ``scripts/integration_figures.py`` and
+each names the run and the tool that produced it. The manifest gives the work tree as
+changed only in ``runs/signoff.csv``, which sign-off writes during the run. The
+outline, pins, macros and bumps were first read from earlier runs, as noted where they
+are given, and are the same in the views of release 1.1.
 
 .. include:: integration_figures.rst
    :start-after: .. begin run
@@ -452,7 +453,7 @@ because it also opens every clock gate (its test enable) and selects the scan in
 every flop. In shift both clocks run at 10 ns.
 
 Chain 37 is clocked by ``axi_clk`` and every other chain by ``clk``. The lengths below
-were counted by shifting through every chain of the final netlists of release 1.0.
+were counted by shifting through every chain of the final netlists of release 1.1.
 
 .. include:: integration_figures.rst
    :start-after: .. begin scan
@@ -626,8 +627,8 @@ Each Liberty view is written in a session with that corner alone (SS at 0.63 V a
 because the driving cell of the clock would be folded into every arc, and no output
 load, because the model anchors each output table at the port's own wire capacitance
 and a load set in the session would be counted again in the chip. Their delay arcs carry no derate or uncertainty, which the chip applies to
-the block as to any cell. The views of the current scripts, which the next release will
-carry and release 1.0's do not, differ in three ways. A hold constraint folds the
+the block as to any cell. The views of release 1.1 differ from those of release 1.0 in
+three ways. A hold constraint folds the
 block's clock tree and its first data path into one check arc, which a timer does not derate, so every hold constraint
 is written with the block's own functional derates (0.95 early, 1.05 late). Each
 clocked output has two clock-to-output arcs: the latest path, and an earlier arc that
@@ -658,7 +659,7 @@ lie within 6.3 ps of the mean arrival at every corner and in both modes, the mos
 or FF with the resolved files therefore counts the port budgets from a point a few
 picoseconds off the block's mean insertion delay.
 
-The files of the hand-off of release 1.0 are listed below as its manifest gives them.
+The files of the hand-off of release 1.1 are listed below as its manifest gives them.
 
 .. include:: integration_figures.rst
    :start-after: .. begin views
@@ -690,47 +691,31 @@ nothing. Drivers that drive no net
 (the clock tree's dummy loads) and the unused AXI inputs above are listed and left out
 of the SPEF count. Each resolved SDC is read at SS in a session without the sign-off
 helpers, and must give the same worst setup slack as its source SDC to within 0.1 ps.
-In release 1.0 both gave +17.058 ps in the functional mode and +800.404 ps in shift at
-the top, and +82.295 ps and +6,699.780 ps at the tile.
+In release 1.1 both gave +20.141 ps in the functional mode and +779.160 ps in shift at
+the top, and +82.295 ps and +6,699.780 ps at the tile. The read-back also holds every
+clock pin's min_clock_tree_path and max_clock_tree_path to the routed insertion delay of
+that corner, within 5 ps, one corner a session. In release 1.1 they agree to within
+0.01 ps at both levels (``clk`` of the top from 550.4 to 677.4 ps at SS, 395.3 to
+494.8 ps at TT and 304.9 to 388.1 ps at FF).
 
 Open items
 ----------
 
-The items below are those of release 1.0, whose views and layout this hand-off
-carries. The flow and view scripts have since removed the two slew misses (a fanout
-limit and a 60 ps repair edge at the tile pins), the inverted clock tree paths and the
-tile-pin hold optimism; a release with them has not been built.
-
-The block is not signed off. In release 1.0 the tile passed every check, and the top
-passed every check but the electrical one, whose failed items all stand on the pending
-list, so the top's verdict is open (*Runs*, release 1.0).
+Both levels are signed off in release 1.1 (*Runs*, release 1.1). The tile passed every
+check, and so did the top, also under the release bars.
 
 .. include:: integration_figures.rst
    :start-after: .. begin signoff
    :end-before: .. end signoff
 
-* At SS the tile input ``u_tile3/feed_data[19]`` sees an 82.8 ps edge against the
-  80 ps at which the tile's views were written, in both modes. The pin is the last
-  wire of a feeder bus from a ``BUFx12f`` repeater that the ECO already runs in SLVT,
-  and a further repeater would change the routing. The top's own slack at this pin is
-  26.1 ps better than the flat run's, the largest difference of any tile input at SS,
-  and the flat run still reads 364.2 ps of setup slack there.
-* At FF six loads of one net of 108 loads, from ``u_delay_buffer.fetch_ptr[0]`` to the
-  read-data select behind a ``BUFx24`` in SLVT, see up to 321.9 ps (``_25431_/B``)
-  against the 320 ps Liberty limit, in both modes. Neither Liberty nor the SDC limits
-  fanout, so placement's repair sized the buffer up instead of splitting the net. The
-  fix is a fanout limit at placement, which moves every later stage.
-* In the delivered top Liberty the ``clk`` pin's min_clock_tree_path exceeds its
-  max_clock_tree_path at TT and FF. For the rising edge they are 377.9 against
-  251.6 ps at TT and 291.0 against 208.4 ps at FF, and 528.6 and 612.2 ps at SS
-  (``nzc_typ.lib``, ``nzc_fast.lib`` and ``nzc_slow.lib`` of release 1.0). The chip's
-  tree must take the block's insertion delay from the tables in *Insertion delay*, not
-  from these attributes. The ``axi_clk`` pin's pair is in order at every corner.
-* Flat timing met setup, hold and port skew in every session. The top's own slack at
-  the tile pins is optimistic against the flat slack, by at most 26.1 ps of setup at SS
-  (the pin above) and 31.5 ps of hold at FF (the tiles' ``scan_out`` pins).
-  In closure 1, built before every tile clock pin kept a stage, the largest difference
-  was 75.3 ps of hold at the pins of ``u_tile4``.
+* The top's own slack at the tile pins against flat timing is optimistic by up to
+  18.7 ps of setup at SS (``u_tile2/feed_data[126]``), because the tile views' setup
+  constraints carry no derate, and by up to 20.1 ps of hold at FF at the tiles'
+  ``scan_out`` pins, because the top's own run takes the mean clock arrival of the port
+  budget over the top's registers and flat timing over every register of the channel.
+  Flat timing met setup, hold and port skew in every session.
+* The top's Liberty, written from release 1.0's database with the current scripts,
+  read input hold up to 11.3 ps optimistic against flat timing (*Views*).
 * The source SDC files of both levels can be read only where the sign-off tool is
   installed. The resolved files count the port delays from pins chosen at SS, as
   described under *Views*.

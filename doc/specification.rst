@@ -687,8 +687,11 @@ detailed routing at ``u_tile3/feed_data[19]``, whose last wire ran 88 um from a 
 repeater. With M4 and M5 at about 20 ohm/um and 0.18 fF/um, such a wire adds about
 25 ps of edge on its own, and a BUFx2 33 um away gave 69.9 ps, so the length and the
 drive of the last wire both count. The routed edge was 1.29 times the repair target,
-which puts the 48 ps that the repairs now aim at near 62 ps routed, 18 ps inside the
-views' 80 ps.
+which puts the 48 ps that the repairs aim at on placement estimates near 62 ps
+routed, 18 ps inside the views' 80 ps. At global route the repairs keep a 30% slew
+margin, and so aim at 42 ps there, because a feeder repeater's input on route 10 read
+320.1 ps routed against 253.4 ps estimated (1.26 times), over the 320 ps of its cell.
+Release 1.1 read 57.0 ps at the slowest tile data pin at SS.
 
 Tile clock balance
 ~~~~~~~~~~~~~~~~~~
@@ -733,6 +736,17 @@ delay buffers at its root) and at 304 ps in the tile. The top's tree had 49 leav
 split. Clock-pin slew at TT was 26.6 ps in the tile and 54.6 ps at the top, with none of
 the 3,887 register clock pins over 60 ps. Closure 1, built with the diameter alone,
 read 114.8 ps at the top with 79 pins over.
+
+From release 1.1 each clock port drives a BUFx16f placed at the port, and each SRAM's
+``rclk`` and ``wclk`` move from the register leaf that they joined to a copy of that
+leaf's driver, placed at the ``rclk`` pin. A clock net that stays over its limit behind
+a BUFx24 gets a BUFx12 halfway to each group of loads more than 50 um from its driver,
+or is halved with a copy of its driver where its loads are near, and the trim keeps
+those repeaters. On route 9, without them, the register leaf that also carried an
+SRAM's clock pins read 62.3 ps at TT, a net from one repeater to four tile delay stages
+at the corners of a 90 um square 175.5 ps, and the first repeater after the ``clk``
+port 63.0 ps. Release 1.1 reads 25.5 ps at the worst register clock pin and 52.7 ps at
+the worst of the 5,433 pins of its clock trees at TT (``make clock-slew``).
 
 Power grid and IR drop
 ----------------------

@@ -32,6 +32,8 @@ top route 6        nzc       sign-off    +20.1     0         +3.3 FF      0     
 top route 7        nzc       GRT trial   -         -         -            -         -      -         ``top_route_06.rst``
 top route 8        nzc       sign-off    +20.1     0         +4.9 FF      0         -      -         ``top_route_08.rst``
 top route 9        nzc       sign-off    +20.2     0         +6.4 FF      0         0      3,901     ``top_route_08.rst``
+top route 10       nzc       sign-off    +20.1     0         +5.2 FF      0         0      3,903     ``top_route_10.rst``
+release 1.1        both      sign-off    +20.1     0         +4.0 FF      0         0      3,918     ``release_1_1.rst``
 =================  ========  ==========  ========  ========  ===========  ========  =====  ========  ==========================
 
 The tile placement ran on commit 31494e3, the top placement on the top RTL of commit
@@ -47,4 +49,7 @@ sign-off figures come from ``signoff run --only``, and release 1.0 rebuilt the s
 files from a clean checkout of commit a59fbf7 with the same figures. Top routes 6, 8 and 9 were
 built in separate working folders on the delivered tile, route 6 and route 8 with
 sign-off's slack, clock and electrical checks alone, and route 9 with the full sign-off
-of both levels; route 7 was stopped at its trial global route.
+of both levels; route 7 was stopped at its trial global route. Top route 10 is commit
+3bbf523, built in a working folder and again in the release clone with the same figures.
+Release 1.1 rebuilt the top from its clock tree at commit 3d0cb75 in that clone and
+signed off both levels there (commit 5c5da73); its row is the top's.

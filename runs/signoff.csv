@@ -1,19 +1,19 @@
 name,figure,value
 nzc,bench_latency_cycles,16
 nzc,bench_throughput_pct,100
-nzc,cell_area_um2,3901.19
+nzc,cell_area_um2,3918.21
 nzc,core_area_um2,96932.7
 nzc,die_area_um2,98259.3
 nzc,excepted_endpoints,84
 nzc,exceptions,12
-nzc,hold_slack_ns,0.00969
+nzc,hold_slack_ns,0.003997
 nzc,max_delays_ns,1
 nzc,period_ns,1
-nzc,power_mw,156.368
-nzc,setup_slack_ns,0.017058
+nzc,power_mw,156.536
+nzc,setup_slack_ns,0.020141
 nzc,synth_cells,21433
 nzc,timed_endpoints,19064
-nzc,wire_length_um,326696
+nzc,wire_length_um,328618
 nzc_tile,bench_latency_cycles,7
 nzc_tile,bench_throughput_pct,100
 nzc_tile,cell_area_um2,3458.54
