@@ -6,7 +6,7 @@ PYTHON ?= python3
 BUILD ?= build
 export FLOW_HOME ?= /opt/orfs/flow
 
-.PHONY: all ci function-tile function-top early-tile early-top floorplan-check xcheck signoff clean
+.PHONY: all ci function-tile function-top function-eco early-tile early-top floorplan-check xcheck signoff clean
 
 all: top-place
 
@@ -17,6 +17,7 @@ include mk/reports.mk
 include mk/scan.mk
 include mk/proof.mk
 include mk/handoff.mk
+include mk/eco.mk
 
 # function checks of each level
 function-tile:
@@ -24,6 +25,10 @@ function-tile:
 
 function-top:
 	signoff run signoff/nzc.toml --only lock,design,bench,mutants,coverage -j 4 --out $(BUILD)/ci/nzc.function
+
+# the output-format change on a patched copy of the sources, with its own bench cases
+function-eco: eco-model-test
+	signoff run signoff/nzc_eco.toml --only lock,design,bench,mutants,coverage -j 4 --out $(BUILD)/ci/nzc_eco.function
 
 # constraints and taps before routing
 early-tile: tile-ci-place
@@ -39,7 +44,7 @@ xcheck:
 	bash scripts/xcheck.sh $(BUILD)/xcheck
 
 # CI places the top on the placed tile's views, so that it needs no routed tile
-ci: model-test function-tile function-top xcheck early-tile tile-floorplan-check
+ci: model-test function-tile function-top function-eco xcheck early-tile tile-floorplan-check
 	$(MAKE) TILE_VIEW_ODB=$(TILE_PLACED_ODB) top-floorplan-check early-top
 
 # Every level to GDS, the sign-off of each level, then the project's own checks. Every

@@ -7,7 +7,8 @@ its severity, the fix that the specification now carries (or the reason for none
 the test or run that covers it. A second reading of the plan later added rows R2-1 to
 R2-3, and the routed runs showed two more faults whose cause was in the plan (R3-1 and
 R3-2). The slew misses of release 1.0 traced two more to the plan (R4-1 and
-R4-2).
+R4-2). The plan of the output-format change (ECO 1, release 1.2) was reviewed the same
+way (E-1 to E-3).
 
 .. list-table::
    :header-rows: 1
@@ -172,3 +173,41 @@ R4-2).
        tree on every larger net; the RTL is unchanged.
      - signoff electrical on the release 1.1 build, and the select tree's worst edge
        at SS and FF in the release record
+   * - E-1
+     - serious
+     - the released top is filled, so no free site is left. The first new cell can
+       only go where fill is taken out, which a ``placement`` keep counts as a removed
+       cell, and with ``placement`` not kept nothing checks that no start cell moved.
+       ``clock_tree``, ``logic``, ``netlist`` and ``base_layers`` cannot be kept by a
+       change that adds flops and gates.
+     - ``[frozen]`` keeps ``ports``, ``pins``, ``pin_order``, ``outline``,
+       ``placement`` and the wires of M8 and M9, and ``except`` lists only the fill
+       taken out under new cells, with that reason. The goals are cells_moved = 0 and
+       cells_removed = that fill. The ECO script removes fill only under new cells and
+       refills the gaps.
+     - ``signoff run signoff/nzc_eco.toml``, checks frozen and goals, on the ECO of
+       release 1.1's database (not yet run in full)
+   * - E-2
+     - serious
+     - FMT = 1 and traffic running, a core reset alone clears FMT, so from the next
+       cycle the output is two's complement again, and once the tiles clear every lane
+       is 0x0000, which a revision-2 core reads as negative full scale for the whole
+       reset and until software commits FMT again.
+     - shadow and active FMT clear only at an edge at which both synchronized resets
+       are asserted (power-up), and a reset of either domain alone keeps the format, so
+       zeros leave as 0x8000. The specification and the integration notes state that a
+       revision-2 core holds its output from power-up until the first COMMIT with
+       FMT = 1.
+     - the patched bench: ``eco_core_reset``, ``eco_axi_reset`` and
+       ``eco_both_resets`` at the resets' minimum lengths, compared with the patched
+       model and checked for 0x8000 in every lane once the datapath is zero
+       (``make function-eco``)
+   * - E-3
+     - minor
+     - a new flop left out of scan resets to 0 and is never loaded in test, so a
+       stuck-at-0 on the inversion's select cannot be detected, and the design is no
+       longer full scan.
+     - every new flop is a scan flop stitched into a top ``clk`` chain, which stays
+       under 1,000 flops.
+     - scan shift simulation and the functional test-port proof on the ECO netlist
+       (not yet run)

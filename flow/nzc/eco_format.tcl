@@ -1,0 +1,168 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(PROJECT_ROOT)/flow/nzc/eco_format_procs.tcl
+
+# released top with the parasitics of its routing
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_ODB)
+read_sdc $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(ECO_SPEF)
+}
+set timing_before [eco_timing before]
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set report [open $::env(REPORTS_DIR)/eco_format.rpt w]
+set start_wires [wire_signatures $block]
+index_fill $block
+index_registers $block
+
+# One M2 wire over a new cell weighs as much as 2 um of distance from its target.
+set ::m2_penalty 2000
+index_m2 $block
+
+# The router only takes up nets that change from here on, so the edits come after this.
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+
+# start signals
+set core_reset_qn [qn_net [register u_core_reset_sync.rst_sync_n]]
+set axi_reset_qn [qn_net [register u_axi_reset_sync.rst_sync_n]]
+set regs_anchor [centre [register u_regs.shadow_dir] [register {u_regs.ack_rdata[1]}]]
+
+set core_reset [tap $core_reset_qn 1 $regs_anchor]
+set core_reset_n [tap $core_reset_qn 0 $regs_anchor]
+set axi_reset [tap $axi_reset_qn 1 $regs_anchor]
+for {set bit 2} {$bit <= 11} {incr bit} {
+  set addr_qn($bit) [qn_net [register "u_axi_slave.req_addr\[$bit\]"]]
+  set addr_n($bit) [tap $addr_qn($bit) 1 $regs_anchor]
+}
+set addr(2) [tap $addr_qn(2) 0 $regs_anchor]
+set addr(4) [tap $addr_qn(4) 0 $regs_anchor]
+set wdata1 [tap [qn_net [register {u_axi_slave.req_wdata[1]}]] 0 [location [register u_regs.shadow_dir]]]
+
+# resets and address decode
+set format_clear [gate format_clear AND2x2 $regs_anchor A $core_reset B $axi_reset]
+set core_alone [gate core_alone NOR2x1 $regs_anchor A $core_reset_n B $axi_reset]
+set addr_high [gate addr_high AND4x1 $regs_anchor A $addr_n(5) B $addr_n(6) C $addr_n(7) D $addr_n(8)]
+set addr_zero [gate addr_zero AND5x1 $regs_anchor A $addr_n(9) B $addr_n(10) C $addr_n(11) D $addr_n(3) E $addr_high]
+set ctrl_load [gate ctrl_load AND4x1 $regs_anchor A $core_reset_n B $addr_zero C $addr_n(4) D $addr(2)]
+set status_read [gate status_read AND4x1 $regs_anchor A $core_reset_n B $addr_zero C $addr_n(2) D $addr(4)]
+set id_read [gate id_read AND4x1 $regs_anchor A $core_reset_n B $addr_zero C $addr_n(2) D $addr_n(4)]
+set id_read_n [gate id_read_n INVx1 $regs_anchor A $id_read]
+
+# shadow and active FMT on the gated clocks of their siblings
+set shadow_sibling [register u_regs.shadow_dir]
+set shadow_flop [flop u_regs.shadow_fmt\$_SDFFE_PP0P_ [clock_net $shadow_sibling] [location $shadow_sibling]]
+set shadow_fmt [gate shadow_fmt INVx1 [location $shadow_sibling] A [qn_net $shadow_flop]]
+set shadow_keep [gate shadow_keep NOR2x1 [location $shadow_sibling] A $ctrl_load B $format_clear]
+connect $shadow_flop D [gate shadow_next AO22x1 [location $shadow_sibling] \
+  A1 $ctrl_load A2 $wdata1 B1 $shadow_keep B2 $shadow_fmt]
+
+set active_sibling [register u_regs.active_dir]
+set active_flop [flop u_regs.active_fmt\$_SDFFE_PP0P_ [clock_net $active_sibling] [location $active_sibling]]
+set active_fmt [gate active_fmt INVx1 [location $active_sibling] A [qn_net $active_flop]]
+connect $active_flop D [gate active_next AO22x1 [location $active_sibling] \
+  A1 $core_reset_n A2 $shadow_fmt B1 $core_alone B2 $active_fmt]
+
+# format_stage[8:1] behind commit_stage[4], on its clock leaf
+set commit_flop [register {commit_stage[4]}]
+set stage_anchor [location $commit_flop]
+set stage_clock [plain_clock_net $stage_anchor]
+set previous [qn_net $commit_flop]
+set stage_flops {}
+for {set stage 1} {$stage <= 8} {incr stage} {
+  set stage_flop [flop "format_stage\\\[$stage\\\]\$_DFF_P_" $stage_clock $stage_anchor]
+  connect $stage_flop D [gate stage${stage}_d INVx1 $stage_anchor A $previous]
+  set previous [qn_net $stage_flop]
+  lappend stage_flops $stage_flop
+}
+set stage8_n $previous
+
+# out_format near the sign-bit port drivers
+set sign_drivers {}
+for {set lane 0} {$lane < 8} {incr lane} {
+  lappend sign_drivers [port_driver "out_data\[[expr {16 * $lane + 15}]\]"]
+}
+set format_anchor [centre {*}$sign_drivers]
+set format_clock [plain_clock_net $format_anchor]
+set format_flop [flop out_format\$_SDFFE_PP0P_ $format_clock $format_anchor]
+set out_format [gate out_format INVx3 $format_anchor A [qn_net $format_flop]]
+set format_take [gate format_take NOR2x1 $format_anchor A $core_reset B $stage8_n]
+set format_hold [gate format_hold AND2x2 $format_anchor A $core_reset_n B $stage8_n]
+connect $format_flop D [gate format_next AO222x2 $format_anchor \
+  A1 $core_alone A2 $active_fmt B1 $format_take B2 $active_fmt C1 $format_hold C2 $out_format]
+
+# The sign bits are inverted at the input of each port driver, behind the output register.
+foreach driver $sign_drivers {
+  set input [$driver findITerm A]
+  set word [$input getNet]
+  set lane [lsearch $sign_drivers $driver]
+  set sign [gate sign$lane XOR2x1 [location $driver] A $word B $out_format]
+  $input disconnect
+  touch $word
+  $input connect $sign
+}
+
+# read data: FMT on bit 1 of CTRL and STATUS, ID version 2 in bits 9:8
+proc read_bit {bit master old_pin pins} {
+  set flop [register "u_regs.ack_rdata\[$bit\]"]
+  set input [$flop findITerm D]
+  set old [$input getNet]
+  $input disconnect
+  touch $old
+  $input connect [gate rdata${bit}_d $master [location $flop] {*}$pins $old_pin $old]
+}
+read_bit 1 AO221x1 C [list A1 $ctrl_load A2 $shadow_fmt B1 $status_read B2 $active_fmt]
+read_bit 8 AND2x2 A [list B $id_read_n]
+read_bit 9 OR2x2 A [list B $id_read]
+
+# scan: each group joins a clk chain behind a flop on its own clock leaf
+insert_in_chain [list $shadow_flop] [chain_neighbour [clock_net $shadow_flop] [location $shadow_sibling]]
+insert_in_chain [list $active_flop] [chain_neighbour [clock_net $active_flop] [location $active_sibling]]
+insert_in_chain $stage_flops $commit_flop
+insert_in_chain [list $format_flop] [chain_neighbour $format_clock $format_anchor]
+
+# placement on the sites of removed fill, flops first
+place_new_cells
+global_connect
+lock_start_cells
+detailed_placement
+unlock_start_cells
+check_new_cells_stayed
+check_placement -verbose
+
+# routing of the touched and new nets only
+foreach net [touched_nets] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+global_route -end_incremental
+set route_args [list -output_drc $::env(REPORTS_DIR)/eco_format_drc.rpt \
+  -output_maze $::env(RESULTS_DIR)/eco_format_maze.log -verbose 1]
+detailed_route {*}$route_args
+check_route_clean $::env(REPORTS_DIR)/eco_format_drc.rpt
+
+filler_placement -prefix ECO_FMT_FILL_ $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+check_untouched_wires $block $start_wires
+
+write_eco_report $report
+close $report
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+
+# Extraction drops the router's patches from the session, so it comes after the write.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/eco_format.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/eco_format.spef
+}
+set timing_after [eco_timing after]
+if {[catch {check_timing_kept $timing_before $timing_after} message]} {
+  file delete $::env(RESULTS_DIR)/6_1_fill.odb
+  error $message
+}

@@ -1,0 +1,113 @@
+PYTHON ?= python3
+BUILD ?= build
+
+ECO_WORK := $(BUILD)/nzc_eco
+ECO_SOURCE := $(ECO_WORK)/source
+ECO_STAMPS := $(ECO_WORK)/stamps
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_COPIED := rtl model tb doc tests designs constraints
+ECO_INPUTS = mk/eco.mk $(ECO_PATCHES) $(shell find $(ECO_COPIED) -type f -not -path '*/__pycache__/*' | LC_ALL=C sort)
+
+.PHONY: eco-source eco-model-test
+
+eco-source: $(ECO_STAMPS)/source.done
+
+# The hash file is rewritten only when its content changes, so the copy is rebuilt
+# when a patch or a released file changes and never for a date alone.
+$(ECO_STAMPS)/source.hash: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(ECO_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# --forward keeps patch from reversing a patch that looks applied, and --fuzz=0 lets no
+# hunk land on lines that differ from the released files.
+$(ECO_STAMPS)/source.done: $(ECO_STAMPS)/source.hash
+	@test -n "$(ECO_PATCHES)" || { echo "eco-source: no patch in eco/"; exit 1; }
+	rm -rf $(ECO_SOURCE) $(ECO_SOURCE).new
+	mkdir -p $(ECO_SOURCE).new
+	cp -r $(ECO_COPIED) $(ECO_SOURCE).new/
+	find $(ECO_SOURCE).new -name __pycache__ -prune -exec rm -rf {} +
+	for file in $(ECO_PATCHES); do \
+	  echo "eco-source: $$file"; \
+	  patch -p1 --no-backup-if-mismatch --forward --fuzz=0 --batch -d $(ECO_SOURCE).new < $$file \
+	    || { echo "eco-source: $$file does not apply"; exit 1; }; \
+	done
+	cd $(ECO_SOURCE).new && PYTHONDONTWRITEBYTECODE=1 $(PYTHON) model/gen_vectors.py
+	mv $(ECO_SOURCE).new $(ECO_SOURCE)
+	touch $@
+
+eco-model-test: eco-source
+	cd $(ECO_SOURCE) && PYTHONDONTWRITEBYTECODE=1 $(PYTHON) -m pytest -q -p no:cacheprovider model/test_model.py
+
+FORCE:
+
+# synthesis of the patched top, by the release's flow configuration with the copy's RTL
+ECO_RESULTS := $(ECO_WORK)/results/asap7/nzc/base
+ECO_SYNTH_V := $(ECO_RESULTS)/1_2_yosys.v
+ECO_CORES ?= 4
+ECO_TOP_RTL = $(addprefix $(ECO_SOURCE)/,$(TOP_RTL))
+ECO_TILE_VIEW_FILES = $(TILE_VIEW_FILES) $(TILE_FLOW_VIEW_FILES)
+ECO_SYNTH_INPUTS = $(ECO_TOP_RTL) constraints/nzc_func.sdc flow/nzc/flow.sdc flow/nzc/config.mk \
+                   flow/nzc/layer_rc.tcl flow/scripts/scan_swap.tcl $(ECO_TILE_VIEW_FILES)
+
+ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+           DESIGN_CONFIG=$(abspath flow/nzc/config.mk) \
+           WORK_HOME=$(abspath $(ECO_WORK)) \
+           TOP_FLOORPLAN=$(abspath $(TOP_FLOORPLAN_DIR)) \
+           TILE_VIEWS=$(abspath $(TOP_VIEWS)) \
+           NUM_CORES=$(ECO_CORES) \
+           DONT_USE_CELLS='$(TOP_DONT_USE)' \
+           TOP_RTL='$(abspath $(ECO_TOP_RTL))'
+
+.PHONY: eco-synth
+
+eco-synth: $(ECO_STAMPS)/synth.done
+
+# The tile's views are the release's and are never rebuilt here, so they are only hashed.
+$(ECO_STAMPS)/synth.hash: FORCE $(ECO_STAMPS)/source.done
+	@for file in $(ECO_TILE_VIEW_FILES); do test -f $$file || { echo "eco-synth: $$file is missing"; exit 1; }; done
+	@sha256sum $(ECO_SYNTH_INPUTS) > $@.new
+	@echo '$(TOP_DONT_USE)' >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_STAMPS)/synth.done: $(ECO_STAMPS)/synth.hash
+	$(ECO_ORFS) clean_synth
+	$(ECO_ORFS) synth
+	test -f $(ECO_SYNTH_V)
+	touch $@
+
+# The ECO round starts from the released top, by default the leakage-recovery round's
+# database with its SDC and SPEF, and writes the variant fmt beside the ECO's synthesis.
+ECO_START_ODB ?= $(TOP_ECO_ODB)
+ECO_START_SDC ?= $(ECO_START_ODB:.odb=.sdc)
+ECO_START_SPEF ?= $(ECO_START_ODB:.odb=.spef)
+ECO_VARIANT := fmt
+ECO_TOP_RESULTS := $(ECO_WORK)/results/asap7/nzc/$(ECO_VARIANT)
+ECO_TOP_LOGS := $(ECO_WORK)/logs/asap7/nzc/$(ECO_VARIANT)
+ECO_TOP_ORFS = $(ECO_ORFS) FLOW_VARIANT=$(ECO_VARIANT)
+ECO_TOP_INPUTS = $(ECO_START_ODB) $(ECO_START_SDC) $(ECO_START_SPEF) flow/nzc/eco_format.tcl \
+                 flow/nzc/eco_format_procs.tcl flow/nzc/final_report.tcl flow/nzc/config.mk \
+                 $(TOP_VIEWS)/nzc_tile.gds $(ECO_TILE_VIEW_FILES)
+
+.PHONY: eco-top
+
+eco-top: $(ECO_STAMPS)/top.done
+
+$(ECO_STAMPS)/top.hash: FORCE
+	@mkdir -p $(@D)
+	@for file in $(ECO_TOP_INPUTS); do test -f $$file || { echo "eco-top: $$file is missing"; exit 1; }; done
+	@sha256sum $(ECO_TOP_INPUTS) > $@.new
+	@echo '$(ECO_CORES)' >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_STAMPS)/top.done: $(ECO_STAMPS)/top.hash
+	rm -rf $(ECO_TOP_RESULTS) $(foreach folder,logs reports objects,$(ECO_WORK)/$(folder)/asap7/nzc/$(ECO_VARIANT))
+	mkdir -p $(ECO_TOP_RESULTS) $(ECO_TOP_LOGS)
+	$(ECO_TOP_ORFS) ECO_ODB=$(abspath $(ECO_START_ODB)) ECO_SDC=$(abspath $(ECO_START_SDC)) \
+	  ECO_SPEF=$(abspath $(ECO_START_SPEF)) RUN_SCRIPT=$(abspath flow/nzc/eco_format.tcl) \
+	  RUN_LOG_NAME_STEM=6_eco_format run > /dev/null
+	test -f $(ECO_TOP_RESULTS)/6_1_fill.odb
+	for name in 5_route 6_1_fill 6_final; do cp $(ECO_START_SDC) $(ECO_TOP_RESULTS)/$$name.sdc; done
+	$(ECO_TOP_ORFS) PRE_FINAL_REPORT_TCL=$(abspath flow/nzc/final_report.tcl) do-6_report
+	$(ECO_TOP_ORFS) do-gds
+	touch $@

@@ -146,8 +146,28 @@ Open:
 - the clock trim has no refeed move: no way of making it kept the estimator consistent,
   so a late tile pin whose stage shares its driver is met by aiming the other tiles
   later (40.8 ps late in release 1.1, the others aimed 28.0 ps later);
-- release 1.2, the output-format change (FMT) as an ECO on release 1.1's routed top, is
-  in progress (below).
+- release 1.2, the output-format change (FMT), is in progress (below).
+
+## Towards release 1.2
+
+Release 1.2 adds an output-format bit (CTRL[1] FMT, offset binary with bit 15 of every
+lane inverted) as an ECO on release 1.1's routed top, with the tile, its views and its
+GDS as released (`runs/eco_01.rst`). The RTL, model, bench and document changes are
+patches in `eco/` that `make eco-source` applies to a copy under `build/nzc_eco/source`,
+so `make signoff` still rebuilds release 1.1 from the released files.
+
+- Function: `make function-eco`, in CI, passes on the patched copy: 53 model tests, every
+  bench run including six ECO cases (both formats, a COMMIT that changes FMT and the
+  coefficients in traffic, register read-back, each reset alone and both together at
+  their minimum lengths with FMT = 1), 30 of 30 mutants and full line and branch
+  coverage.
+- Layout: `make eco-synth eco-top` placed 48 new cells on 61 fill sites of release
+  1.1's database, with 39 nets touched and 155 others rerouted, and then stopped at its
+  own timing guard, which reads the flow's SDC instead of sign-off's (hold at FF
+  -5.16 ps before and -5.19 ps after, where sign-off reads +4.0 ps on the release).
+- Not yet run: `signoff run signoff/nzc_eco.toml` (frozen, goals, equivalence, timing,
+  layout, DRC, LVS), the own checks on the ECO netlist, the hand-off of `nzc_eco`, and
+  `make signoff` with the ECO's level in it.
 
 ## Use
 
@@ -157,7 +177,7 @@ OpenSTA (`sta`), Verilator, Icarus Verilog, and Python 3 with NumPy and pytest.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, bench, mutants and coverage at both levels, four-state check, tile through placement with `signoff --early`, floorplan check, early check of the top |
+| `make ci` | the test command: model tests, bench, mutants and coverage at both levels and on the patched copy of release 1.2, four-state check, tile through placement with `signoff --early`, floorplan check, early check of the top |
 | `make vectors` | regenerates `tests/cases/*.hex` from the model |
 | `make tile-place`, `make top-place` | each level through placement |
 | `make tile-eco`, `make top-eco` | each level to GDS with its leakage recovery (the top's ECO also mends slew by flavour) |
@@ -166,6 +186,8 @@ OpenSTA (`sta`), Verilator, Icarus Verilog, and Python 3 with NumPy and pytest.
 | `make flat-timing` | the top with all eight tiles, flat, at SS and FF in both modes, and the top's own slack at the tile pins against it |
 | `make clock-slew` | slew at every pin of the top's clock trees (ports, buffers, gates, registers, SRAM and tile clock pins) at TT against 60 ps, with SS and FF beside it, on sign-off's SPEF |
 | `make func-proof-tile`, `make func-proof-top` | the workload on each final netlist with `scan_in` random, and the run with `scan_en` random that must fail |
+| `make eco-source`, `make function-eco` | the patched copy of the sources for release 1.2, and its model tests, bench, mutants and coverage |
+| `make eco-synth`, `make eco-top` | the patched top synthesised, and the ECO script on release 1.1's routed top (`build/nzc_eco`) |
 | `make signoff` | every level to GDS, then `signoff` at each level and the project's own checks; every step runs, and it fails if any failed (an OPEN verdict, whose misses are all pending rows, does not fail it) |
 
 `.ci/run` installs what the checks need and runs `make ci`. The build folder is
