@@ -44,7 +44,7 @@ xcheck:
 	bash scripts/xcheck.sh $(BUILD)/xcheck
 
 # CI places the top on the placed tile's views, so that it needs no routed tile
-ci: model-test function-tile function-top function-eco xcheck early-tile tile-floorplan-check
+ci: model-test function-tile function-top function-eco eco-guard-test xcheck early-tile tile-floorplan-check
 	$(MAKE) TILE_VIEW_ODB=$(TILE_PLACED_ODB) top-floorplan-check early-top
 
 # Every level to GDS, the sign-off of each level, then the project's own checks. Every
@@ -52,6 +52,8 @@ ci: model-test function-tile function-top function-eco xcheck early-tile tile-fl
 SIGNOFF_STEPS := xcheck scan-sim-tile scan-sim-top func-proof-tile func-proof-top \
                  vt-report-tile vt-report-top flat-timing clock-slew
 
+# Release 1.2 adds the output-format ECO on the released top as a third level: its round,
+# its sign-off and the own checks on its top.
 signoff: tile-eco top-eco
 	status=0; \
 	signoff run signoff/nzc_tile.toml -j 8 --record --out $(BUILD)/signoff/nzc_tile || status=1; \
@@ -59,6 +61,12 @@ signoff: tile-eco top-eco
 	for step in $(SIGNOFF_STEPS); do \
 	  $(MAKE) --no-print-directory $$step || { echo "make signoff: $$step failed"; status=1; }; \
 	done; \
+	if $(MAKE) --no-print-directory eco-synth eco-top; then \
+	  signoff run signoff/nzc_eco.toml -j 8 --record --out $(BUILD)/signoff/nzc_eco || status=1; \
+	  $(MAKE) --no-print-directory eco-checks || status=1; \
+	else \
+	  echo "make signoff: the ECO round failed, so nzc_eco was not signed off"; status=1; \
+	fi; \
 	exit $$status
 
 clean:

@@ -5,7 +5,7 @@ ECO_WORK := $(BUILD)/nzc_eco
 ECO_SOURCE := $(ECO_WORK)/source
 ECO_STAMPS := $(ECO_WORK)/stamps
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_COPIED := rtl model tb doc tests designs constraints
+ECO_COPIED := rtl model tb doc tests designs constraints scripts
 ECO_INPUTS = mk/eco.mk $(ECO_PATCHES) $(shell find $(ECO_COPIED) -type f -not -path '*/__pycache__/*' | LC_ALL=C sort)
 
 .PHONY: eco-source eco-model-test
@@ -44,7 +44,7 @@ FORCE:
 # synthesis of the patched top, by the release's flow configuration with the copy's RTL
 ECO_RESULTS := $(ECO_WORK)/results/asap7/nzc/base
 ECO_SYNTH_V := $(ECO_RESULTS)/1_2_yosys.v
-ECO_CORES ?= 4
+ECO_CORES ?= 8
 ECO_TOP_RTL = $(addprefix $(ECO_SOURCE)/,$(TOP_RTL))
 ECO_TILE_VIEW_FILES = $(TILE_VIEW_FILES) $(TILE_FLOW_VIEW_FILES)
 ECO_SYNTH_INPUTS = $(ECO_TOP_RTL) constraints/nzc_func.sdc flow/nzc/flow.sdc flow/nzc/config.mk \
@@ -85,8 +85,9 @@ ECO_VARIANT := fmt
 ECO_TOP_RESULTS := $(ECO_WORK)/results/asap7/nzc/$(ECO_VARIANT)
 ECO_TOP_LOGS := $(ECO_WORK)/logs/asap7/nzc/$(ECO_VARIANT)
 ECO_TOP_ORFS = $(ECO_ORFS) FLOW_VARIANT=$(ECO_VARIANT)
-ECO_TOP_INPUTS = $(ECO_START_ODB) $(ECO_START_SDC) $(ECO_START_SPEF) flow/nzc/eco_format.tcl \
-                 flow/nzc/eco_format_procs.tcl flow/nzc/final_report.tcl flow/nzc/config.mk \
+ECO_TOP_INPUTS = $(ECO_START_ODB) $(ECO_START_SDC) $(ECO_START_SPEF) constraints/nzc_func.sdc flow/nzc/eco_format.tcl \
+                 flow/nzc/eco_format_procs.tcl flow/nzc/eco_guard.tcl scripts/eco_guard_check.py \
+                 flow/nzc/final_report.tcl flow/nzc/config.mk \
                  $(TOP_VIEWS)/nzc_tile.gds $(ECO_TILE_VIEW_FILES)
 
 .PHONY: eco-top
@@ -103,11 +104,90 @@ $(ECO_STAMPS)/top.hash: FORCE
 $(ECO_STAMPS)/top.done: $(ECO_STAMPS)/top.hash
 	rm -rf $(ECO_TOP_RESULTS) $(foreach folder,logs reports objects,$(ECO_WORK)/$(folder)/asap7/nzc/$(ECO_VARIANT))
 	mkdir -p $(ECO_TOP_RESULTS) $(ECO_TOP_LOGS)
-	$(ECO_TOP_ORFS) ECO_ODB=$(abspath $(ECO_START_ODB)) ECO_SDC=$(abspath $(ECO_START_SDC)) \
+	$(ECO_TOP_ORFS) ECO_ODB=$(abspath $(ECO_START_ODB)) ECO_SDC=$(abspath constraints/nzc_func.sdc) \
 	  ECO_SPEF=$(abspath $(ECO_START_SPEF)) RUN_SCRIPT=$(abspath flow/nzc/eco_format.tcl) \
 	  RUN_LOG_NAME_STEM=6_eco_format run > /dev/null
 	test -f $(ECO_TOP_RESULTS)/6_1_fill.odb
+	$(MAKE) --no-print-directory eco-guard
 	for name in 5_route 6_1_fill 6_final; do cp $(ECO_START_SDC) $(ECO_TOP_RESULTS)/$$name.sdc; done
 	$(ECO_TOP_ORFS) PRE_FINAL_REPORT_TCL=$(abspath flow/nzc/final_report.tcl) do-6_report
 	$(ECO_TOP_ORFS) do-gds
 	touch $@
+
+# Timing guard of the round: the start and the ECO's database, each timed one corner a
+# session with the functional SDC; a slack that falls below both its start and zero, or
+# more slew misses, remove the round's database and fail it.
+ECO_GUARD := $(ECO_WORK)/guard
+ECO_GUARD_RUN = $(ECO_ORFS) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=2 \
+                GUARD_SDC=$(abspath constraints/nzc_func.sdc) RUN_SCRIPT=$(abspath flow/nzc/eco_guard.tcl)
+
+.PHONY: eco-guard eco-guard-test
+
+eco-guard:
+	rm -rf $(ECO_GUARD)
+	mkdir -p $(ECO_GUARD)
+	status=0; \
+	for corner in slow fast; do \
+	  $(ECO_GUARD_RUN) CORNERS=$$corner GUARD_ODB=$(abspath $(ECO_START_ODB)) GUARD_SPEF=$(abspath $(ECO_START_SPEF)) \
+	    GUARD_OUT=$(abspath $(ECO_GUARD))/before_$$corner.txt RUN_LOG_NAME_STEM=6_eco_guard_before_$$corner run > /dev/null & \
+	  $(ECO_GUARD_RUN) CORNERS=$$corner GUARD_ODB=$(abspath $(ECO_TOP_RESULTS))/6_1_fill.odb \
+	    GUARD_SPEF=$(abspath $(ECO_TOP_RESULTS))/eco_format.spef \
+	    GUARD_OUT=$(abspath $(ECO_GUARD))/after_$$corner.txt RUN_LOG_NAME_STEM=6_eco_guard_after_$$corner run > /dev/null & \
+	done; \
+	for job in $$(jobs -p); do wait $$job || status=1; done; \
+	test $$status = 0 || { echo "eco-guard: a timing session failed"; exit 1; }
+	$(PYTHON) scripts/eco_guard_check.py $(ECO_GUARD) | tee $(ECO_GUARD)/guard.txt \
+	  || { rm -f $(ECO_TOP_RESULTS)/6_1_fill.odb; exit 1; }
+
+# the guard's comparison on kept and lost timing and on a short line
+eco-guard-test:
+	$(PYTHON) scripts/eco_guard_check.py tests/cases/eco_guard/kept
+	! $(PYTHON) scripts/eco_guard_check.py tests/cases/eco_guard/hold_lost
+	! $(PYTHON) scripts/eco_guard_check.py tests/cases/eco_guard/short
+
+# The project's own checks on the ECO's top. The scripts run from the patched copy, so that
+# they read its bench, vectors and RTL; the tile is the released one. Flat timing and the
+# clock-slew check read the SPEF that the sign-off of nzc_eco extracted.
+ECO_TOP_ODB := $(ECO_TOP_RESULTS)/6_final.odb
+ECO_TOP_NETLIST := $(ECO_TOP_RESULTS)/6_final.v
+ECO_SIGNOFF_SPEF_DIR := $(BUILD)/signoff/nzc_eco/parasitics
+ECO_SIGNOFF_STEPS := eco-fill-check eco-xcheck eco-scan-sim eco-func-proof eco-vt-report eco-flat-timing eco-clock-slew
+
+.PHONY: eco-checks $(ECO_SIGNOFF_STEPS)
+
+eco-checks:
+	status=0; \
+	for step in $(ECO_SIGNOFF_STEPS); do \
+	  $(MAKE) --no-print-directory $$step || { echo "eco-checks: $$step failed"; status=1; }; \
+	done; \
+	exit $$status
+
+# four-state run of the patched RTL
+eco-xcheck: eco-source
+	bash $(ECO_SOURCE)/scripts/xcheck.sh $(abspath $(BUILD))/xcheck_eco
+
+eco-scan-sim: eco-source
+	bash $(ECO_SOURCE)/scripts/scan_sim.sh top $(abspath $(ECO_TOP_ODB)) $(abspath $(TILE_VIEW_ODB)) $(abspath $(BUILD))/scan/eco
+
+eco-func-proof: eco-source
+	bash $(ECO_SOURCE)/scripts/func_scan_proof.sh top $(abspath $(ECO_TOP_NETLIST)) $(abspath $(TILE_VIEW_ODB:.odb=.v)) \
+	  $(abspath $(BUILD))/proof/eco
+
+# the released top against the ECO's
+eco-vt-report:
+	$(PYTHON) scripts/vt_report.py nzc $(TOP_ECO_ODB) $(ECO_TOP_ODB) \
+	  --lib $(SRAM_TYP_LIB) --stages 'release 1.1,after ECO 1' --logs $(REPORTS)/logs_eco --out $(REPORTS)/vt_nzc_eco.rst
+
+eco-flat-timing:
+	$(MAKE) --no-print-directory flat-timing FLAT_TOP_NETLIST=$(ECO_TOP_NETLIST) \
+	  FLAT_TOP_SPEF_DIR=$(ECO_SIGNOFF_SPEF_DIR) FLAT_DIR=$(REPORTS)/flat_eco
+
+eco-clock-slew:
+	$(MAKE) --no-print-directory clock-slew CLOCK_SLEW_NETLIST=$(ECO_TOP_NETLIST) \
+	  CLOCK_SLEW_SPEF_DIR=$(ECO_SIGNOFF_SPEF_DIR) CLOCK_SLEW_DIR=$(REPORTS)/clock_slew_eco
+
+# Fill taken out only under new cells, and no other start cell changed. Sign-off's frozen
+# placement does not count fill cells, so this stands beside it.
+eco-fill-check:
+	@mkdir -p $(REPORTS)
+	$(PYTHON) scripts/eco_fill_check.py $(TOP_ECO_ODB) $(ECO_TOP_ODB) --out $(REPORTS)/eco_fill.txt

@@ -2,6 +2,11 @@
 # stage as a prerequisite. Every input is checked for before anything is written.
 
 HANDOFF ?= $(BUILD)/handoff
+# The top delivered: release 1.1's leakage-recovered top, or with HANDOFF_TOP_RESULTS set
+# to the ECO's results, the top of release 1.2 (make handoff writes both, each in its folder).
+HANDOFF_TOP_RESULTS ?= $(TOP_ECO_RESULTS)
+HANDOFF_ECO ?= $(BUILD)/handoff_eco
+HANDOFF_TOP_LABEL ?= nzc, release 1.1 top
 HANDOFF_THREADS ?= 2
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_TILE_SOURCE = $(patsubst %/,%,$(dir $(TILE_VIEW_ODB)))
@@ -15,7 +20,7 @@ HANDOFF_COMMIT := $(shell git rev-parse HEAD)
 # make signoff renews runs/signoff.csv, so the manifest names the files that differ from the commit
 HANDOFF_TREE := $(shell git status --porcelain | awk '{ files = files (files ? "," : "") $$2 } END { print files ? "dirty:" files : "clean" }')
 
-HANDOFF_INPUTS = $(TOP_ECO_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_final.v $(TOP_ECO_RESULTS)/6_final.gds \
+HANDOFF_INPUTS = $(HANDOFF_TOP_RESULTS)/6_final.odb $(HANDOFF_TOP_RESULTS)/6_final.v $(HANDOFF_TOP_RESULTS)/6_final.gds \
                  $(TOP_STAMPS)/views.hash $(TOP_VIEWS)/nzc_tile.lef $(TOP_VIEWS)/nzc_tile.gds \
                  $(foreach corner,$(HANDOFF_CORNERS),$(TOP_VIEWS)/nzc_tile_$(corner).lib $(TOP_VIEWS)/nzc_tile_$(corner).spef) \
                  $(TILE_VIEW_ODB) $(HANDOFF_TILE_SOURCE)/6_final.v $(HANDOFF_TILE_SOURCE)/6_final.gds
@@ -33,9 +38,14 @@ HANDOFF_CHECK = HANDOFF=$(abspath $(HANDOFF)) PLATFORM_DIR=$(ASAP7_DIR) \
 HANDOFF_RESOLVE = HANDOFF=$(abspath $(HANDOFF)) PLATFORM_DIR=$(ASAP7_DIR) \
                   openroad -no_init -threads $(HANDOFF_THREADS) -exit scripts/write_resolved_sdc.tcl
 
-.PHONY: handoff handoff-check
+.PHONY: handoff handoff-views handoff-check
 
 handoff:
+	$(MAKE) --no-print-directory handoff-views
+	$(MAKE) --no-print-directory handoff-views HANDOFF=$(HANDOFF_ECO) HANDOFF_TOP_RESULTS=$(ECO_TOP_RESULTS) \
+	  HANDOFF_TOP_LABEL='nzc_eco, release 1.2 top (ECO 1)'
+
+handoff-views:
 	@missing=0; for file in $(HANDOFF_INPUTS); do \
 	  test -s $$file || { echo "handoff: $$file is missing"; missing=1; }; \
 	done; exit $$missing
@@ -55,7 +65,8 @@ handoff:
 	fi; \
 	rm -rf $(HANDOFF); \
 	mkdir -p $(HANDOFF)/nzc_tile $(HANDOFF)/nzc; \
-	echo "# tile views: $$views" > $(HANDOFF_MANIFEST)
+	echo "# top: $(HANDOFF_TOP_LABEL), from $(abspath $(HANDOFF_TOP_RESULTS))" > $(HANDOFF_MANIFEST)
+	echo "# tile views: $$views" >> $(HANDOFF_MANIFEST)
 	echo "# commit $(HANDOFF_COMMIT), tree $(HANDOFF_TREE)" >> $(HANDOFF_MANIFEST)
 	printf 'level\tview\tcorner\tfile\tsha256\tdatabase\tmade_by\tcommit\ttree\n' >> $(HANDOFF_MANIFEST)
 
@@ -81,27 +92,27 @@ handoff:
 
 # top, each view in a session of its own
 	for view in lef $(HANDOFF_CORNERS); do \
-	  VIEW=$$view TOP_ODB=$(abspath $(TOP_ECO_RESULTS))/6_final.odb VIEWS_DIR=$(abspath $(HANDOFF))/nzc \
+	  VIEW=$$view TOP_ODB=$(abspath $(HANDOFF_TOP_RESULTS))/6_final.odb VIEWS_DIR=$(abspath $(HANDOFF))/nzc \
 	  VIEWS_SDC=$(abspath constraints/nzc_views.sdc) TILE_VIEWS=$(abspath $(HANDOFF))/nzc_tile PLATFORM_DIR=$(ASAP7_DIR) \
 	  PYTHON=$(PYTHON) PROJECT_ROOT=$(CURDIR) \
 	  openroad -no_init -threads $(HANDOFF_THREADS) -exit flow/nzc/views.tcl > $(HANDOFF)/nzc/views_$$view.log 2>&1 \
 	  || { tail -20 $(HANDOFF)/nzc/views_$$view.log; exit 1; }; \
 	done
-	$(call handoff_row,nzc,lef,-,nzc.lef,$(abspath $(TOP_ECO_RESULTS))/6_final.odb,flow/nzc/views.tcl)
+	$(call handoff_row,nzc,lef,-,nzc.lef,$(abspath $(HANDOFF_TOP_RESULTS))/6_final.odb,flow/nzc/views.tcl)
 	for corner in $(HANDOFF_CORNERS); do \
-	  $(call handoff_row,nzc,lib,$$corner,nzc_$$corner.lib,$(abspath $(TOP_ECO_RESULTS))/6_final.odb,flow/nzc/views.tcl); \
-	  $(call handoff_row,nzc,spef,$$corner,nzc_$$corner.spef,$(abspath $(TOP_ECO_RESULTS))/6_final.odb,flow/nzc/views.tcl); \
+	  $(call handoff_row,nzc,lib,$$corner,nzc_$$corner.lib,$(abspath $(HANDOFF_TOP_RESULTS))/6_final.odb,flow/nzc/views.tcl); \
+	  $(call handoff_row,nzc,spef,$$corner,nzc_$$corner.spef,$(abspath $(HANDOFF_TOP_RESULTS))/6_final.odb,flow/nzc/views.tcl); \
 	done
-	cp $(TOP_ECO_RESULTS)/6_final.v $(HANDOFF)/nzc/nzc.v
-	$(call handoff_row,nzc,verilog,-,nzc.v,$(abspath $(TOP_ECO_RESULTS))/6_final.odb,copy of $(abspath $(TOP_ECO_RESULTS))/6_final.v)
-	cp $(TOP_ECO_RESULTS)/6_final.gds $(HANDOFF)/nzc/nzc.gds
-	$(call handoff_row,nzc,gds,-,nzc.gds,$(abspath $(TOP_ECO_RESULTS))/6_final.odb,copy of $(abspath $(TOP_ECO_RESULTS))/6_final.gds with the tile merged)
+	cp $(HANDOFF_TOP_RESULTS)/6_final.v $(HANDOFF)/nzc/nzc.v
+	$(call handoff_row,nzc,verilog,-,nzc.v,$(abspath $(HANDOFF_TOP_RESULTS))/6_final.odb,copy of $(abspath $(HANDOFF_TOP_RESULTS))/6_final.v)
+	cp $(HANDOFF_TOP_RESULTS)/6_final.gds $(HANDOFF)/nzc/nzc.gds
+	$(call handoff_row,nzc,gds,-,nzc.gds,$(abspath $(HANDOFF_TOP_RESULTS))/6_final.odb,copy of $(abspath $(HANDOFF_TOP_RESULTS))/6_final.gds with the tile merged)
 	for mode in func shift; do \
 	  cp constraints/nzc_$$mode.sdc $(HANDOFF)/nzc/; \
 	  $(call handoff_row,nzc,sdc,$$mode,nzc_$$mode.sdc,-,copy of constraints/nzc_$$mode.sdc); \
 	  LEVEL=nzc MODE=$$mode $(HANDOFF_RESOLVE) > $(HANDOFF)/nzc/resolved_$$mode.log 2>&1 \
 	  || { tail -20 $(HANDOFF)/nzc/resolved_$$mode.log; exit 1; }; \
-	  $(call handoff_row,nzc,resolved_sdc,$$mode,nzc_$${mode}_resolved.sdc,$(abspath $(TOP_ECO_RESULTS))/6_final.odb,scripts/write_resolved_sdc.tcl from nzc_$$mode.sdc at slow); \
+	  $(call handoff_row,nzc,resolved_sdc,$$mode,nzc_$${mode}_resolved.sdc,$(abspath $(HANDOFF_TOP_RESULTS))/6_final.odb,scripts/write_resolved_sdc.tcl from nzc_$$mode.sdc at slow); \
 	done
 
 	$(MAKE) --no-print-directory handoff-check

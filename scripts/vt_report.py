@@ -173,6 +173,8 @@ def main():
     parser.add_argument("--lib", action="append", default=[], help="typical Liberty of a macro")
     parser.add_argument("--out", help="also write the table to this file")
     parser.add_argument("--logs", help="folder for the openroad logs")
+    parser.add_argument("--stages", default="before recovery,after recovery",
+                        help="what the two databases are, comma-separated, for the row labels")
     parser.add_argument("--measure", help=argparse.SUPPRESS)
     parser.add_argument("--json", help=argparse.SUPPRESS)
     args = parser.parse_args()
@@ -188,7 +190,10 @@ def main():
     if len(results) == 1:
         rows = [(args.level, results[0])]
     else:
-        rows = [(f"{args.level} before recovery", results[0]), (f"{args.level} after recovery", results[1])]
+        stages = args.stages.split(",")
+        if len(stages) != 2:
+            parser.error("--stages takes two labels")
+        rows = [(f"{args.level} {stages[0]}", results[0]), (f"{args.level} {stages[1]}", results[1])]
 
     lines = table(rows) + [""] + notes(rows)
     misses = []

@@ -77,9 +77,30 @@ reason = "scan_in carries data only in shift, where it is timed at its budget; i
 start = "build/nzc/results/asap7/nzc/eco/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 layers = ["M8", "M9"]
-except = []
-reason = "fill cells removed by flow/nzc/eco_format.tcl to free the sites of the new cells"
+# No except: sign-off's placement keep and its cells_removed figure leave fill cells out,
+# and with the 61 fill cells that the round took out under its new cells listed here it
+# failed the list as "names that match no change". scripts/eco_fill_check.py (make
+# eco-fill-check) checks instead that every removed cell is fill under a new cell.
 
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+# The change is eleven flops and their logic: decode, load and clear terms, eight XORs
+# and three read-data gates, 48 cells with the taps. No start cell moves, and none but
+# fill is removed: sign-off counts no fill in cells_removed, so the 61 fill cells taken
+# out under the new cells are counted by make eco-fill-check.
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+min = 1
+max = 60
+
+# nets rerouted: the 39 nets whose pins changed, the new cells' nets, and the neighbours
+# that the router moved to make room in the rows and tracks of the new cells
+[[goal]]
+figure = "nets_rerouted"
+max = 300

@@ -1,16 +1,18 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(PROJECT_ROOT)/flow/nzc/eco_format_procs.tcl
 
-# released top with the parasitics of its routing
+# released top with the parasitics of its routing, timed by the functional SDC that
+# sign-off reads; the flow's SDC asks 10 ps more hold of the AXI inputs
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_ODB)
+set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(ECO_SPEF)
 }
-set timing_before [eco_timing before]
+eco_timing before
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -155,14 +157,12 @@ close $report
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 
 # Extraction drops the router's patches from the session, so it comes after the write.
+# The figures below are the flow's estimate with both corners in one session; the round's
+# timing guard reads the written database one corner a session (flow/nzc/eco_guard.tcl).
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/eco_format.spef
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/eco_format.spef
 }
-set timing_after [eco_timing after]
-if {[catch {check_timing_kept $timing_before $timing_after} message]} {
-  file delete $::env(RESULTS_DIR)/6_1_fill.odb
-  error $message
-}
+eco_timing after

@@ -23,17 +23,6 @@ proc eco_timing {label} {
   return $values
 }
 
-proc check_timing_kept {before after} {
-  foreach name {setup "hold at SS" "hold at FF"} old [lrange $before 0 2] new [lrange $after 0 2] {
-    if {$new < min($old, 0.0)} {
-      utl::error FLW 1002 "eco_format: $name slack went from $old to $new ps"
-    }
-  }
-  if {[lindex $after 3] > [lindex $before 3]} {
-    utl::error FLW 1003 "eco_format: slew misses went from [lindex $before 3] to [lindex $after 3]"
-  }
-}
-
 # names and places
 proc location {inst} {
   set box [$inst getBBox]
