@@ -181,12 +181,17 @@ way (E-1 to E-3).
        ``clock_tree``, ``logic``, ``netlist`` and ``base_layers`` cannot be kept by a
        change that adds flops and gates.
      - ``[frozen]`` keeps ``ports``, ``pins``, ``pin_order``, ``outline``,
-       ``placement`` and the wires of M8 and M9, and ``except`` lists only the fill
-       taken out under new cells, with that reason. The goals are cells_moved = 0 and
-       cells_removed = that fill. The ECO script removes fill only under new cells and
-       refills the gaps.
-     - ``signoff run signoff/nzc_eco.toml``, checks frozen and goals, on the ECO of
-       release 1.1's database (not yet run in full)
+       ``placement`` and the wires of M8 and M9. The ECO script removes fill only under
+       new cells and refills the gaps. Sign-off's ``placement`` keep and its
+       cells_removed figure leave fill cells out, and failed an ``except`` list of the
+       removed fill as names that match no change, so ``except`` is empty; the goals
+       are cells_moved = 0, cells_removed = 0, cells_added 1 to 60 and nets_rerouted at
+       most 300, and ``make eco-fill-check`` checks that every removed cell is fill
+       under a new cell and no other start cell changed.
+     - ``signoff run signoff/nzc_eco.toml`` (frozen and goals) and
+       ``make eco-fill-check`` on the ECO of release 1.1's database: 48 cells added, 0
+       moved, 61 fill removed under new cells, 266 nets rerouted (ECO 1 record and
+       release 1.2 record)
    * - E-2
      - serious
      - FMT = 1 and traffic running, a core reset alone clears FMT, so from the next
@@ -209,5 +214,6 @@ way (E-1 to E-3).
        longer full scan.
      - every new flop is a scan flop stitched into a top ``clk`` chain, which stays
        under 1,000 flops.
-     - scan shift simulation and the functional test-port proof on the ECO netlist
-       (not yet run)
+     - scan shift simulation (38 chains, 22,786 flops) and the functional test-port
+       proof on the ECO netlist (``make eco-scan-sim``, ``make eco-func-proof``; ECO 1
+       record and release 1.2 record)

@@ -191,3 +191,8 @@ eco-clock-slew:
 eco-fill-check:
 	@mkdir -p $(REPORTS)
 	$(PYTHON) scripts/eco_fill_check.py $(TOP_ECO_ODB) $(ECO_TOP_ODB) --out $(REPORTS)/eco_fill.txt
+
+# picture of the ECO's routed top
+.PHONY: eco-picture
+eco-picture:
+	openroad -python -exit flow/nzc/layout_image.py $(ECO_TOP_ODB) runs/nzc_eco_routed.png --width 600

@@ -14,6 +14,21 @@ nzc,setup_slack_ns,0.020141
 nzc,synth_cells,21433
 nzc,timed_endpoints,19064
 nzc,wire_length_um,328618
+nzc_eco,bench_latency_cycles,16
+nzc_eco,bench_throughput_pct,100
+nzc_eco,cell_area_um2,3925.94
+nzc_eco,core_area_um2,96932.7
+nzc_eco,die_area_um2,98259.3
+nzc_eco,excepted_endpoints,84
+nzc_eco,exceptions,12
+nzc_eco,hold_slack_ns,0.003639
+nzc_eco,max_delays_ns,1
+nzc_eco,period_ns,1
+nzc_eco,power_mw,156.557
+nzc_eco,setup_slack_ns,0.016741
+nzc_eco,synth_cells,21350
+nzc_eco,timed_endpoints,19108
+nzc_eco,wire_length_um,329630
 nzc_tile,bench_latency_cycles,7
 nzc_tile,bench_throughput_pct,100
 nzc_tile,cell_area_um2,3458.54

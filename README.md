@@ -9,96 +9,129 @@ split into eight placed tiles (`nzc_tile`), one per output phase. Control is
 AXI4-Lite. The specification is `doc/specification.rst`, the ports and registers are
 in `doc/interface.rst`.
 
-<img src="runs/nzc_routed.png" alt="routed top" width="300">
+<img src="runs/nzc_eco_routed.png" alt="routed top" width="300">
 
-The routed top of release 1.1 after its ECO round: the L outline with the notch at the
-south-east, eight tiles on the 12 um channel grid, and the hub with the four SRAMs and
-the top's own logic.
+The routed top of release 1.2: release 1.1's top after its output-format ECO, the L
+outline with the notch at the south-east, eight tiles on the 12 um channel grid, and the
+hub with the four SRAMs and the top's own logic.
+
+## Release 1.2
+
+Release 1.2 is built from commit aca0d55 (`runs/release_1_2.rst`). It adds the output-format
+bit FMT (CTRL[1], STATUS[1], ID version 2, 0x4E5A0217): with FMT = 1, bit 15 of each of
+the eight samples on `out_data` is inverted (offset binary) for a revision-2 DAC core.
+It is made as a chip team makes a late change to a signed-off block, as an ECO on
+release 1.1's routed top (`runs/eco_01.rst`); the tile, its views and its GDS are
+release 1.1's. All three levels are signed off:
+
+- `nzc_tile`: SIGNOFF PASS, 26 checks (27 under `signoff run --release`).
+- `nzc` (release 1.1's top): SIGNOFF PASS, 28 checks (29 under `--release`).
+- `nzc_eco` (the top after the ECO): SIGNOFF PASS, 29 checks (30 under
+  `--release`), with `[frozen]` (ports, pins, pin order, outline, placement, M8 and
+  M9 wires kept from release 1.1's database) and the goals met: 48 cells added
+  (bounds 1 to 60), none moved, none removed but fill, 266 nets rerouted (at most 300).
+- Every own check of `make signoff` passed on both tops: four-state check, scan shift
+  through every chain, the functional test-port proof, Vt and leakage reports, flat
+  timing in all four sessions, clock-tree slew, and on the ECO's top the fill check.
+- `make handoff` wrote and read back the views of release 1.1's top (`build/handoff`)
+  and of the ECO's top (`build/handoff_eco`), with no failure.
+
+What the ECO changed: eleven new flops (shadow and active FMT, an eight-stage delay that
+lines the format up with the first word of new coefficients, and the output format
+register) and their logic, 48 cells in all, on the sites of 61 fill cells; 39 nets
+touched and 266 nets rerouted in all; no start cell moved, and none removed but that
+fill. The inversion sits
+between the output register and the `out_data` pins. Setup at SS went from +20.1 to
++16.7 ps and hold at FF from +4.0 to +3.6 ps.
+
+The RTL, model, bench and document changes are patches in `eco/`, which `make eco-source`
+applies to a copy under `build/nzc_eco/source`; the released files are unchanged, so the
+same `make signoff` still builds and signs off release 1.1 before it applies the ECO.
+The documents of release 1.2 (specification, interface, integration notes) are the
+patched copies in `build/nzc_eco/source/doc`.
+
+`make signoff` ran in the clone in which release 1.1 was built, moved to commit aca0d55
+with the ECO's outputs removed, and exited 0 in 7,610 s. Stages are keyed on the content
+of their inputs, and none of the tile's or the released top's inputs changed, so both
+levels' databases were kept; every sign-off and own check ran again, and the ECO was
+applied from its patched copy on. The integration notes are `doc/integration.rst`, with
+release 1.1's run tables.
 
 ## Release 1.1
 
-Release 1.1 is built from commit 5c5da73 (`runs/release_1_1.rst`). Both levels are
-signed off:
-
-- `nzc_tile`: SIGNOFF PASS, 26 checks, and 27 under `signoff run --release`.
-- `nzc`: SIGNOFF PASS, 28 checks, and 29 under `signoff run --release`.
-- Every own check of `make signoff` passed: four-state check, scan shift through every
-  chain, the functional test-port proof, Vt and leakage reports, flat timing in all four
-  sessions and the clock-tree slew check.
-- `make handoff` wrote the views of both levels and read them back with no failure. The
-  top's Liberty now gives clock tree paths equal to the routed insertion delay at every
-  corner.
-
-`make signoff` ran in a clone of the project with no build folder and exited 0. Its
-tile and the top's stages up to placement were kept by content from an earlier start
-of the same clone at commit 3bbf523, whose inputs for those stages are the same. The
-integration notes are `doc/integration.rst`. Release 1.0 (commit a59fbf7,
-`runs/release_1_0.rst`) left the top open on seven slew pins. Release 1.1 fixed them
-at their cause (fanout limit on the read-data select, the feeder's repair edge at the
-tile pins), corrected the top's Liberty and the tile views' hold, and added the
+Release 1.1 is built from commit 5c5da73 (`runs/release_1_1.rst`): `nzc_tile` and `nzc`
+signed off, every own check passed, hand-off read back. Release 1.0 (commit a59fbf7,
+`runs/release_1_0.rst`) left the top open on seven slew pins; release 1.1 fixed them at
+their cause, corrected the top's Liberty and the tile views' hold, and added the
 clock-tree slew check (`runs/top_route_06.rst` to `runs/top_route_10.rst`).
 
 ## Targets and results
 
-Every figure is from the release 1.1 run (commit 5c5da73) unless the last column names
-another. Top figures rest on the SRAM's typical-only view, so they are estimates.
+Every figure is from the release 1.2 run (commit aca0d55) unless the last column names
+another; `nzc` 1.1 is release 1.1's top, signed off again in that run, and `nzc_eco` 1.2
+the top after ECO 1. Top figures rest on the SRAM's typical-only view, so they are
+estimates.
 
-| target | limit | tile (`nzc_tile`) | top (`nzc`) | run |
-|---|---|---|---|---|
-| throughput | 100% | 100% | 100% | release 1.1 (bench) |
-| latency | tile 10, top 20 + D | 7 | 16 + D | release 1.1 (bench) |
-| mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | release 1.1 |
-| coverage, lines and branches | 90% | 100% | 100% | release 1.1 |
-| cells | tile about 24,000, top about 16,000 own | 21,738 logic cells (24,005 synthesized) | 20,247 logic cells (21,433 synthesized) | release 1.1 |
-| setup WNS at SS, routed | 0 ps or better | +82.3 ps | +20.1 ps | release 1.1 |
-| hold WNS, routed | 0 ps or better | +22.5 ps (FF) | +4.0 ps (FF) | release 1.1 |
-| clock-pin slew at TT | 60 ps | 26.6 ps | 25.5 ps | release 1.1 |
-| every clock-tree pin at TT (own check) | 60 ps | | 52.7 ps, 5,433 pins | release 1.1 (`make clock-slew`) |
-| port skew at SS | 50 ps (clk) | 9.1 ps | 28.6 ps | release 1.1 |
-| flat timing, all eight tiles | setup, hold and port skew met | | met, see below | release 1.1 (`make flat-timing`) |
-| slew, capacitance, fanout | Liberty and SDC limits | met | met | release 1.1 |
-| static IR drop | tile 0.5%, top 2.5% | 0.403% | 2.07% | release 1.1 |
-| power on the workload | | 12.74 mW | 156.5 mW, tiles and SRAMs included | release 1.1 |
-| DRC, LVS | clean | clean | clean | release 1.1 |
-| die area (goal) | tile 6,100 um2, top 100,000 um2 | 6,017 um2 | 98,259 um2 | release 1.1 |
-| Vt shares, delivered | SLVT at most 35%, RVT at least 30% | SLVT 0.3%, RVT 99.6% | SLVT 0.5%, RVT 98.2% | release 1.1 (`make vt-report-*`) |
-| notch share | about 25% | | 23.0% | floorplan of route 4, unchanged since |
-| channels | at most 12 um | | 11.90 to 12.00 um | floorplan of route 4, unchanged since |
+| target | limit | tile (`nzc_tile`) | top 1.1 (`nzc`) | top 1.2 (`nzc_eco`) | run |
+|---|---|---|---|---|---|
+| throughput | 100% | 100% | 100% | 100% | release 1.2 (bench) |
+| latency | tile 10, top 20 + D | 7 | 16 + D | 16 + D | release 1.2 (bench) |
+| mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | release 1.2 |
+| coverage, lines and branches | 90% | 100% | 100% | 100% | release 1.2 |
+| cells | tile about 24,000, top about 16,000 own | 21,738 logic cells (24,005 synthesized) | 20,247 logic cells (21,433 synthesized) | 27,682 placed cells, 48 added by the ECO | release 1.2 |
+| setup WNS at SS, routed | 0 ps or better | +82.3 ps | +20.1 ps | +16.7 ps | release 1.2 |
+| hold WNS, routed | 0 ps or better | +22.5 ps (FF) | +4.0 ps (FF) | +3.6 ps (FF) | release 1.2 |
+| clock-pin slew at TT | 60 ps | 26.6 ps | 25.5 ps | 25.6 ps | release 1.2 |
+| every clock-tree pin at TT (own check) | 60 ps | | 52.7 ps, 5,433 pins | 52.7 ps, 5,444 pins | release 1.2 (`make clock-slew`, `make eco-clock-slew`) |
+| port skew at SS | 50 ps (clk) | 9.1 ps | 28.6 ps | 28.5 ps | release 1.2 |
+| flat timing, all eight tiles | setup, hold and port skew met | | met | met, see below | release 1.2 (`make flat-timing`, `make eco-flat-timing`) |
+| slew, capacitance, fanout | Liberty and SDC limits | met | met | met | release 1.2 |
+| static IR drop | tile 0.5%, top 2.5% | 0.403% | 2.07% | 2.07% | release 1.2 |
+| power on the workload | | 12.74 mW | 156.5 mW, tiles and SRAMs included | 156.6 mW | release 1.2 |
+| DRC, LVS | clean | clean | clean | clean | release 1.2 |
+| die area (goal) | tile 6,100 um2, top 100,000 um2 | 6,017 um2 | 98,259 um2 | 98,259 um2 | release 1.2 |
+| Vt shares, delivered | SLVT at most 35%, RVT at least 30% | SLVT 0.3%, RVT 99.6% | SLVT 0.5%, RVT 98.2% | SLVT 0.5%, RVT 98.2% | release 1.2 (`make vt-report-*`, `make eco-vt-report`) |
+| ECO: cells moved, removed; added; nets rerouted | 0, 0; tens; hundreds at most | | | 0, 0 (61 fill under new cells); 48; 266 | release 1.2 (goals, `make eco-fill-check`) |
+| notch share | about 25% | | 23.0% | 23.0% | floorplan of route 4, unchanged since |
+| channels | at most 12 um | | 11.90 to 12.00 um | 11.90 to 12.00 um | floorplan of route 4, unchanged since |
 
-Flat timing of the release run (`make flat-timing`: both levels' final netlists and
-sign-off's SPEF, one session a corner and mode, every register of the channel):
+Flat timing of the ECO's top in the release 1.2 run (`make eco-flat-timing`: both
+levels' final netlists and sign-off's SPEF, one session a corner and mode, every
+register of the channel); release 1.1's top read the same as in its release record
+(+20.14 ps setup at SS, +4.84 ps hold at FF):
 
 | mode | corner | setup WNS | hold WNS | clk port skew (limit) |
 |---|---|---|---|---|
-| func | SS | +20.14 ps | +17.94 ps | -44.95 ps (50) |
-| func | FF | +307.58 ps | +4.84 ps | -34.81 ps (50) |
-| shift | SS | +779.16 ps | +17.94 ps | -44.95 ps (500) |
-| shift | FF | +888.92 ps | +4.84 ps | -34.81 ps (500) |
+| func | SS | +16.74 ps | +17.91 ps | -44.45 ps (50) |
+| func | FF | +307.86 ps | +4.81 ps | -34.31 ps (50) |
+| shift | SS | +779.16 ps | +17.91 ps | -44.45 ps (500) |
+| shift | FF | +888.92 ps | +4.81 ps | -34.31 ps (500) |
 
 The top's own slack at the tile pins against the flat slack of the same pins (positive
-where the top's own run is optimistic): input hold -1.8 ps at worst at SS and -3.2 ps
-at FF, output setup +1.2 ps, input setup +18.7 ps (the views' setup constraints carry
-no derate), output hold +16.4 ps at SS and +20.1 ps at FF on the tiles' `scan_out`
-pins, whose port budget the top's own run counts from the mean over the top's
-registers and flat timing from the mean over every register of the channel.
+where the top's own run is optimistic), on the ECO's top: input hold -1.8 ps at worst
+at SS and -3.2 ps at FF, output setup +1.2 ps, input setup +18.7 ps (the views' setup
+constraints carry no derate), output hold +15.6 ps at SS and +19.9 ps at FF on the
+tiles' `scan_out` pins, whose port budget the top's own run counts from the mean over
+the top's registers and flat timing from the mean over every register of the channel.
+Release 1.1's top read within 1.4 ps of these.
 
-Vt shares and TT leakage before and after the recovery step, both "after" rows from the
-delivered databases of the release run (`scripts/vt_report.py`; fill, decap, taps and
-macros not counted; the top's own cells only, the four SRAMs adding 515.6 uW from their
-typical-only view):
+Vt shares and TT leakage from the release 1.2 run (`scripts/vt_report.py`; fill, decap,
+taps and macros not counted; the top's own cells only, the four SRAMs adding 515.6 uW
+from their typical-only view):
 
 | level | cells counted | RVT | LVT | SLVT | TT leakage |
 |---|---|---|---|---|---|
 | `nzc_tile`, routed | 25,352 | 96.6% | 3.1% | 0.3% | 3.75 uW |
-| `nzc_tile`, after recovery (delivered) | 25,352 | 99.6% | 0.1% | 0.3% | 3.06 uW |
-| `nzc`, routed | 27,634 | 71.3% | 16.4% | 12.3% | 42.18 uW |
-| `nzc`, after the ECO (delivered) | 27,634 | 98.2% | 1.2% | 0.5% | 4.99 uW |
+| `nzc_tile`, after leakage recovery (delivered) | 25,352 | 99.6% | 0.1% | 0.3% | 3.06 uW |
+| `nzc` 1.1, routed | 27,634 | 71.3% | 16.4% | 12.3% | 42.18 uW |
+| `nzc` 1.1, after leakage recovery (delivered in release 1.1) | 27,634 | 98.2% | 1.2% | 0.5% | 4.99 uW |
+| `nzc_eco` 1.2, after ECO 1 (delivered) | 27,682 | 98.2% | 1.2% | 0.5% | 5.00 uW |
 
 ## Status
 
-RTL freeze: the RTL is frozen at commit 31494e3 (`runs/rtl_freeze.rst`); no report since
-has called for a change. The output-format change of the next release is a patch in
-`eco/`, applied to a copy, so the released files stay as they are.
+RTL freeze: the RTL of release 1.1 is frozen at commit 31494e3 (`runs/rtl_freeze.rst`).
+The output-format change of release 1.2 is a patch in `eco/`, applied to a copy, so the
+released files stay as they are.
 
 Closed:
 - specification, interface, design review and integration notes (`doc/`), with the
@@ -131,7 +164,12 @@ Closed:
   project's own, read back in a fresh session;
 - the top's own checks in `make signoff`: four-state check, scan shift through every
   chain of both final netlists, the functional test-port proof, Vt and leakage
-  report, flat timing with the tile-pin slack comparison, clock-tree slew.
+  report, flat timing with the tile-pin slack comparison, clock-tree slew;
+- ECO 1, the output format (release 1.2): patched model, RTL and bench with six ECO
+  cases, 30 of 30 mutants and full coverage of the patched RTL (`make function-eco`, in
+  CI); the ECO round on release 1.1's routed top with its timing guard one corner a
+  session (`make eco-top`); `nzc_eco` signed off with `[frozen]` and goals; the own
+  checks on the ECO's top, the fill check among them (`make eco-checks`); its hand-off.
 
 Open:
 - the top's own setup at the tile inputs is up to 18.7 ps optimistic against flat
@@ -146,28 +184,17 @@ Open:
 - the clock trim has no refeed move: no way of making it kept the estimator consistent,
   so a late tile pin whose stage shares its driver is met by aiming the other tiles
   later (40.8 ps late in release 1.1, the others aimed 28.0 ps later);
-- release 1.2, the output-format change (FMT), is in progress (below).
-
-## Towards release 1.2
-
-Release 1.2 adds an output-format bit (CTRL[1] FMT, offset binary with bit 15 of every
-lane inverted) as an ECO on release 1.1's routed top, with the tile, its views and its
-GDS as released (`runs/eco_01.rst`). The RTL, model, bench and document changes are
-patches in `eco/` that `make eco-source` applies to a copy under `build/nzc_eco/source`,
-so `make signoff` still rebuilds release 1.1 from the released files.
-
-- Function: `make function-eco`, in CI, passes on the patched copy: 53 model tests, every
-  bench run including six ECO cases (both formats, a COMMIT that changes FMT and the
-  coefficients in traffic, register read-back, each reset alone and both together at
-  their minimum lengths with FMT = 1), 30 of 30 mutants and full line and branch
-  coverage.
-- Layout: `make eco-synth eco-top` placed 48 new cells on 61 fill sites of release
-  1.1's database, with 39 nets touched and 155 others rerouted, and then stopped at its
-  own timing guard, which reads the flow's SDC instead of sign-off's (hold at FF
-  -5.16 ps before and -5.19 ps after, where sign-off reads +4.0 ps on the release).
-- Not yet run: `signoff run signoff/nzc_eco.toml` (frozen, goals, equivalence, timing,
-  layout, DRC, LVS), the own checks on the ECO netlist, the hand-off of `nzc_eco`, and
-  `make signoff` with the ECO's level in it.
+- ECO 1: sign-off's `[frozen]` placement keep and its cells_removed figure count no fill
+  cell, and failed an `except` list of the 61 removed fill cells as "names that match no
+  change", so the list is empty, cells_removed is bounded at 0, and `make
+  eco-fill-check` checks that every removed cell is fill under a new cell;
+- ECO 1: the four-state check runs on the patched RTL, not on the ECO netlist (whose
+  gate-level simulation is sign-off's gatesim); a COMMIT answered with SLVERR can still
+  change FMT; FMT clears only when both resets overlap, so the chip's power-up reset
+  must assert both together; mutants of the FMT lines were reached only by extra draws,
+  and the draws of seeds 3 to 5 were not repeated after the fix of seed 2's survivor;
+- the documents of release 1.2 exist only in the patched copy, and the integration
+  notes' generated run tables (`doc/integration_figures.rst`) are release 1.1's.
 
 ## Use
 
@@ -177,18 +204,19 @@ OpenSTA (`sta`), Verilator, Icarus Verilog, and Python 3 with NumPy and pytest.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, bench, mutants and coverage at both levels and on the patched copy of release 1.2, four-state check, tile through placement with `signoff --early`, floorplan check, early check of the top |
+| `make ci` | the test command: model tests, bench, mutants and coverage at both levels and on the patched copy of release 1.2, the ECO guard's comparison on its test cases, four-state check, tile through placement with `signoff --early`, floorplan check, early check of the top |
 | `make vectors` | regenerates `tests/cases/*.hex` from the model |
 | `make tile-place`, `make top-place` | each level through placement |
 | `make tile-eco`, `make top-eco` | each level to GDS with its leakage recovery (the top's ECO also mends slew by flavour) |
-| `make handoff` | hand-off views of both levels with a manifest, each level's SDC per mode as written and as a self-contained copy, read back in a fresh session (`build/handoff`) |
+| `make handoff` | hand-off views of both levels with a manifest, each level's SDC per mode as written and as a self-contained copy, read back in a fresh session: release 1.1's top in `build/handoff`, the ECO's top in `build/handoff_eco` |
 | `python3 scripts/integration_figures.py build RUN` | regenerates `doc/integration_figures.rst` from a build folder after `make signoff` and `make handoff` |
 | `make flat-timing` | the top with all eight tiles, flat, at SS and FF in both modes, and the top's own slack at the tile pins against it |
 | `make clock-slew` | slew at every pin of the top's clock trees (ports, buffers, gates, registers, SRAM and tile clock pins) at TT against 60 ps, with SS and FF beside it, on sign-off's SPEF |
 | `make func-proof-tile`, `make func-proof-top` | the workload on each final netlist with `scan_in` random, and the run with `scan_en` random that must fail |
 | `make eco-source`, `make function-eco` | the patched copy of the sources for release 1.2, and its model tests, bench, mutants and coverage |
-| `make eco-synth`, `make eco-top` | the patched top synthesised, and the ECO script on release 1.1's routed top (`build/nzc_eco`) |
-| `make signoff` | every level to GDS, then `signoff` at each level and the project's own checks; every step runs, and it fails if any failed (an OPEN verdict, whose misses are all pending rows, does not fail it) |
+| `make eco-synth`, `make eco-top` | the patched top synthesised, and the ECO round on release 1.1's routed top (`build/nzc_eco`), judged by `make eco-guard` (both databases timed one corner a session) |
+| `make eco-checks` | the own checks on the ECO's top: fill check, four-state check of the patched RTL, scan shift, test-port proof, Vt report, flat timing, clock-tree slew |
+| `make signoff` | every level to GDS, `signoff` at each level and the project's own checks, then the ECO round, `signoff` of `nzc_eco` and the own checks on its top; every step runs, and it fails if any failed (an OPEN verdict, whose misses are all pending rows, does not fail it) |
 
 `.ci/run` installs what the checks need and runs `make ci`. The build folder is
 `build/`.
