@@ -34,6 +34,10 @@ top route 8        nzc       sign-off    +20.1     0         +4.9 FF      0     
 top route 9        nzc       sign-off    +20.2     0         +6.4 FF      0         0      3,901     ``top_route_08.rst``
 top route 10       nzc       sign-off    +20.1     0         +5.2 FF      0         0      3,903     ``top_route_10.rst``
 release 1.1        both      sign-off    +20.1     0         +4.0 FF      0         0      3,918     ``release_1_1.rst``
+ECO 1 round 1     nzc_eco   ECO guard   +16.7     -         -5.2 FF      -         -      -         ``eco_01.rst``
+ECO 1 round 2     nzc_eco   ECO guard   +16.7     -         -4.0 FF      -         -      -         ``eco_01.rst``
+ECO 1 round 3     nzc_eco   sign-off    +16.7     0         +3.6 FF      0         0      3,926     ``eco_01.rst``
+release 1.2       all       sign-off    +16.7     0         +3.6 FF      0         0      3,926     ``release_1_2.rst``
 =================  ========  ==========  ========  ========  ===========  ========  =====  ========  ==========================
 
 The tile placement ran on commit 31494e3, the top placement on the top RTL of commit
@@ -52,4 +56,9 @@ sign-off's slack, clock and electrical checks alone, and route 9 with the full s
 of both levels; route 7 was stopped at its trial global route. Top route 10 is commit
 3bbf523, built in a working folder and again in the release clone with the same figures.
 Release 1.1 rebuilt the top from its clock tree at commit 3d0cb75 in that clone and
-signed off both levels there (commit 5c5da73); its row is the top's.
+signed off both levels there (commit 5c5da73); its row is the top's. The
+ECO rounds ran on release 1.1's database in that clone; rounds 1 and 2 stopped at the
+round's own timing guard, whose in-session figures are given (round 1 with the flow's
+SDC, round 2 with both corners in one session), and round 3's row is the sign-off run of
+its level. Release 1.2 signed off the three levels in the same clone at commit aca0d55;
+its row is the ECO's top.
