@@ -329,6 +329,15 @@ budget counts from the block's mean insertion delay. Every input is driven by a
 ``BUFx2_ASAP7_75t_R`` and every output drives 4 fF. Cell and net delays carry a 5%
 derate, and the SRAM's cell delays 10%.
 
+The top's own run takes that register among the top's registers, and flat timing of the
+channel among every register, the tiles' included. Flat timing's reference comes later
+(17.5 ps early and 23.3 ps late at SS in the shift mode on release 1.2's databases), so
+the top's own run reads the paths between the ports and the tiles' scan pins earlier
+than flat timing: input setup at the tiles' ``scan_in`` pins reads about 21.5 ps
+optimistic in the shift mode, and output hold at their ``scan_out`` pins up to 15.8 ps
+at SS and 19.8 ps at FF (*Runs*, tile views 1). These differences are listed figures of
+the comparison, and flat timing checks those paths.
+
 .. list-table:: Functional mode (``func``)
    :header-rows: 1
 
@@ -642,7 +651,10 @@ optimistic against flat timing at SS and FF, and its input hold between 12.3 ps
 pessimistic and 11.3 ps optimistic (``scan_in[13]``, whose path ends in a tile's view;
 ``in_data[114]`` reads +4.6 ps at SS and +7.4 ps at FF), because the view takes each
 input at an ideal 10 ps edge where the chip's driver charges the port's wire. The tile's Liberty views carry an 80 ps max_transition
-on every input pin but ``clk``. The tile's Liberty and LEF are the views in the top's build folder that the
+on every input pin but ``clk``. Their setup constraints are tables over the edge at the pin
+(5 to 80 ps) and at ``clk`` (10 to 40 ps), measured with the functional derates, and each
+input pin carries the capacitance range of its net, whose smaller value a timer takes for
+early paths. The tile's Liberty and LEF are the views in the top's build folder that the
 top's flow and sign-off read, and its SPEF was written with them, so the top and its
 tile views agree. Every corner is extracted with the first model of the kit's
 extraction rules, so the three SPEF files of a level differ only in their header.
@@ -708,12 +720,12 @@ check, and so did the top, also under the release bars.
    :start-after: .. begin signoff
    :end-before: .. end signoff
 
-* The top's own slack at the tile pins against flat timing is optimistic by up to
-  18.7 ps of setup at SS (``u_tile2/feed_data[126]``), because the tile views' setup
-  constraints carry no derate, and by up to 20.1 ps of hold at FF at the tiles'
-  ``scan_out`` pins, because the top's own run takes the mean clock arrival of the port
-  budget over the top's registers and flat timing over every register of the channel.
-  Flat timing met setup, hold and port skew in every session.
+* The released top's own setup at the tile inputs is optimistic by up to 18.7 ps at SS
+  against flat timing (``u_tile2/feed_data[126]``), because the views it was built on
+  carry no derate in their setup constraints. The views with derated setup tables read
+  it between 1.3 and 1.9 ps pessimistic on release 1.2's databases (*Runs*, tile views
+  1), and the top has not been rebuilt on them. Flat timing met setup, hold and port skew
+  in every session.
 * The top's Liberty, written from release 1.0's database with the current scripts,
   read input hold up to 11.3 ps optimistic against flat timing (*Views*).
 * The source SDC files of both levels can be read only where the sign-off tool is

@@ -47,11 +47,12 @@ if {$routed} {
 
 report_clock_latency
 
-# The pins' constraints are scalar, computed at the input edge of the session. A slower
+# The models' constraints are scalar, computed at the input edge of the session. A slower
 # edge raises setup and lowers hold, so the view takes setup from a model written at the
-# slowest edge that the top may bring to a data pin, and hold from one written at a fast
-# edge. merge_view_edges.py gives each data pin that slow edge as its max_transition, so
-# the top's repair and its slew check keep every driver of a tile pin within it.
+# slowest edge that the top may bring to a data pin (replaced below by derated tables), and
+# hold from one written at a fast edge. merge_view_edges.py gives each data pin that slow
+# edge as its max_transition, so the top's repair and its slew check keep every driver of
+# a tile pin within it.
 set_input_transition $data_edge_slow $data_inputs
 write_timing_model -library_name nzc_tile_$view -cell_name nzc_tile $out/nzc_tile_${view}_slow_edge.lib
 set_input_transition $data_edge_fast $data_inputs
@@ -87,34 +88,130 @@ dict for {pin times} $late {
 }
 close $channel
 
-# The top applies no derate to a check arc, while the flat design derates the tile's own
-# clock tree and data paths on either side of every check, so the hold constraints from the
-# models are optimistic by up to 21 ps at SS. write_timing_model drops the session's
-# derates, so each hold constraint is measured as the slack from a zero input delay at the
-# fast edge, once plain, which the merge matches against the model, and once with the
-# functional derates, which the merge puts in the view. Setup is left as the model has it:
-# its slow edge already covers the derates at every pin but a few, and derating it as well
-# would cost the top 12 ps of setup at the tile pins.
-proc hold_constraints {} {
+# The top derates no check arc, while flat timing derates the tile's paths on both sides
+# of each check, and write_timing_model drops the session's derates. Each constraint is
+# measured instead from a zero input delay with the derates set: setup as the period less
+# the setup slack, hold as the negative hold slack. The plain ones are matched against the
+# models in the merge.
+proc pin_constraints {check} {
   global data_inputs
   sta::worst_slack_cmd max
+  set period [sta::time_sta_ui [[sta::find_clock clk] period]]
   set found {}
   foreach port $data_inputs {
     foreach transition {rise fall} {
-      set slack [get_property $port slack_min_$transition]
-      if {$slack ne "INF"} { dict set found [get_full_name $port] $transition [expr {-$slack}] }
+      if {$check eq "setup"} {
+        set slack [get_property $port slack_max_$transition]
+        if {$slack ne "INF"} { dict set found [get_full_name $port] $transition [expr {$period - $slack}] }
+      } else {
+        set slack [get_property $port slack_min_$transition]
+        if {$slack ne "INF"} { dict set found [get_full_name $port] $transition [expr {-$slack}] }
+      }
     }
   }
   return $found
 }
 set_input_delay 0 -clock clk $data_inputs
+set_input_transition $clock_edge [get_ports clk]
+set_input_transition $data_edge_slow $data_inputs
+set plain_setup [pin_constraints setup]
 set_input_transition $data_edge_fast $data_inputs
-set plain [hold_constraints]
+set plain [pin_constraints hold]
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
-set derated [hold_constraints]
+set derated [pin_constraints hold]
+
+# Setup depends on the edge that the top brings to each pin (a scalar from 80 ps without
+# derates read 18.7 ps optimistic, derated 18.5 ps pessimistic), so setup is a table over
+# the pin's and clk's edges. Hold keeps the derated scalar from the fast edge, which stays
+# above its row. As a table it read up to 0.5 ps optimistic against flat timing.
+#
+# An edge set at a port reaches the loads here up to 7.4 ps slower on clk, against 0.5 ps
+# through the top's driver in flat timing, which left setup 2.1 ps optimistic. Each point
+# is set at the port less what its net adds, taking the load on the pessimistic side of
+# the check.
+proc port_loads {port} {
+  set loads {}
+  set pins [[sta::get_port_pin $port] connected_pin_iterator]
+  while {[$pins has_next]} {
+    set pin [$pins next]
+    if {[$pin is_load] && ![$pin is_top_level_port]} { lappend loads $pin }
+  }
+  $pins finish
+  if {![llength $loads]} { error "tile_views: [get_full_name $port] has no load" }
+  return $loads
+}
+proc load_slews {port} {
+  lmap load [port_loads $port] { get_property $load slew_max }
+}
+
+# edge added by each port's net
+set_input_transition $clock_edge [get_ports clk]
+set_input_transition $data_edge_slow $data_inputs
+sta::worst_slack_cmd max
+set clock_added [expr {max(0, [tcl::mathfunc::max {*}[load_slews [get_ports clk]]] - $clock_edge)}]
+set data_added {}
+foreach port $data_inputs {
+  dict set data_added [get_full_name $port] [expr {max(0, [tcl::mathfunc::min {*}[load_slews $port]] - $data_edge_slow)}]
+}
+puts [format "tile_views: %s: the ports' nets add %.2f ps to clk's edge, up to %.2f ps to a data pin's" \
+        $view $clock_added [tcl::mathfunc::max {*}[dict values $data_added]]]
+
+# Placement estimates (a database from before routing) add up to 24 ps to clk's edge, and
+# an axis then starts above what a net adds.
+proc table_axis {points added} {
+  set floor [expr {ceil($added + 1)}]
+  set axis [lsort -real -unique [lmap point $points { expr {$point >= $floor ? $point : $floor} }]]
+  while {[llength $axis] < 3} { lappend axis [expr {[lindex $axis end] + 15}] }
+  return $axis
+}
+proc nearest {axis value} {
+  lindex [lsort -real -index 0 [lmap point $axis { list [expr {abs($point - $value)}] $point }]] 0 1
+}
+set table_data_edges [table_axis [list 5 10 20 30 45 60 $data_edge_slow] [tcl::mathfunc::max {*}[dict values $data_added]]]
+set table_clock_edges [table_axis {10 25 40} $clock_added]
+puts "tile_views: $view: tables at pin edges $table_data_edges ps, clk edges $table_clock_edges ps"
+
+# setup tables
+set tables {}
+set missed 0
+foreach clock_transition $table_clock_edges {
+  set_input_transition [expr {$clock_transition - $clock_added}] [get_ports clk]
+  foreach data_transition $table_data_edges {
+    foreach port $data_inputs {
+      set_input_transition [expr {$data_transition - [dict get $data_added [get_full_name $port]]}] $port
+    }
+    dict for {pin transitions} [pin_constraints setup] {
+      dict for {transition value} $transitions {
+        dict set tables $pin $transition $data_transition $clock_transition $value
+      }
+    }
+    foreach port $data_inputs {
+      set missed [expr {max($missed, abs([tcl::mathfunc::min {*}[load_slews $port]] - $data_transition))}]
+    }
+    set missed [expr {max($missed, abs([tcl::mathfunc::max {*}[load_slews [get_ports clk]]] - $clock_transition))}]
+  }
+}
+puts [format "tile_views: %s: setup tables at %d points, loads within %.3f ps of the tables' edges" $view \
+        [expr {[llength $table_data_edges] * [llength $table_clock_edges]}] $missed]
+if {$missed > 0.5} { error "tile_views: the loads' edges missed the tables' by $missed ps" }
+set_input_transition $clock_edge [get_ports clk]
+set_input_transition $data_edge_fast $data_inputs
+
+# write_timing_model gives each input its net's largest capacitance, which the top's driver
+# of clk then also drives on the early side (6.81 fF, flat 6.19), so the merge adds the range.
+set channel [open $out/nzc_tile_${view}_capacitance.tsv w]
+puts $channel [join {pin min_ff max_ff} \t]
+foreach port [all_inputs] {
+  set net [[lindex [port_loads $port] 0] net]
+  set range [lmap side {min max} { sta::capacitance_sta_ui [$net capacitance [sta::cmd_scene] $side] }]
+  puts $channel [join [list [get_full_name $port] {*}[lmap value $range { format %.5f $value }]] \t]
+}
+close $channel
+
+# constraints for the merge
 set channel [open $out/nzc_tile_${view}_checks.tsv w]
 puts $channel [join {pin check transition plain_ps derated_ps} \t]
 dict for {pin transitions} $plain {
@@ -122,9 +219,28 @@ dict for {pin transitions} $plain {
     puts $channel [join [list $pin hold $transition [format %.5f $value] [format %.5f [dict get $derated $pin $transition]]] \t]
   }
 }
+dict for {pin transitions} $plain_setup {
+  dict for {transition value} $transitions {
+    set point [dict get $tables $pin $transition [nearest $table_data_edges $data_edge_slow] [nearest $table_clock_edges $clock_edge]]
+    puts $channel [join [list $pin setup $transition [format %.5f $value] [format %.5f $point]] \t]
+  }
+}
+close $channel
+set channel [open $out/nzc_tile_${view}_tables.tsv w]
+puts $channel [join {pin check transition pin_edge_ps clock_edge_ps constraint_ps} \t]
+dict for {pin transitions} $tables {
+  dict for {transition rows} $transitions {
+    dict for {data_transition columns} $rows {
+      dict for {clock_transition value} $columns {
+        puts $channel [join [list $pin setup $transition $data_transition $clock_transition [format %.5f $value]] \t]
+      }
+    }
+  }
+}
 close $channel
 
 exec $::env(PYTHON) $::env(PROJECT_ROOT)/flow/scripts/merge_view_edges.py \
   $out/nzc_tile_${view}_slow_edge.lib $out/nzc_tile_${view}_fast_edge.lib $data_edge_slow \
   $out/nzc_tile_$view.lib --early $out/nzc_tile_${view}_early.tsv --checks $out/nzc_tile_${view}_checks.tsv \
+  --tables $out/nzc_tile_${view}_tables.tsv --capacitance $out/nzc_tile_${view}_capacitance.tsv \
   --clock clk --supply VDD --supply VSS >@ stdout

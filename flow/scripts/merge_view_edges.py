@@ -25,6 +25,20 @@ each clocked output, with the delay tables shortened by the difference. The pare
 timer keeps the larger of two parallel arcs for setup and the smaller for hold. The
 second arc carries an sdf_cond, without which OpenSTA merges it into the first.
 
+With --tables, a table of constraints measured over the constrained pin's transition and
+the related clock pin's transition (pin, check, transition, pin_edge_ps, clock_edge_ps,
+constraint_ps), every constraint that it lists becomes a table over both transitions
+(variable_1 constrained_pin_transition, variable_2 related_pin_transition), in place of
+the scalar, and a template for it is added to the library. Every table must have the same
+points, each one filled, and the scalar that it replaces (the derated one, with --checks)
+must be one of its values within 0.05 ps, so that a table of another view or corner
+stops the merge. A constraint that the table does not list stays scalar.
+
+With --capacitance, a table of the smallest and largest capacitance of each listed
+input's net (pin, min_ff, max_ff), each listed pin gets rise_capacitance_range and
+fall_capacitance_range after its capacitance, which must be the largest within 0.001 fF
+(write_timing_model writes the largest, which the parent then takes for early paths too).
+
 The views must be equal line for line apart from their numbers, and the merge fails
 otherwise.
 
@@ -32,7 +46,8 @@ A view written at one edge only is given as both views, with MAX_TRANSITION "-",
 leaves the input pins as they are.
 
 Usage: merge_view_edges.py SLOW_EDGE_LIB FAST_EDGE_LIB MAX_TRANSITION OUT_LIB
-       [--early TSV] [--checks TSV] [--clock PIN ...] [--supply PIN ...]
+       [--early TSV] [--checks TSV] [--tables TSV] [--capacitance TSV] [--clock PIN ...]
+       [--supply PIN ...]
 """
 
 import argparse
@@ -43,6 +58,7 @@ NUMBER = re.compile(r"-?\d+(?:\.\d+)?(?:[eE][-+]?\d+)?")
 VALUES = re.compile(r'values\(\s*"([^"]*)"\s*\)')
 EARLY_CONDITION = "early"
 CHECK_TOLERANCE = 0.05
+TABLE_TEMPLATE = "constraint_by_transitions"
 
 
 def skeleton(line):
@@ -88,6 +104,170 @@ def read_checks(path):
     if not table:
         raise SystemExit(f"merge_view_edges: {path} lists no constraint")
     return table
+
+
+def read_tables(path):
+    """Constraint tables by (pin, check, transition): (pin edges, clock edges, rows)."""
+    points = {}
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    header = ["pin", "check", "transition", "pin_edge_ps", "clock_edge_ps", "constraint_ps"]
+    if not lines or lines[0].split("\t") != header:
+        raise SystemExit(f"merge_view_edges: {path} has no table header")
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split("\t")
+        try:
+            pin, check, transition, pin_edge, clock_edge, value = fields
+            pin_edge, clock_edge, value = float(pin_edge), float(clock_edge), float(value)
+        except ValueError:
+            raise SystemExit(f"merge_view_edges: {path} line {number} unparsed: {line}")
+        if check not in ("setup", "hold") or transition not in ("rise", "fall") or pin_edge < 0 or clock_edge < 0:
+            raise SystemExit(f"merge_view_edges: {path} line {number} unparsed: {line}")
+        key = (pin, check, transition)
+        if (pin_edge, clock_edge) in points.setdefault(key, {}):
+            raise SystemExit(f"merge_view_edges: {path} line {number} repeats a point: {line}")
+        points[key][(pin_edge, clock_edge)] = value
+    if not points:
+        raise SystemExit(f"merge_view_edges: {path} lists no constraint")
+    axes = None
+    tables = {}
+    for key, values in points.items():
+        pin_edges = sorted({pin_edge for pin_edge, _ in values})
+        clock_edges = sorted({clock_edge for _, clock_edge in values})
+        if axes is None:
+            axes = (pin_edges, clock_edges)
+        if (pin_edges, clock_edges) != axes or len(values) != len(pin_edges) * len(clock_edges):
+            raise SystemExit(f"merge_view_edges: {path}: the table of {' '.join(key)} does not have "
+                             f"the points of the others")
+        tables[key] = [[values[(pin_edge, clock_edge)] for clock_edge in clock_edges] for pin_edge in pin_edges]
+    if len(axes[0]) < 2 or len(axes[1]) < 2:
+        raise SystemExit(f"merge_view_edges: {path}: a table needs two points or more on each axis")
+    return axes, tables
+
+
+def index_text(values):
+    return ", ".join(f"{value:.5f}" for value in values)
+
+
+def tabulate(lines, axes, tables):
+    """The lines with each listed constraint made a table, and the template added."""
+    out = []
+    pin = None
+    timing_type = None
+    template_end = None
+    depth = 0
+    template_depth = None
+    used = set()
+    pending = None
+    for line in lines:
+        text = line.strip()
+        match = re.match(r'pin\s*\(\s*"?([^")]+)"?\s*\)\s*\{', text)
+        if match:
+            pin = match.group(1)
+        if text.startswith("timing()") or text.startswith("timing ()"):
+            timing_type = None
+        match = re.match(r"timing_type\s*:\s*(\w+)\s*;", text)
+        if match:
+            timing_type = match.group(1)
+        check = None
+        if timing_type is not None:
+            check = "setup" if timing_type.startswith("setup") else "hold" if timing_type.startswith("hold") else None
+        match = re.match(r"(rise|fall)_constraint\s*\(\s*scalar\s*\)\s*\{", text)
+        if match and check and (pin, check, match.group(1)) in tables:
+            pending = (pin, check, match.group(1))
+            line = line.replace(match.group(0), f"{match.group(1)}_constraint({TABLE_TEMPLATE}) {{")
+        elif pending and VALUES.search(text):
+            numbers = VALUES.search(text).group(1).split(",")
+            rows = tables[pending]
+            if len(numbers) != 1 or not any(abs(float(numbers[0]) - value) <= CHECK_TOLERANCE
+                                            for row in rows for value in row):
+                raise SystemExit(f"merge_view_edges: {' '.join(pending)} is {text} in the view, "
+                                 f"which is no point of its table")
+            indent = line[:len(line) - len(line.lstrip())]
+            out.append(f'{indent}index_1("{index_text(axes[0])}");\n')
+            out.append(f'{indent}index_2("{index_text(axes[1])}");\n')
+            line = (f'{indent}values(' + ", ".join('"' + ", ".join(f"{value:.5f}" for value in row) + '"'
+                                                    for row in rows) + ");\n")
+            used.add(pending)
+            pending = None
+        if re.match(r"lu_table_template\s*\(", text):
+            template_depth = depth
+        out.append(line)
+        depth += line.count("{") - line.count("}")
+        if template_depth is not None and depth <= template_depth:
+            template_end = len(out)
+            template_depth = None
+    if pending:
+        raise SystemExit(f"merge_view_edges: no value for {' '.join(pending)}")
+    unused = sorted(set(tables) - used)
+    if unused:
+        raise SystemExit(f"merge_view_edges: {len(unused)} tables have no scalar constraint in the view, "
+                         f"first {' '.join(unused[0])}")
+    if template_end is None:
+        raise SystemExit("merge_view_edges: the view has no lu_table_template to add the constraint template to")
+    indent = out[template_end - 1][:len(out[template_end - 1]) - len(out[template_end - 1].lstrip())]
+    template = [f"{indent}lu_table_template({TABLE_TEMPLATE}) {{\n",
+                f"{indent}  variable_1 : constrained_pin_transition;\n",
+                f"{indent}  variable_2 : related_pin_transition;\n",
+                f'{indent}  index_1("{index_text(axes[0])}");\n',
+                f'{indent}  index_2("{index_text(axes[1])}");\n',
+                f"{indent}}}\n"]
+    return out[:template_end] + template + out[template_end:], len(used)
+
+
+def read_capacitance(path):
+    ranges = {}
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    if not lines or lines[0].split("\t") != ["pin", "min_ff", "max_ff"]:
+        raise SystemExit(f"merge_view_edges: {path} has no table header")
+    for number, line in enumerate(lines[1:], 2):
+        try:
+            pin, low, high = line.split("\t")
+            low, high = float(low), float(high)
+        except ValueError:
+            raise SystemExit(f"merge_view_edges: {path} line {number} unparsed: {line}")
+        if low < 0 or low > high or pin in ranges:
+            raise SystemExit(f"merge_view_edges: {path} line {number} is no range: {line}")
+        ranges[pin] = (low, high)
+    if not ranges:
+        raise SystemExit(f"merge_view_edges: {path} lists no pin")
+    return ranges
+
+
+def capacitance_ranges(lines, ranges):
+    """The lines with a capacitance range after the capacitance of each listed pin."""
+    out = []
+    pin = None
+    pin_depth = None
+    depth = 0
+    used = set()
+    for line in lines:
+        text = line.strip()
+        match = re.match(r'pin\s*\(\s*"?([^")]+)"?\s*\)\s*\{', text)
+        if match:
+            pin = match.group(1)
+            pin_depth = depth
+        out.append(line)
+        match = re.match(r"capacitance\s*:\s*(" + NUMBER.pattern + r")\s*;", text)
+        if match and pin is not None and depth == pin_depth + 1 and pin in ranges:
+            low, high = ranges[pin]
+            if abs(float(match.group(1)) - high) > 0.001:
+                raise SystemExit(f"merge_view_edges: {pin} has {match.group(1)} fF in the view, "
+                                 f"the largest of its range is {high:.5f}")
+            indent = line[:len(line) - len(line.lstrip())]
+            for edge in ("rise", "fall"):
+                out.append(f"{indent}{edge}_capacitance_range ({low:.5f}, {high:.5f});\n")
+            used.add(pin)
+        depth += line.count("{") - line.count("}")
+        if pin_depth is not None and depth <= pin_depth:
+            pin = None
+            pin_depth = None
+    unused = sorted(set(ranges) - used)
+    if unused:
+        raise SystemExit(f"merge_view_edges: {len(unused)} pins of the capacitance table have no capacitance "
+                         f"in the view, first {unused[0]}")
+    return out, len(used)
 
 
 def derated_line(line, key, checks):
@@ -218,6 +398,8 @@ def main():
     parser.add_argument("out_lib")
     parser.add_argument("--early")
     parser.add_argument("--checks")
+    parser.add_argument("--tables")
+    parser.add_argument("--capacitance")
     parser.add_argument("--clock", action="append", default=[])
     parser.add_argument("--supply", action="append", default=[])
     args = parser.parse_args()
@@ -228,6 +410,13 @@ def main():
     early = read_early(args.early) if args.early else None
     checks = read_checks(args.checks) if args.checks else None
     out, counts = merge(slow, fast, args.max_transition, set(args.clock), set(args.supply), early, checks)
+    tabulated = None
+    if args.tables:
+        axes, tables = read_tables(args.tables)
+        out, tabulated = tabulate(out, axes, tables)
+    ranged = None
+    if args.capacitance:
+        out, ranged = capacitance_ranges(out, read_capacitance(args.capacitance))
     if (counts["setup"] == 0 or counts["hold"] == 0 or (args.max_transition is not None and counts["pins"] == 0)
             or (early and counts["early"] == 0)):
         raise SystemExit(f"merge_view_edges: nothing to merge ({counts})")
@@ -235,13 +424,17 @@ def main():
     header = (f"/* Generated by merge_view_edges.py from {args.slow_lib} (setup, input edge "
               f"{edge}) and {args.fast_lib} (hold)"
               + (f", early output arcs from {args.early}" if args.early else "")
-              + (f", derated constraints from {args.checks}" if args.checks else "") + ". */\n")
+              + (f", derated constraints from {args.checks}" if args.checks else "")
+              + (f", constraint tables from {args.tables}" if args.tables else "")
+              + (f", capacitance ranges from {args.capacitance}" if args.capacitance else "") + ". */\n")
     with open(args.out_lib, "w") as handle:
         handle.write(header)
         handle.writelines(out)
     print(f"merge_view_edges: {counts['setup']} setup and {counts['hold']} hold values, "
           f"max_transition {edge} on {counts['pins']} input pins, "
-          f"{counts['early']} early output arcs, {counts['derated']} derated constraints")
+          f"{counts['early']} early output arcs, {counts['derated']} derated constraints"
+          + (f", {tabulated} constraint tables" if tabulated is not None else "")
+          + (f", capacitance ranges on {ranged} pins" if ranged is not None else ""))
 
 
 if __name__ == "__main__":
