@@ -18,6 +18,7 @@ include mk/scan.mk
 include mk/proof.mk
 include mk/handoff.mk
 include mk/eco.mk
+include mk/ci.mk
 
 # function checks of each level
 function-tile:
@@ -30,12 +31,13 @@ function-top:
 function-eco: eco-model-test
 	signoff run signoff/nzc_eco.toml --only lock,design,bench,mutants,coverage -j 4 --out $(BUILD)/ci/nzc_eco.function
 
-# constraints and taps before routing
+# Constraints and taps before routing. CI runs the tile's check beside the top's flow, so
+# it takes two cores, and the top's check eight, one for each of its timing sessions.
 early-tile: tile-ci-place
-	signoff run signoff/nzc_tile.toml --early $(TILE_PLACED_ODB) --out $(BUILD)/ci/nzc_tile.early
+	signoff run signoff/nzc_tile.toml --early $(TILE_PLACED_ODB) -j 2 --out $(BUILD)/ci/nzc_tile.early
 
 early-top: top-place
-	signoff run signoff/nzc.toml --early $(TOP_PLACED_ODB) --out $(BUILD)/ci/nzc.early
+	signoff run signoff/nzc.toml --early $(TOP_PLACED_ODB) -j 8 --out $(BUILD)/ci/nzc.early
 
 # floorplan, pin, layer and scan targets of both placed levels
 floorplan-check: tile-floorplan-check top-floorplan-check
@@ -43,9 +45,14 @@ floorplan-check: tile-floorplan-check top-floorplan-check
 xcheck:
 	bash scripts/xcheck.sh $(BUILD)/xcheck
 
-# CI places the top on the placed tile's views, so that it needs no routed tile
-ci: model-test function-tile function-top function-eco eco-guard-test xcheck early-tile tile-floorplan-check
-	$(MAKE) TILE_VIEW_ODB=$(TILE_PLACED_ODB) top-floorplan-check early-top
+# CI places the top on the placed tile's views, so that it needs no routed tile. The checks
+# run side by side (mk/ci.mk), and CI fails once all have ended if any failed.
+ci:
+	@rm -rf $(CI_LOGS)
+	@status=0; \
+	$(MAKE) --no-print-directory -k -j $(CI_JOBS) ci-checks || status=1; \
+	$(MAKE) --no-print-directory ci-verdict || status=1; \
+	exit $$status
 
 # Every level to GDS, the sign-off of each level, then the project's own checks. Every
 # step runs even after a failure, and the target fails if any step failed.

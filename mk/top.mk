@@ -118,15 +118,19 @@ $(TOP_STAMPS)/final.hash: FORCE $(TOP_VIEWS)/nzc_tile.gds
 $(TOP_STAMPS)/eco.hash: FORCE
 	$(call top_hash,$(TOP_ECO_INPUTS))
 
-# Each Liberty view of the tile is written in a session with that corner alone.
+# Each Liberty view of the tile is written in a session with that corner alone, and the
+# four sessions run side by side, as each writes only its own files.
 $(TILE_VIEW_FILES) &: $(TOP_STAMPS)/views.hash
 	@mkdir -p $(TOP_VIEWS)
+	status=0; \
 	for corner in slow typ fast lef; do \
-	  VIEW=$$corner TILE_ODB=$(abspath $(TILE_VIEW_ODB)) OUT=$(abspath $(TOP_VIEWS)) \
-	  ASAP7_DIR=$(ASAP7_DIR) TILE_PIN_EDGE=$(TILE_PIN_EDGE) PYTHON=$(PYTHON) PROJECT_ROOT=$(CURDIR) \
-	  openroad -no_init -exit flow/nzc/tile_views.tcl > $(TOP_VIEWS)/tile_views_$$corner.log 2>&1 \
-	  || { tail -20 $(TOP_VIEWS)/tile_views_$$corner.log; exit 1; }; \
-	done
+	  ( VIEW=$$corner TILE_ODB=$(abspath $(TILE_VIEW_ODB)) OUT=$(abspath $(TOP_VIEWS)) \
+	    ASAP7_DIR=$(ASAP7_DIR) TILE_PIN_EDGE=$(TILE_PIN_EDGE) PYTHON=$(PYTHON) PROJECT_ROOT=$(CURDIR) \
+	    openroad -no_init -exit flow/nzc/tile_views.tcl > $(TOP_VIEWS)/tile_views_$$corner.log 2>&1 \
+	    || { tail -20 $(TOP_VIEWS)/tile_views_$$corner.log; exit 1; } ) & \
+	done; \
+	for job in $$(jobs -p); do wait $$job || status=1; done; \
+	exit $$status
 
 $(TOP_VIEWS)/nzc_tile_flow_%.lib: $(TOP_VIEWS)/nzc_tile_%.lib
 	sed -E 's/max_transition : [0-9.]+;/max_transition : $(TILE_PIN_REPAIR_EDGE).00000;/' $< > $@.tmp

@@ -39,6 +39,7 @@ ECO 1 round 2     nzc_eco   ECO guard   +16.7     -         -4.0 FF      -      
 ECO 1 round 3     nzc_eco   sign-off    +16.7     0         +3.6 FF      0         0      3,926     ``eco_01.rst``
 release 1.2       all       sign-off    +16.7     0         +3.6 FF      0         0      3,926     ``release_1_2.rst``
 tile views 1      both      views       -         -         -            -         -      -         ``tile_views_01.rst``
+CI schedule       both      placement   -         -         -            -         -      -         ``ci_01.rst``
 =================  ========  ==========  ========  ========  ===========  ========  =====  ========  ==========================
 
 The tile placement ran on commit 31494e3, the top placement on the top RTL of commit
@@ -64,4 +65,6 @@ SDC, round 2 with both corners in one session), and round 3's row is the sign-of
 its level. Release 1.2 signed off the three levels in the same clone at commit aca0d55;
 its row is the ECO's top.
 Tile views 1 wrote the tile's views on commit 3516099 from release 1.2's tile and
-compared the top's own slack on them with flat timing on release 1.2's databases.
+compared the top's own slack on them with flat timing on release 1.2's databases. The
+CI schedule's runs timed ``make ci`` one check at a time on commit 3516099 and side by
+side from a fresh clone with ``mk/ci.mk``.
