@@ -349,6 +349,42 @@ for {set round 0} {$round < 4} {incr round} {
 }
 utl::info FLW 986 "long clock nets: $repeated repeaters to far loads, $halved nets halved, in [expr {min($round + 1, 4)}] rounds"
 
+# A split or halved net's copy is fed from its buffer's input, so a clock gate ahead of it
+# drives every copy, and the repairs above mend buffers only. On a placement with spare
+# cells, u_axi_slave.u_read_gate.u_icg (ICGx1) drove four halves up to 20 um away and read
+# 341 ps at SS. A gate whose net reads over the leaf limit gets a buffer beside it that
+# takes every load.
+set gate_buffers 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL"} continue
+  set loads {}
+  set worst 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lappend loads $iterm
+    set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    if {$pin ne "NULL"} { set worst [expr {max($worst, [get_property $pin slew_max])}] }
+  }
+  if {$worst <= 70 || [llength $loads] < 2} continue
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_R] [$inst getName]_gate_buffer]
+  set output [odb::dbNet_create $block [$net getName]_gate_buffer]
+  $output setSigType CLOCK
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  lassign [[$inst findITerm GCLK] getAvgXY] found x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 987 "[$inst getName]: [llength $loads] loads at up to [format %.1f $worst] ps moved to a buffer beside the gate"
+  incr gate_buffers
+}
+if {$gate_buffers} { estimate_parasitics -placement }
+
 set worst_entry [lindex [lsort -real -decreasing -index 1 [clock_net_slews $block]] 0]
 utl::info FLW 976 "$upsized clock buffers taken up for slew, worst clock input [format %.1f [lindex $worst_entry 1]] ps behind [[lindex $worst_entry 0] getName]"
 
