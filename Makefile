@@ -57,7 +57,7 @@ ci:
 # Every level to GDS, the sign-off of each level, then the project's own checks. Every
 # step runs even after a failure, and the target fails if any step failed.
 SIGNOFF_STEPS := xcheck scan-sim-tile scan-sim-top func-proof-tile func-proof-top \
-                 vt-report-tile vt-report-top flat-timing clock-slew
+                 vt-report-tile vt-report-top flat-timing clock-slew spare-cells spare-cells-fault
 
 # Release 1.2 adds the output-format ECO on the released top as a third level: its round,
 # its sign-off and the own checks on its top.

@@ -510,6 +510,42 @@ tiles first, and ``scan_en`` closes the group (top ECO 3,
      -
      - 258.396
 
+Spare cells
+-----------
+
+The top contains 224 spare cells for a logic fix in the metal and via layers alone,
+in 14 clusters of 16 in the hub. The tiles have none. Every cluster holds the
+following RVT cells:
+
+=========  =====  =========
+cell       count  in all 14
+=========  =====  =========
+TIELOx1    1      14
+TIEHIx1    1      14
+INVx2      2      28
+BUFx2      1      14
+NAND2x1    2      28
+NOR2x1     2      28
+XOR2x1     1      14
+XNOR2x1    1      14
+AO21x1     1      14
+AO22x1     1      14
+OA21x2     1      14
+SDFHx1     2      28
+=========  =====  =========
+
+The gate inputs are tied to the cluster's TIELO or TIEHI cell and the gate outputs are
+open. The spare flops have D tied low, are clocked by ``clk`` and are stitched into
+chains 32 to 36, which then hold 768 flops each (top spares 1, *Runs*) against 762 or
+763 in release 1.1. Every spare is
+placed FIRM before global placement at a site that follows from the floorplan
+(specification, *Spare cells*), so each build of this floorplan places them alike. The
+table gives the centre and the extent of each cluster in the block's coordinates.
+``delay`` clusters stand at the SRAMs, ``regs`` clusters along the hub's north edge
+and ``out`` clusters along the notch's west edge and at its inner corner.
+
+.. include:: spare_cells.rst
+
 Power
 -----
 
@@ -700,9 +736,9 @@ file, a manifest entry missing, a LEF, Liberty and netlist that disagree on any 
 cell without a Liberty view at any corner, a warning in the link, a top LEF that blocks
 its notch, a SPEF that leaves a net unannotated, or a name in any SDC that matches
 nothing. Drivers that drive no net
-(the clock tree's dummy loads) and the unused AXI inputs above are listed and left out
-of the SPEF count. Each resolved SDC is read at SS in a session without the sign-off
-helpers, and must give the same worst setup slack as its source SDC to within 0.1 ps.
+(the clock tree's dummy loads and the spare gates) and the unused AXI inputs above are
+listed and left out of the SPEF count. Each resolved SDC is read at SS in a session
+without the sign-off helpers, and must give the same worst setup slack as its source SDC to within 0.1 ps.
 In release 1.1 both gave +20.141 ps in the functional mode and +779.160 ps in shift at
 the top, and +82.295 ps and +6,699.780 ps at the tile. The read-back also holds every
 clock pin's min_clock_tree_path and max_clock_tree_path to the routed insertion delay of
@@ -732,3 +768,11 @@ check, and so did the top, also under the release bars.
   installed. The resolved files count the port delays from pins chosen at SS, as
   described under *Views*.
 * The SRAM's views are typical only and it has no layout, as described above.
+* The spare cells have been taken through placement and the clock tree in development
+  runs only (top spares 1, *Runs*). The routed top with spares, its sign-off and the
+  own checks on it belong to the next release run. In that run the placement changed
+  with the spares, and the clock flow left the clock gate of the AXI read data
+  (``u_axi_slave.u_read_gate``) driving four buffers up to 20 um away, so its 33
+  registers, the ``s_axi_rdata`` port registers among them, read about 190 ps later
+  than the ``axi_clk`` median at SS on placement estimates, 113 ps from the mean. If
+  routing keeps that, sign-off's clock check fails at those port registers.

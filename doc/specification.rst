@@ -369,13 +369,16 @@ evenly over its chains:
 chains                 clock     flip-flops      chain length
 =====================  ========  ==============  ============
 0 to 3 of each tile    clk       2,361 per tile  590 or 591
-32 to 36               clk       3,812           762 or 763
+32 to 36               clk       3,840           768
 37                     axi_clk   75              75
-all 38                           22,775
+all 38                           22,803
 =====================  ========  ==============  ============
 
-The lengths are those that ``make scan-sim-tile`` and ``make scan-sim-top`` shifted
-through in release 1.0 (*Runs*). They follow from the flop counts of the frozen RTL.
+The tile's lengths and chain 37 are those that ``make scan-sim-tile`` and ``make
+scan-sim-top`` shifted through in release 1.0 (*Runs*). Chains 32 to 36 also hold the
+28 spare flops (*Spare cells*), and the chain trace of top spares 1 (*Runs*) counted
+768 flops in each, against 762 or 763 without them. The lengths follow from the flop
+counts of the frozen RTL and the spare cells.
 
 The test ports carry data only in shift, where ``scan_in`` and ``scan_out`` have a
 budget of 3.0 ns of the 10 ns shift period at both levels. In the functional mode
@@ -772,7 +775,7 @@ Threshold voltages
 ------------------
 
 At each level, SLVT cells are at most 35% and RVT cells at least 30% of all cells
-(fill, decap and tap cells aside), with timing met. Synthesis maps to RVT alone, flops
+(fill, decap, tap and spare cells aside), with timing met. Synthesis maps to RVT alone, flops
 and clock buffers are RVT, and the repair steps move a cell to LVT or SLVT only where
 timing needs it. The leakage recovery step then swaps every LVT or SLVT cell off the
 clock network that keeps at least 20 ps of setup slack at SS, and its hold slack at FF,
@@ -798,3 +801,162 @@ release 1.0), and both recovered rows are the databases that it delivered. The t
 recovery is a stage of its flow, and the top was built on the views of the recovered
 tile. The repairs and the ECO act on the clock tree's timing, so a later build of the
 top changes its rows.
+
+Spare cells
+-----------
+
+The top carries 224 spare cells, so that a logic fix after tape-out can be made in
+the metal and via layers alone. They stand in 14 clusters in the hub, where a change of
+function is most likely to land: beside the register file and commit logic of
+``nzc_regs``, along the output register row at the notch's edges, and at the delay
+buffer's pointers and SRAM controls. The spares are about 1% of the top's own cells
+(224 against the 21,433 cells of synthesis, 1.05%). They are added at placement, so
+synthesis and its size check do not see them. After placement in top spares 1 (*Runs*)
+the top held 24,526 cells of its own besides taps, 1.53 times the plan's estimate of
+about 16,000, and 24,750 with the spares, 1.55 times. Every cluster contains the same 16 RVT
+cells:
+
+==========  =====  ===========================================
+cell        count  inputs
+==========  =====  ===========================================
+TIELOx1     1      none, drives the cluster's low net
+TIEHIx1     1      none, drives the cluster's high net
+INVx2       2      low net
+BUFx2       1      low net
+NAND2x1     2      high net
+NOR2x1      2      low net
+XOR2x1      1      low net
+XNOR2x1     1      low net
+AO21x1      1      low net
+AO22x1      1      low net
+OA21x2      1      high net
+SDFHx1      2      D on the low net, CLK on ``clk``, SE on ``scan_en``, SI and
+                   QN in a scan chain
+==========  =====  ===========================================
+
+The library has no MUX2, so the AO22 with an inverter serves as a multiplexer. No
+cell matches the top's DONT_USE list (``*xp*``, ``*x1p*``). The gate outputs are
+left open. The tie cells give a fix a constant of either value inside the cluster. In
+all, the spares are 28 each of INVx2, NAND2x1, NOR2x1 and SDFHx1, 14 of each other
+cell, and 28.4 um2, 0.38% of the hub's area.
+
+Sites
+~~~~~
+
+``flow/nzc/spares.tcl`` finds the sites from the floorplan, the SRAMs and the ports,
+and packs each cluster into the free row sites nearest its site, in a window 3 um
+wide. Taps, macros with their 2 um halos and hard blockages are avoided, so a cluster
+takes three or four rows (2.7 to 3.0 by 0.8 to 1.1 um).
+
+=================  ============================================================
+clusters           site (centre of the cluster)
+=================  ============================================================
+``delay0`` to 3    between the SRAM columns (x = 111.7 um), where the pins of
+                   both columns face, and east of the east column, one cluster
+                   width beyond its halo (x = 131.0 um), each level with the
+                   centre of the low and of the high SRAMs (y = 209.0, 246.9 um)
+``regs0`` to 3     8 um below the hub's north edge (y = 262.3 um), at one to
+                   four fifths of the way from the east SRAM column's halo to
+                   the hub's east edge (x = 139.3 to 173.3 um)
+``out0`` to 4      3 um inside the notch's west edge (x = 181.6 um), each at the
+                   middle port of one fifth of the 80 output pins on that edge,
+                   taken by height (y = 195.5 to 259.3 um)
+``out5``           8 um west and 2 um south of the hub's north-east corner, the
+                   notch's inner corner, for the 49 output pins on the notch's
+                   north edge
+=================  ============================================================
+
+The coordinates follow from the floorplan, so every build of it gives the same
+places. The integration notes list each cluster.
+
+Insertion
+~~~~~~~~~
+
+The script runs at the start of the place stage, before global placement
+(``PRE_GLOBAL_PLACE_SKIP_IO_TCL``), and sets every spare FIRM. Global placement, the
+move of stray cells into the hub, the legaliser and the repairs therefore leave them
+where they are. The gates, the tie cells and the tie nets are also dont_touch, so that
+repair neither sizes the gates nor buffers or splits the tie nets. The spare flops are
+not dont_touch, because the tree builder must connect their clock pins, and a
+dont_touch flop stops it.
+
+The spare flops are clocked by ``clk`` at the root of the tree and are balanced by
+clock tree synthesis like every other register. A fix that uses one then changes
+only its D and the fanout of its QN, and the clock tree keeps the wiring, balance and
+slew that were signed off. A flop with a tied clock would need a new clock wire to a
+leaf buffer in the fix, which adds load to a leaf balanced without it, and the
+latency and skew of that leaf could not be repaired in metal. The cost is 28 of the
+3,561 register sinks of the ``clk`` tree (top spares 1, *Runs*) and their clock pin
+power. All spare flops are on ``clk``, because a fix in the register file also lands
+in the ``clk`` domain.
+
+The spare flops are scan flops and are stitched into the top's ``clk`` chains like the
+netlist's own flops, so the top stays full scan. Chains 32 to 36 grow from 762 or 763
+to 768 flops (*Clocks, resets and modes*). A fix that uses a spare flop keeps its SI and
+SE, so the flop stays on its chain and QN keeps driving the next SI.
+
+Checks
+~~~~~~
+
+``make spare-cells`` (``scripts/spare_cells.py``) holds every spare of the last
+database to the cluster list, to RVT, to FIRM or LOCKED, to the place and master that
+the place stage recorded (``spares.rpt``), to a row site without overlap, and to its
+connections: gate inputs on the cluster's tie nets, gate outputs open, tie nets
+dont_touch and reaching only the cluster, flops with D on a tie net, CLK from ``clk``,
+SE from ``scan_en`` and SI stitched. ``make spare-cells-fault`` plants a moved spare,
+a freed flop, a buffered tie net and a cut clock pin in a copy of the placed top, and
+the check must report each of them. The same check runs on the top after ECO 1
+(``make eco-spare-cells``). The other checks treat the spares as follows:
+
+========================================  ==============================================
+check                                     treatment of the spares
+========================================  ==============================================
+scan trace and shift simulation           chain flops like any other, counted in the
+(``scripts/scan_chains.tcl``,             chain lengths
+``scripts/scan_sim.sh``)
+test-port proof                           no change, because no spare output reaches a
+(``scripts/func_scan_proof.sh``)          port or a register's D, and with ``scan_en``
+                                          at 0 the spare flops load their tied D
+clock slew (``scripts/clock_slew.tcl``)   spare clock pins are register clock pins of
+                                          the ``clk`` tree and are judged with them
+Vt report (``scripts/vt_report.py``)      left out of the shares, because they are all
+                                          RVT and carry no function; their leakage is
+                                          in the total, and the report gives their
+                                          number
+ECO 1 (``flow/nzc/eco_format.tcl``)       spare flops are neither anchors nor chain
+                                          neighbours of the new flops, so the round
+                                          leaves every spare free for a later fix
+ECO fill check                            spares are start cells, which must keep
+(``scripts/eco_fill_check.py``)           master, place and orientation
+sign-off equivalence and netlist          no entry, because the spares are absent from
+structure                                 the synthesized netlist and no spare output
+                                          reaches a port or a register's D
+========================================  ==============================================
+
+Metal-only fix
+~~~~~~~~~~~~~~
+
+A fix is made on the routed database as a new flow variant, with every placement
+kept. The incremental global route is started, the dont_touch of each spare and tie
+net that the fix uses is cleared, the spare's inputs are taken off the tie net and
+connected to the signals of the fix, and its output is connected to the load that
+changes. The wires of every net whose pins changed are removed, and the global and
+detailed routes are finished on those nets alone. The result is written as
+``6_1_fill.odb`` of the new variant and finished by the stock report and GDS steps.
+Because no cell is added, moved or removed, ``scripts/eco_fill_check.py`` against the
+released database must report no cell added and no start cell changed, and the base
+layers of the GDS stay as released. A spare flop used as a register keeps its place in
+its chain. The ``axi_clk`` domain has no spare flop.
+
+Tile
+~~~~
+
+The tile has no spare cells in this release. It is one hardened master placed eight
+times, so a fix inside it changes every output phase at once and needs a new tile
+database, GDS, LEF and Liberty views and the tile's own sign-off before the top can be
+timed on them. That is a new tile release, whichever layers the fix changes, and the
+tile's database, views and GDS stay as signed off in release 1.1. Its coefficients,
+their write bus and the commit come from the hub (``nzc_regs``, ``nzc_feeder``), so a
+fix in how coefficients are written or committed lands at the hub's side. Spares in
+the tile would also cost eight times their area and leakage, about 1,900 cells for 1%
+of its 24,005 cells of synthesis.

@@ -3,7 +3,8 @@ CI_LOGS := $(BUILD)/ci/logs
 CI_TIMES := $(CI_LOGS)/times.txt
 
 CI_CHECKS := model-test eco-guard-test xcheck function-top function-eco function-tile \
-             tile-place early-tile tile-floorplan-check top-place early-top top-floorplan-check
+             tile-place early-tile tile-floorplan-check top-place early-top top-floorplan-check \
+             spare-cells spare-cells-fault
 
 .PHONY: ci-checks ci-verdict $(CI_CHECKS:%=ci-%)
 
@@ -48,12 +49,12 @@ ci-verdict:
 
 # levels in order, the top on the placed tile's views
 ci-top-place ci-early-tile ci-tile-floorplan-check: ci-tile-place
-ci-early-top ci-top-floorplan-check: ci-top-place
+ci-early-top ci-top-floorplan-check ci-spare-cells ci-spare-cells-fault: ci-top-place
 
 # The settings of each check are private, or a check that make starts for a later one
 # would take over that one's settings.
 ci-top-place ci-early-tile ci-tile-floorplan-check: private CI_NEEDS = tile-place
-ci-early-top ci-top-floorplan-check: private CI_NEEDS = top-place
+ci-early-top ci-top-floorplan-check ci-spare-cells ci-spare-cells-fault: private CI_NEEDS = top-place
 ci-top-place: private CI_FLAGS = TILE_VIEW_ODB=$(TILE_PLACED_ODB)
 
 # Every make that checks a level's stages rewrites its hash files, and two of them at once
@@ -61,6 +62,8 @@ ci-top-place: private CI_FLAGS = TILE_VIEW_ODB=$(TILE_PLACED_ODB)
 # therefore take its place stage as done (-o), and its own job alone keys it.
 ci-early-tile ci-tile-floorplan-check: private CI_FLAGS = -o $(TILE_STAMPS)/place.done
 ci-early-top ci-top-floorplan-check: private CI_FLAGS = TILE_VIEW_ODB=$(TILE_PLACED_ODB) -o $(TOP_STAMPS)/place.done
+ci-spare-cells ci-spare-cells-fault: private CI_FLAGS = TILE_VIEW_ODB=$(TILE_PLACED_ODB) -o $(TOP_STAMPS)/place.done \
+                                                       SPARE_ODB=$(TOP_PLACED_ODB)
 
 # The copy of model/ for eco-source can fail on a bytecode file that the model's tests
 # write and rename at that moment, so it waits for them.
@@ -68,6 +71,6 @@ ci-function-eco: ci-model-test
 
 # Four jobs and this order hold CI to 15 threads: the tile's flow (6) with two function
 # runs (4 each) and one simulation, then the top's flow (8) with one function run and the
-# tile's checks (2 and 1), then the top's checks (8 and 1).
+# tile's checks (2 and 1), then the top's checks (8, 1 and the spare checks' 1 each).
 ci-function-tile: ci-function-eco
 ci-top-place: ci-function-top

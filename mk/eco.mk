@@ -151,7 +151,8 @@ eco-guard-test:
 ECO_TOP_ODB := $(ECO_TOP_RESULTS)/6_final.odb
 ECO_TOP_NETLIST := $(ECO_TOP_RESULTS)/6_final.v
 ECO_SIGNOFF_SPEF_DIR := $(BUILD)/signoff/nzc_eco/parasitics
-ECO_SIGNOFF_STEPS := eco-fill-check eco-xcheck eco-scan-sim eco-func-proof eco-vt-report eco-flat-timing eco-clock-slew
+ECO_SIGNOFF_STEPS := eco-fill-check eco-spare-cells eco-xcheck eco-scan-sim eco-func-proof eco-vt-report eco-flat-timing \
+                     eco-clock-slew
 
 .PHONY: eco-checks $(ECO_SIGNOFF_STEPS)
 
@@ -191,6 +192,11 @@ eco-clock-slew:
 eco-fill-check:
 	@mkdir -p $(REPORTS)
 	$(PYTHON) scripts/eco_fill_check.py $(TOP_ECO_ODB) $(ECO_TOP_ODB) --out $(REPORTS)/eco_fill.txt
+
+# The round adds cells on fill sites only, so the spares keep the places and connections
+# that the place stage gave them.
+eco-spare-cells:
+	$(MAKE) --no-print-directory spare-cells SPARE_ODB=$(ECO_TOP_ODB) SPARE_TABLE=$(REPORTS)/spare_cells_eco.rst
 
 # picture of the ECO's routed top
 .PHONY: eco-picture

@@ -5,7 +5,7 @@ SRAM_TYP_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
 TILE_REPORT_ODB = $(firstword $(wildcard $(TILE_ECO_ODB) $(TILE_FINAL_ODB)) $(TILE_PLACED_ODB))
 TOP_REPORT_ODB = $(firstword $(wildcard $(TOP_ECO_ODB) $(TOP_FINAL_ODB)) $(TOP_PLACED_ODB))
 
-.PHONY: vt-report-tile vt-report-top flat-timing clock-slew leakage-trial
+.PHONY: vt-report-tile vt-report-top flat-timing clock-slew leakage-trial spare-cells spare-cells-fault
 
 # the routed tile and, once it exists, the delivered tile after its leakage recovery
 vt-report-tile:
@@ -91,6 +91,32 @@ clock-slew:
 	  grep '^clock_slew:' $(CLOCK_SLEW_DIR)/$$corner.log || tail -5 $(CLOCK_SLEW_DIR)/$$corner.log; \
 	done; \
 	exit $$status
+
+# The top's spare cells on its last database, held to the places and masters that the
+# place stage gave them, with the cluster table for the integration notes.
+SPARE_ODB ?= $(TOP_REPORT_ODB)
+SPARE_PLACES ?= $(TOP_REPORTS)/spares.rpt
+SPARE_TABLE ?= $(REPORTS)/spare_cells.rst
+
+spare-cells:
+	@mkdir -p $(dir $(SPARE_TABLE))
+	openroad -python -exit scripts/spare_cells.py $(SPARE_ODB) --placed $(SPARE_PLACES) --table $(SPARE_TABLE)
+
+# The check must fail on a copy of the placed top with one spare moved onto its
+# neighbour, one flop freed, one tie net buffered and one flop's clock cut.
+SPARE_FAULTS := 'spare_out0_2: overlaps' 'spare_regs1_14: placement status PLACED' \
+                'spare_delay0_low: reaches fault_tie_buffer' 'spare_out5_14: CLK reaches no port'
+
+spare-cells-fault:
+	@mkdir -p $(REPORTS)
+	SPARE_FAULT_ODB=$(abspath $(TOP_PLACED_ODB)) SPARE_FAULT_OUT=$(abspath $(REPORTS)/spare_cells_fault.odb) \
+	  openroad -no_init -exit tests/cases/spare_cells_faults.tcl > $(REPORTS)/spare_cells_fault.log 2>&1
+	! openroad -python -exit scripts/spare_cells.py $(REPORTS)/spare_cells_fault.odb --placed $(SPARE_PLACES) \
+	  > $(REPORTS)/spare_cells_fault.txt 2>&1
+	for fault in $(SPARE_FAULTS); do \
+	  grep -q "FAIL $$fault" $(REPORTS)/spare_cells_fault.txt || { echo "spare-cells-fault: '$$fault' not reported"; exit 1; }; \
+	done
+	@echo "spare-cells-fault: every planted fault reported"
 
 # trial of the leakage recovery on the placed databases, with the functional constraints
 RECOVER_SETTINGS = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 RECOVER_CLOCKS=ideal RECOVER_PARASITICS=placement

@@ -59,14 +59,14 @@ TOP_SYNTH_INPUTS := $(TOP_RTL) designs/nzc.json constraints/nzc_func.sdc flow/nz
                     flow/nzc/config.mk flow/nzc/layer_rc.tcl flow/scripts/scan_swap.tcl $(TILE_VIEW_FILES) $(TILE_FLOW_VIEW_FILES)
 TOP_FLOORPLAN_INPUTS := flow/floorplan/top_floorplan.py flow/nzc/floorplan.tcl flow/nzc/macros.tcl flow/nzc/blockages.tcl \
                         flow/nzc/pdn.tcl flow/nzc/post_pdn.tcl flow/scripts/check_grid.tcl
-TOP_PLACE_INPUTS := flow/nzc/global_place.tcl flow/scripts/scan_stitch.tcl
+TOP_PLACE_INPUTS := flow/nzc/spares.tcl flow/nzc/global_place.tcl flow/scripts/scan_stitch.tcl
 TOP_CTS_INPUTS := flow/nzc/cts_pre.tcl flow/nzc/cts_post.tcl flow/nzc/clock_stages.tcl flow/scripts/post_cts.tcl
 TOP_ROUTE_INPUTS := flow/nzc/config.mk flow/nzc/clock_trim.tcl flow/nzc/clock_stages.tcl
 TOP_FINAL_INPUTS := $(TOP_VIEWS)/nzc_tile.gds flow/nzc/final_report.tcl
 TOP_ECO_INPUTS := flow/nzc/eco.tcl flow/scripts/recover_leakage.tcl constraints/nzc_func.sdc
 
 .PHONY: top-views top-synth top-floorplan top-place top-cts top-route top-final top-eco \
-        top-floorplan-check top-picture top-routed-picture top-handoff
+        top-floorplan-check top-picture top-spares-picture top-routed-picture top-handoff
 
 top-views: $(TILE_VIEW_FILES)
 top-synth: $(TOP_STAMPS)/synth.done
@@ -228,6 +228,10 @@ top-floorplan-check: top-place
 
 top-picture: top-place
 	openroad -python -exit flow/nzc/layout_image.py $(TOP_PLACED_ODB) runs/nzc_placed.png --width 600
+
+# the placed top with every spare cell marked, grown by 1.5 um so that the clusters show
+top-spares-picture: top-place
+	openroad -python -exit flow/nzc/layout_image.py $(TOP_PLACED_ODB) runs/nzc_spares.png --width 600 --spares
 
 top-routed-picture: top-eco
 	openroad -python -exit flow/nzc/layout_image.py $(TOP_ECO_ODB) runs/nzc_routed.png --width 600

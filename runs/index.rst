@@ -40,6 +40,7 @@ ECO 1 round 3     nzc_eco   sign-off    +16.7     0         +3.6 FF      0      
 release 1.2       all       sign-off    +16.7     0         +3.6 FF      0         0      3,926     ``release_1_2.rst``
 tile views 1      both      views       -         -         -            -         -      -         ``tile_views_01.rst``
 CI schedule       both      placement   -         -         -            -         -      -         ``ci_01.rst``
+top spares 1      nzc       CTS         -         -         -            -         -      -         ``top_spares_01.rst``
 =================  ========  ==========  ========  ========  ===========  ========  =====  ========  ==========================
 
 The tile placement ran on commit 31494e3, the top placement on the top RTL of commit
@@ -68,3 +69,6 @@ Tile views 1 wrote the tile's views on commit 3516099 from release 1.2's tile an
 compared the top's own slack on them with flat timing on release 1.2's databases. The
 CI schedule's runs timed ``make ci`` one check at a time on commit 3516099 and side by
 side from a fresh clone with ``mk/ci.mk``.
+Top spares 1 was built at six threads in a working folder on commit 3516099 with the
+spare-cell script, and went no further than the clock tree; its record compares it with
+two reference runs.

@@ -474,9 +474,9 @@ foreach corner $corners {
     fail "spef $corner: report_parasitic_annotation gave no count"
     continue
   }
-  # The outputs of the clock tree's dummy loads drive no net, and an unused input port
-  # drives a net with no load and no wire, so neither has parasitics to annotate. Both are
-  # left out and listed, and every other unannotated driver fails.
+  # The outputs of the clock tree's dummy loads and of the spare gates drive no net, and
+  # an unused input port drives a net with no load and no wire, so none has parasitics to
+  # annotate. They are left out and counted, and every other unannotated driver fails.
   set unannotated_nets {}
   set no_net 0
   set unloaded {}

@@ -21,6 +21,7 @@ PHYSICAL_TYPES = {"CORE_SPACER", "CORE_WELLTAP", "CORE_ANTENNACELL", "CORE_FEEDT
                   "ENDCAP", "ENDCAP_PRE", "ENDCAP_POST", "ENDCAP_TOPLEFT", "ENDCAP_TOPRIGHT",
                   "ENDCAP_BOTTOMLEFT", "ENDCAP_BOTTOMRIGHT", "COVER", "COVER_BUMP"}
 PHYSICAL_NAMES = re.compile(r"^(DECAP|FILLER|TAPCELL)")
+SPARE_NAMES = re.compile(r"^spare_")
 
 
 def typical_libraries(flavours):
@@ -37,6 +38,7 @@ def typical_libraries(flavours):
 
 def count_cells(block):
     counts = {flavour: 0 for flavour in FLAVOURS}
+    spares = {flavour: 0 for flavour in FLAVOURS}
     macros, physical, unknown, masters = {}, 0, set(), set()
     for inst in block.getInsts():
         master = inst.getMaster()
@@ -51,9 +53,12 @@ def count_cells(block):
         if match is None:
             unknown.add(name)
             continue
-        counts[match.group(1)] += 1
         masters.add(name)
-    return counts, macros, physical, sorted(unknown), masters
+        if SPARE_NAMES.match(inst.getName()):
+            spares[match.group(1)] += 1
+        else:
+            counts[match.group(1)] += 1
+    return counts, spares, macros, physical, sorted(unknown), masters
 
 
 def tcl_string(design, command):
@@ -73,7 +78,7 @@ def measure(args):
     odb.read_db(scratch, args.measure)
     if scratch.getChip() is None or scratch.getChip().getBlock() is None:
         raise SystemExit(f"vt_report: {args.measure} holds no block")
-    counts, macros, physical, unknown, masters = count_cells(scratch.getChip().getBlock())
+    counts, spares, macros, physical, unknown, masters = count_cells(scratch.getChip().getBlock())
     if unknown:
         raise SystemExit(f"vt_report: cells of no known flavour: {' '.join(unknown)}")
     odb.dbDatabase.destroy(scratch)
@@ -101,7 +106,7 @@ def measure(args):
         rows = json.loads(tcl_string(design, f"report_power -instances [get_cells -filter {{ref_name == {name}}} *] -format json -digits 6"))
         macro_leakage[name] = sum(row["leakage"] for row in rows)
 
-    result = {"database": args.measure, "counts": counts, "macros": macros, "physical": physical,
+    result = {"database": args.measure, "counts": counts, "spares": spares, "macros": macros, "physical": physical,
               "leakage_uw": total * 1e6,
               "macro_leakage_uw": {name: None if value is None else value * 1e6 for name, value in macro_leakage.items()},
               "libraries": libraries + args.lib}
@@ -161,6 +166,10 @@ def notes(rows):
         else:
             lines.append(f"{count} instances of {name} are macros and are not counted. Their {value:.2f} uW "
                          "come from a typical-only view and are an estimate.")
+    spares = result["spares"]
+    if sum(spares.values()):
+        lines.append(f"{sum(spares.values()):,} spare cells are not counted ({spares['R']:,} RVT, {spares['L']:,} LVT, "
+                     f"{spares['SL']:,} SLVT in {label}), and their leakage is in the total.")
     lines.append(f"Fill, decap and tap cells are not counted ({result['physical']:,} in {label}). "
                  "Leakage is OpenSTA's report_power at TT (0.70 V, 25 C) with default signal probabilities.")
     return lines

@@ -64,6 +64,7 @@ export MAX_ROUTING_LAYER = M7
 
 # placement
 export PLACE_DENSITY = 0.65
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/spares.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/global_place.tcl
 
 # clock tree and repair

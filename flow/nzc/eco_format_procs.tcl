@@ -45,11 +45,12 @@ proc distance {a b} {
 }
 
 # Registers are looked up by their RTL name, as the database's names carry escaped
-# brackets and the type suffix that synthesis gives.
+# brackets and the type suffix that synthesis gives. Spare flops are left out, so that
+# the round neither anchors on them nor chains behind them.
 proc index_registers {block} {
   set ::registers [dict create]
   foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
     set name [string map {\\ {}} [$inst getName]]
     regsub {\$_[A-Z0-9_]+_$} $name {} name
     dict set ::registers $name $inst
@@ -196,13 +197,14 @@ proc scan_successor {flop} {
 }
 
 # The new flops go behind a flop whose QN drives the next SI straight, so no buffer
-# on the chain has to move.
+# on the chain has to move. Spare flops are passed over.
 proc chain_neighbour {clock target} {
   set candidates {}
   foreach iterm [$clock getITerms] {
     set inst [$iterm getInst]
     if {[[$iterm getMTerm] getName] ne "CLK"} continue
     if {![string match SDFH* [[$inst getMaster] getName]] || [$inst getPlacementStatus] eq "NONE"} continue
+    if {[string match spare_* [$inst getName]]} continue
     if {[llength [scan_successor $inst]] == 1} {
       lappend candidates [list [distance [location $inst] $target] [$inst getName] $inst]
     }
