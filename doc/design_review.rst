@@ -8,7 +8,8 @@ the test or run that covers it. A second reading of the plan later added rows R2
 R2-3, and the routed runs showed two more faults whose cause was in the plan (R3-1 and
 R3-2). The slew misses of release 1.0 traced two more to the plan (R4-1 and
 R4-2). The plan of the output-format change (ECO 1, release 1.2) was reviewed the same
-way (E-1 to E-3).
+way (E-1 to E-3). The spare-cell plan of release 1.3 was read the same way by a reader
+who had only the requirements and the changed plan (S-1 to S-20).
 
 .. list-table::
    :header-rows: 1
@@ -217,3 +218,191 @@ way (E-1 to E-3).
      - scan shift simulation (38 chains, 22,786 flops) and the functional test-port
        proof on the ECO netlist (``make eco-scan-sim``, ``make eco-func-proof``; ECO 1
        record and release 1.2 record)
+   * - S-1
+     - minor
+     - the plan gave 28 of 3,561 register sinks of the ``clk`` tree as the cost of the
+       spare flops, against 3,840 flops on ``clk`` in the chain table, and said that
+       the flops are clocked at the root of the tree although they are its leaves.
+     - the specification gives 3,561 as the sinks of the tree's ungated register
+       branch (3,533 without spares), with the other 279 of the 3,840 ``clk`` flops
+       behind the clock gates of ``nzc_regs``, and calls the spare flops leaves.
+     - clock-tree log and chain trace of top spares 1
+   * - S-2
+     - minor
+     - the plan said that no spare output reaches a port or a register's D. Every spare
+       QN drives the next SI, and nothing keeps a spare off a chain end, where it drives
+       ``scan_out``.
+     - the specification states that a spare QN drives the next SI, directly or through
+       hold buffers, or the ``scan_out`` buffer at a chain end, and that with
+       ``scan_en`` at 0 no spare output reaches a functional port or a register's D.
+       The stitch is unchanged.
+     - ``make func-proof-top`` and its negative run on the netlist of top spares 1
+       after the clock tree; its chain trace put no spare at a chain end
+   * - S-3
+     - serious
+     - sign-off's equiv, rtl and structure read the final netlist, which holds 28
+       registers with no counterpart in the RTL and 168 gates with open outputs, and
+       the plan relied on "no entry" without a run.
+     - run on a database with spares. No ``[[allow]]`` or ``[[inserted]]`` entry was
+       needed, and equivalence compared the 3,887 registers of synthesis.
+     - sign-off's equiv, rtl, gatesim, structure and crossings passed on top spares 1
+       after the clock tree; routed sign-off: see the release record
+   * - S-4
+     - minor
+     - the Vt rule left spares out only in the checks table, while the Vt section and
+       its note named fill, decap, tap cells and macros.
+     - the rule is stated once, under *Threshold voltages*. Every spare, used by a fix
+       or not, is left out, which errs on the safe side because all are RVT.
+     - ``make vt-report-top`` on top spares 1 (28,168 cells counted, 224 spares apart,
+       all RVT)
+   * - S-5
+     - serious
+     - the metal-only fix named no patch, configuration, ``[frozen]`` table or goals,
+       did not say how the new function is proved, and repeated sign-off's frozen
+       check with ``scripts/eco_fill_check.py``.
+     - a fix follows the project's ECO rule: a patch in ``eco/``, its own sign-off
+       configuration with the same limits and goals of no cell added, moved or removed,
+       and ``[frozen]`` keeping ``base_layers`` (fill included), ``pins``,
+       ``pin_order``, ``outline`` and M8 and M9, not ``logic`` or ``netlist``.
+       Equivalence compares the layout with the patched RTL.
+     - not run yet, as no fix exists (a fix's own sign-off run)
+   * - S-6
+     - serious
+     - the spares go into the top's place stage although ECO 1 starts from the frozen
+       top, so the top figures of releases 1.0 and 1.1 and the start of ECO 1 change.
+     - the top's base flow is reopened in release 1.3, because the release plan asks
+       for spares placed FIRM before global placement. The release rebuilds the top
+       and applies ECO 1 again by ``make signoff``, and the earlier top figures keep
+       the runs that made them.
+     - routed sign-off: see the release record
+   * - S-7
+     - serious
+     - the tile has no spares, so a fault in its coefficient banks, the rule by which a
+       write joins a commit, the pre-adders, the multiplies or the round and saturation
+       needs new base layers, and the reasons given for none did not hold.
+     - none in this release. None of the tile's flow inputs change, so the release
+       keeps its signed-off database, views and GDS, and a tile with spares needs a new
+       tile build and sign-off. The cost, about 240 cells and 30 um2 a tile (0.5% of
+       the core, utilization 58.9% to about 59.4%, about 0.03 uW of leakage), is the
+       case for spares in the tile's next build.
+     - not run yet (the figures are estimates from cell areas)
+   * - S-8
+     - minor
+     - ``axi_clk`` has no spare flop and no cluster lies near ``nzc_axi_slave``, so a
+       fix in the slave's state machine or its side of the ``req`` and ``ack``
+       handshake cannot be made in metal.
+     - accepted risk, stated in the specification. A cluster with two ``axi_clk``
+       flops beside the slave would have cost 16 cells and taken chain 37 to 77 flops.
+       Without it, no fix can add a register to the slave's state machine, handshake,
+       read data or response.
+     - none
+   * - S-9
+     - minor
+     - a spare flop in a gated register group needs a hold multiplexer, a cluster can
+       build two at most, and the flops have QN only, so a multi-bit field needs many
+       clusters and 28 flops is the ceiling.
+     - the specification states the size of fix that the spares support (one or two
+       register bits a cluster, 28 flops in all). More flops and a spare clock gate in
+       the clusters are an accepted risk, not changed now.
+     - none
+   * - S-10
+     - minor
+     - the clusters cover the north band, the east edge and the SRAM columns, not the
+       hub's middle or the feeder edges, and a fix in the per-tile copies of commit or
+       coefficient registers must be made eight times.
+     - accepted risk, stated in the specification. Measured from the placed centres,
+       the farthest point of the hub is 31 um from a cluster, on its south edge at
+       x = 151.7 um.
+     - cluster table of top spares 1; no check holds it
+   * - S-11
+     - minor
+     - the sites come from the floorplan, and nothing shows that the target logic is
+       placed near them.
+     - accepted risk, stated in the specification. ``make spare-cells`` reports no
+       distance and holds none to a limit.
+     - read once on top spares 1 after the clock tree: nearest target register 0.7 to
+       15.8 um from the ``regs`` clusters, 2.4 to 27.7 um from the ``delay`` clusters
+       (pointers), 1.2 to 22.5 um from the ``out`` clusters (top spares 1 record)
+   * - S-12
+     - minor
+     - the spare flops are not dont_touch, so a repair or the top's slew ECO could
+       resize one or move it to LVT.
+     - they stay free, because ODB refuses to connect a pin of a dont_touch instance
+       and the tree builder must move their clock pins. A resized or faster flop fails
+       ``make spare-cells`` on its master, so it cannot pass unseen.
+     - ``scripts/spare_cells.py`` passed on top spares 1 after the clock tree; a
+       resized spare flop is not yet planted in ``make spare-cells-fault``; routed
+       sign-off: see the release record
+   * - S-13
+     - minor
+     - every spare is RVT and a cluster has one BUFx2 and no delay cell, so a fix on a
+       near-critical path may miss setup, or a new short path may miss hold with no way
+       to repair it.
+     - accepted risk. The specification states that a fix must meet setup and hold
+       with the spares as placed, and that a change of Vt, drive or hold buffering is a
+       base-layer change. No LVT spares or extra buffers are added.
+     - a fix's own sign-off timing, not run yet
+   * - S-14
+     - minor
+     - antenna or slew repair by diodes or buffers breaks the metal-only rule, and
+       destroying the wires of the changed nets alone may not let the router finish.
+     - antennas on the new wires are repaired by layer changes in the router, never by
+       diodes, and sign-off's antenna check must pass. The specification notes that the
+       router may reroute other nets too (155 in the ECO 1 round).
+     - a fix's own sign-off (antennas, frozen ``base_layers``), not run yet
+   * - S-15
+     - minor
+     - ``delay0`` and ``delay1`` sit in the 8 um strip between the SRAM columns, which
+       carries the SRAM pins and most hold buffers, so a fix wired there may not route.
+     - accepted risk, with the sites unchanged.
+     - congestion at the clusters not measured yet; routed sign-off: see the release
+       record
+   * - S-16
+     - minor
+     - the plan gave no instance, tie-net or chain names, and ``make spare-cells`` fails
+       on every database after a first fix.
+     - the specification and integration notes give the names (``spare_C_N``,
+       ``spare_C_low``, ``spare_C_high``, ``spare_C_14_qn``) and take chain positions
+       from the chain trace. A fix's configuration must list the spares that it uses,
+       and the check must exempt them, which it cannot do yet.
+     - ``make spare-cells`` holds the names on top spares 1; the exemption is not built
+   * - S-17
+     - minor
+     - ECO 1 adds flops to chains 32 to 36, and the plan gave only their base length of
+       768.
+     - the specification gives the bound after ECO 1 (11 flops, so at most 779 in any
+       chain) and the lengths of release 1.2 (764, 771 and 764 on chains 33, 34 and
+       36).
+     - ECO 1 record; ``make eco-scan-sim`` on the release's ECO: see the release record
+   * - S-18
+     - minor
+     - the checks table left out the CI floorplan check, rtl, gatesim, crossings,
+       electrical, power and record.
+     - rows added for each of them.
+     - top spares 1 for the CI floorplan check, rtl, gatesim and crossings; routed
+       sign-off: see the release record
+   * - S-19
+     - minor
+     - the tie-net fanout was not given.
+     - the specification gives 20 loads on the low net and 7 on the high net, within
+       the fanout limit of 32.
+     - read on every cluster of top spares 1 after the clock tree; routed sign-off: see
+       the release record
+   * - S-20
+     - minor
+     - the plan did not say what had been run with spares, which was placement and the
+       clock tree only.
+     - the specification and the integration notes list the checks that passed on top
+       spares 1 and those not run there (routing, the rest of sign-off,
+       ``make clock-slew``, flat timing, IR drop, the ECO 1 round).
+     - top spares 1 record; routed sign-off: see the release record
+
+The remaining remarks on the spare-cell plan are answered as follows. The spare flops'
+clock power has not been measured, and sign-off's power check on the routed top gives
+the top's total. No scan fault-coverage figure is made, and any such figure must leave
+unused spares out, since their faults cannot be tested. The integration notes state that
+the cluster table gives placed centres, which lie within 0.1 um of the sites.
+``make spare-cells-fault`` stays a make target beside its check, run in CI and by
+``make signoff``, and no ``[[fault]]`` entry was added for it. The ratio of placed cells
+to the planned 16,000 was dropped, because no bar judges it and the size check reads the
+synthesized netlist, which has no spares.

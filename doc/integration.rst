@@ -537,12 +537,16 @@ SDFHx1     2      28
 The gate inputs are tied to the cluster's TIELO or TIEHI cell and the gate outputs are
 open. The spare flops have D tied low, are clocked by ``clk`` and are stitched into
 chains 32 to 36, which then hold 768 flops each (top spares 1, *Runs*) against 762 or
-763 in release 1.1. Every spare is
-placed FIRM before global placement at a site that follows from the floorplan
-(specification, *Spare cells*), so each build of this floorplan places them alike. The
-table gives the centre and the extent of each cluster in the block's coordinates.
-``delay`` clusters stand at the SRAMs, ``regs`` clusters along the hub's north edge
-and ``out`` clusters along the notch's west edge and at its inner corner.
+763 in release 1.1. Cell N of cluster C, counted in the order of the table from 0
+(TIELOx1) to 15 (the second SDFHx1), is the instance ``spare_C_N``. The cluster's tie
+nets are ``spare_C_low`` (20 loads) and ``spare_C_high`` (7 loads). A spare flop's
+position in its chain is read from the chain trace of the build.
+
+Every spare is placed FIRM before global placement at a site that follows from the
+floorplan (specification, *Spare cells*), so each build of this floorplan places them
+alike. The table gives the placed centre and the extent of each cluster in the block's
+coordinates. ``delay`` clusters stand at the SRAMs, ``regs`` clusters along the hub's
+north edge and ``out`` clusters along the notch's west edge and at its inner corner.
 
 .. include:: spare_cells.rst
 
@@ -769,8 +773,11 @@ check, and so did the top, also under the release bars.
   described under *Views*.
 * The SRAM's views are typical only and it has no layout, as described above.
 * The spare cells have been taken through placement and the clock tree in development
-  runs only (top spares 1, *Runs*). The routed top with spares, its sign-off and the
-  own checks on it belong to the next release run. In that run the placement changed
+  runs only (top spares 1, *Runs*). There, the spare check, the CI floorplan check,
+  the Vt report, the scan trace, the shift simulation, the test-port proof and
+  sign-off's equiv, rtl, gatesim, structure and crossings passed. Routing, the rest of
+  sign-off, ``make clock-slew``, flat timing, IR drop and the ECO 1 round were not run
+  there (routed sign-off: see the release record). In that run the placement changed
   with the spares, and the clock flow left the clock gate of the AXI read data
   (``u_axi_slave.u_read_gate``) driving four buffers up to 20 um away, so its 33
   registers, the ``s_axi_rdata`` port registers among them, read about 190 ps later

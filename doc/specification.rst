@@ -378,7 +378,10 @@ The tile's lengths and chain 37 are those that ``make scan-sim-tile`` and ``make
 scan-sim-top`` shifted through in release 1.0 (*Runs*). Chains 32 to 36 also hold the
 28 spare flops (*Spare cells*), and the chain trace of top spares 1 (*Runs*) counted
 768 flops in each, against 762 or 763 without them. The lengths follow from the flop
-counts of the frozen RTL and the spare cells.
+counts of the frozen RTL and the spare cells. ECO 1 adds 11 flops to these chains,
+so no top chain can exceed 779 flops after it. In release 1.2, without spares, they
+joined chains 33, 34 and 36 (764, 771 and 764 flops). The lengths of the released top
+with spares are in the release record.
 
 The test ports carry data only in shift, where ``scan_in`` and ``scan_out`` have a
 budget of 3.0 ns of the 10 ns shift period at both levels. In the functional mode
@@ -774,8 +777,10 @@ in the tile.
 Threshold voltages
 ------------------
 
-At each level, SLVT cells are at most 35% and RVT cells at least 30% of all cells
-(fill, decap, tap and spare cells aside), with timing met. Synthesis maps to RVT alone, flops
+At each level, SLVT cells are at most 35% and RVT cells at least 30% of all cells, with
+timing met. Fill, decap and tap cells, macros and the top's spare cells are not counted.
+The spare cells are all RVT, so leaving them out, whether a fix uses them or not, can
+only lower the RVT share and raise the SLVT share. Synthesis maps to RVT alone, flops
 and clock buffers are RVT, and the repair steps move a cell to LVT or SLVT only where
 timing needs it. The leakage recovery step then swaps every LVT or SLVT cell off the
 clock network that keeps at least 20 ps of setup slack at SS, and its hold slack at FF,
@@ -792,15 +797,14 @@ level                      cells counted  RVT %  LVT %  SLVT %  TT leakage uW
 ``nzc``, recovered         27,267         98.1   1.1    0.7     5.55
 =========================  =============  =====  =====  ======  =============
 
-Fill, decap and tap cells are not counted, and neither are the top's macros. The leakage
-is OpenSTA's at TT (0.70 V, 25 C) with default signal probabilities, and the top's
-figure is that of its own cells. The four SRAMs add 515.6 uW from their typical-only
-view, an estimate, and the tiles' views carry no leakage. The rows come from
-``make vt-report-tile`` and ``make vt-report-top`` of release 1.0 (*Runs*,
-release 1.0), and both recovered rows are the databases that it delivered. The tile's
-recovery is a stage of its flow, and the top was built on the views of the recovered
-tile. The repairs and the ECO act on the clock tree's timing, so a later build of the
-top changes its rows.
+The leakage is OpenSTA's at TT (0.70 V, 25 C) with default signal probabilities, and the
+top's figure is that of its own cells. The four SRAMs add 515.6 uW from their
+typical-only view, an estimate, and the tiles' views carry no leakage. The rows come
+from ``make vt-report-tile`` and ``make vt-report-top`` of release 1.0 (*Runs*, release
+1.0), and both recovered rows are the databases that it delivered. The tile's recovery
+is a stage of its flow, and the top was built on the views of the recovered tile. The
+repairs and the ECO act on the clock tree's timing, so a later build of the top changes
+its rows, and the top's rows predate its spare cells.
 
 Spare cells
 -----------
@@ -811,34 +815,42 @@ function is most likely to land: beside the register file and commit logic of
 ``nzc_regs``, along the output register row at the notch's edges, and at the delay
 buffer's pointers and SRAM controls. The spares are about 1% of the top's own cells
 (224 against the 21,433 cells of synthesis, 1.05%). They are added at placement, so
-synthesis and its size check do not see them. After placement in top spares 1 (*Runs*)
-the top held 24,526 cells of its own besides taps, 1.53 times the plan's estimate of
-about 16,000, and 24,750 with the spares, 1.55 times. Every cluster contains the same 16 RVT
-cells:
+synthesis and its size check do not see them. Every cluster contains the same 16 RVT
+cells, numbered as in the table:
 
-==========  =====  ===========================================
-cell        count  inputs
-==========  =====  ===========================================
-TIELOx1     1      none, drives the cluster's low net
-TIEHIx1     1      none, drives the cluster's high net
-INVx2       2      low net
-BUFx2       1      low net
-NAND2x1     2      high net
-NOR2x1      2      low net
-XOR2x1      1      low net
-XNOR2x1     1      low net
-AO21x1      1      low net
-AO22x1      1      low net
-OA21x2      1      high net
-SDFHx1      2      D on the low net, CLK on ``clk``, SE on ``scan_en``, SI and
-                   QN in a scan chain
-==========  =====  ===========================================
+==========  =====  ======  ===========================================
+cell        count  number  inputs
+==========  =====  ======  ===========================================
+TIELOx1     1      0       none, drives the cluster's low net
+TIEHIx1     1      1       none, drives the cluster's high net
+INVx2       2      2, 3    low net
+BUFx2       1      4       low net
+NAND2x1     2      5, 6    high net
+NOR2x1      2      7, 8    low net
+XOR2x1      1      9       low net
+XNOR2x1     1      10      low net
+AO21x1      1      11      low net
+AO22x1      1      12      low net
+OA21x2      1      13      high net
+SDFHx1      2      14, 15  D on the low net, CLK on ``clk``, SE on ``scan_en``, SI and
+                           QN in a scan chain
+==========  =====  ======  ===========================================
 
-The library has no MUX2, so the AO22 with an inverter serves as a multiplexer. No
-cell matches the top's DONT_USE list (``*xp*``, ``*x1p*``). The gate outputs are
-left open. The tie cells give a fix a constant of either value inside the cluster. In
-all, the spares are 28 each of INVx2, NAND2x1, NOR2x1 and SDFHx1, 14 of each other
-cell, and 28.4 um2, 0.38% of the hub's area.
+Cell N of cluster C is the instance ``spare_C_N`` (``spare_regs1_14`` is the first
+flop of ``regs1``). The tie nets are ``spare_C_low`` and ``spare_C_high``, and the
+flops' QN nets ``spare_C_14_qn`` and ``spare_C_15_qn``. The low net has 20 loads and
+the high net 7, within the fanout limit of 32 (*Timing margins*). The gate outputs are
+left open, and the tie cells give a fix a constant of either value inside the cluster.
+In all, the spares are 28 each of INVx2, NAND2x1, NOR2x1 and SDFHx1, 14 of each other
+cell, and 28.4 um2, 0.38% of the hub's area. No cell matches the top's DONT_USE list
+(``*xp*``, ``*x1p*``).
+
+The library has no MUX2. A cluster can build two 2:1 multiplexers at most (AO22x1 with
+an inverter, and AO21x1 with NOR2x1 and an inverter), and both use up its inverters.
+A spare flop that takes the place of a register behind a clock gate runs on the ungated
+``clk`` and needs one of them to hold its value, and the flop has QN only. A cluster
+therefore fixes one or two register bits, a fix to a wider field (DELAY, a COEF word)
+spans several clusters, and no fix can use more than the 28 spare flops.
 
 Sites
 ~~~~~
@@ -867,7 +879,14 @@ clusters           site (centre of the cluster)
 =================  ============================================================
 
 The coordinates follow from the floorplan, so every build of it gives the same
-places. The integration notes list each cluster.
+places. The integration notes give the placed centre of each cluster, which lies within
+0.1 um of its site because the cells snap to the row sites. The sites follow the
+floorplan, not the placed logic, and nothing holds the logic of a cluster's target
+near it. The middle of the hub (half-band and mixer) and the feeder edges toward the
+tiles have no cluster. The point of the hub farthest from every placed centre lies on
+its south edge at x = 151.7 um, 31 um from the nearest. The coefficient bus, commit and
+reset registers have a copy for each tile, so a fix in them would be made eight times,
+mostly far from a cluster.
 
 Insertion
 ~~~~~~~~~
@@ -877,23 +896,28 @@ The script runs at the start of the place stage, before global placement
 move of stray cells into the hub, the legaliser and the repairs therefore leave them
 where they are. The gates, the tie cells and the tie nets are also dont_touch, so that
 repair neither sizes the gates nor buffers or splits the tie nets. The spare flops are
-not dont_touch, because the tree builder must connect their clock pins, and a
-dont_touch flop stops it.
+not dont_touch, because the tree builder must move their clock pins onto its leaf nets
+and ODB refuses to connect a pin of a dont_touch instance. A repair may therefore
+resize a spare flop or change its threshold voltage, and ``make spare-cells`` then
+fails on its master.
 
-The spare flops are clocked by ``clk`` at the root of the tree and are balanced by
-clock tree synthesis like every other register. A fix that uses one then changes
-only its D and the fanout of its QN, and the clock tree keeps the wiring, balance and
-slew that were signed off. A flop with a tied clock would need a new clock wire to a
-leaf buffer in the fix, which adds load to a leaf balanced without it, and the
-latency and skew of that leaf could not be repaired in metal. The cost is 28 of the
-3,561 register sinks of the ``clk`` tree (top spares 1, *Runs*) and their clock pin
-power. All spare flops are on ``clk``, because a fix in the register file also lands
-in the ``clk`` domain.
+The spare flops are leaves of the ``clk`` tree, on its ungated register branch, and
+are balanced by clock tree synthesis like every other register. A fix that uses one
+then changes only its D and the fanout of its QN, and the clock tree keeps the wiring,
+balance and slew that were signed off. A flop with a tied clock would need a new clock
+wire to a leaf buffer in the fix, which adds load to a leaf balanced without it, and
+the latency and skew of that leaf could not be repaired in metal. In top spares 1
+(*Runs*) the ungated branch had 3,561 sinks against 3,533 without spares, and the other
+279 of the 3,840 ``clk`` flops sit behind the clock gates of ``nzc_regs``. The spare
+flops' clock pin power has not been measured. All spare flops are on ``clk``, because
+a fix in the register file also lands in the ``clk`` domain.
 
 The spare flops are scan flops and are stitched into the top's ``clk`` chains like the
-netlist's own flops, so the top stays full scan. Chains 32 to 36 grow from 762 or 763
-to 768 flops (*Clocks, resets and modes*). A fix that uses a spare flop keeps its SI and
-SE, so the flop stays on its chain and QN keeps driving the next SI.
+netlist's own flops, so the top stays full scan. Chains 32 to 36 grow from 762 or 763 to
+768 flops (*Clocks, resets and modes*). A spare flop's QN drives the SI of the next
+flop, directly or through hold buffers that repair put on the link, and a spare at the
+end of a chain drives its ``scan_out`` buffer. The stitch does not keep spares off the
+chain ends, and in top spares 1 none was at either end.
 
 Checks
 ~~~~~~
@@ -905,58 +929,102 @@ connections: gate inputs on the cluster's tie nets, gate outputs open, tie nets
 dont_touch and reaching only the cluster, flops with D on a tie net, CLK from ``clk``,
 SE from ``scan_en`` and SI stitched. ``make spare-cells-fault`` plants a moved spare,
 a freed flop, a buffered tie net and a cut clock pin in a copy of the placed top, and
-the check must report each of them. The same check runs on the top after ECO 1
-(``make eco-spare-cells``). The other checks treat the spares as follows:
+the check must report each of them. Both run in CI and in ``make signoff``, and the
+check also runs on the top after ECO 1 (``make eco-spare-cells``). The other checks
+treat the spares as follows:
 
 ========================================  ==============================================
 check                                     treatment of the spares
 ========================================  ==============================================
+CI floorplan check                        spare flops are chain flops, held to the
+(``scripts/check_floorplan.py``)          1,000-flop limit and counted in the chains
 scan trace and shift simulation           chain flops like any other, counted in the
 (``scripts/scan_chains.tcl``,             chain lengths
 ``scripts/scan_sim.sh``)
-test-port proof                           no change, because no spare output reaches a
-(``scripts/func_scan_proof.sh``)          port or a register's D, and with ``scan_en``
-                                          at 0 the spare flops load their tied D
+test-port proof                           no change. With ``scan_en`` at 0 the spare
+(``scripts/func_scan_proof.sh``)          flops load their tied D, and no spare output
+                                          reaches a functional port or a register's D
 clock slew (``scripts/clock_slew.tcl``)   spare clock pins are register clock pins of
                                           the ``clk`` tree and are judged with them
-Vt report (``scripts/vt_report.py``)      left out of the shares, because they are all
-                                          RVT and carry no function; their leakage is
-                                          in the total, and the report gives their
-                                          number
+Vt report (``scripts/vt_report.py``)      left out of the shares (*Threshold
+                                          voltages*), and their number is given
 ECO 1 (``flow/nzc/eco_format.tcl``)       spare flops are neither anchors nor chain
                                           neighbours of the new flops, so the round
                                           leaves every spare free for a later fix
 ECO fill check                            spares are start cells, which must keep
 (``scripts/eco_fill_check.py``)           master, place and orientation
-sign-off equivalence and netlist          no entry, because the spares are absent from
-structure                                 the synthesized netlist and no spare output
-                                          reaches a port or a register's D
+sign-off equiv, rtl and gatesim           no entry. The spare flops have no counterpart
+                                          in the RTL, and the netlist's 3,887 registers
+                                          are compared as before
+sign-off structure and crossings          no entry. The spare flops are on ``clk`` and
+                                          their only fanout is the scan path
+sign-off electrical                       the tie nets are held to the fanout limit and
+                                          the spare flops' clock pins to the slew limits
+sign-off power                            the spare flops add their clock pin power on
+                                          ``clk``
+sign-off record                           the top's row in ``runs/signoff.csv`` is that
+                                          of a top with spares from release 1.3 on
 ========================================  ==============================================
+
+Top spares 1 (*Runs*) ran the spare check and the CI floorplan check on the placed top
+with spares. After the clock tree it ran the spare check, the Vt report, the scan trace,
+the shift simulation, the test-port proof and sign-off's equiv, rtl, gatesim, structure
+and crossings. All of them passed with no entry added to the sign-off configuration.
+Routing, the rest of sign-off (electrical, power, clocks, IR drop among them),
+``make clock-slew``, flat timing and the ECO 1 round have not been run on a top with
+spares in that run (routed sign-off: see the release record).
 
 Metal-only fix
 ~~~~~~~~~~~~~~
 
-A fix is made on the routed database as a new flow variant, with every placement
-kept. The incremental global route is started, the dont_touch of each spare and tie
-net that the fix uses is cleared, the spare's inputs are taken off the tie net and
-connected to the signals of the fix, and its output is connected to the load that
-changes. The wires of every net whose pins changed are removed, and the global and
-detailed routes are finished on those nets alone. The result is written as
-``6_1_fill.odb`` of the new variant and finished by the stock report and GDS steps.
-Because no cell is added, moved or removed, ``scripts/eco_fill_check.py`` against the
-released database must report no cell added and no start cell changed, and the base
-layers of the GDS stay as released. A spare flop used as a register keeps its place in
-its chain. The ``axi_clk`` domain has no spare flop.
+A fix after tape-out is an ECO on the routed release database and follows the project's
+ECO rule. The released RTL and scripts stay as they are, the RTL and test change is a
+patch in ``eco/``, and the fix has its own sign-off configuration with the same limits,
+its own goals (cells added, moved and removed all 0) and a ``[frozen]`` table. The table
+keeps ``base_layers`` (the same cells in the same places, fill included), ``pins``,
+``pin_order``, ``outline`` and the wires of M8 and M9. It keeps neither ``logic`` nor
+``netlist``, because the function changes. Equivalence then compares the layout with
+the patched RTL, so a spare flop used as a register may have to take the name of the
+new register.
+
+The fix's script loads the routed database and keeps every placement. It clears the
+dont_touch of each spare and tie net that the fix uses, takes the spare's inputs off the
+tie net and connects them to the signals of the fix, and connects its output to the
+load that changes. The wires of every net whose pins changed are removed, and the global
+and detailed routes are finished on those nets alone, although the detailed router may
+also reroute nets beside them (155 in the ECO 1 round). Antennas on the new wires are
+repaired by layer changes in the router, never by diodes, and sign-off's antenna check
+must pass. A spare flop used as a register keeps its SI and SE, so it stays in its chain.
+
+A fix must meet setup and hold with the spare cells as they are placed. They are all
+RVT, and a cluster's BUFx2 and a longer route are the only hold delay that it offers. A
+change of threshold voltage, drive strength or hold buffering is a base-layer change.
+The spare check fails on every spare that a fix uses, so the fix's configuration must
+list them and the check must exempt them, which ``scripts/spare_cells.py`` cannot do
+yet. The stuck-at faults of unused spares cannot be tested, so a scan fault-coverage
+figure must leave them out.
+
+The ``axi_clk`` domain has no spare flop, and no cluster lies near ``nzc_axi_slave`` or
+the AXI pins. A fix that needs a new ``axi_clk`` register therefore cannot be made in
+metal, which rules out a change to the AXI slave's state machine, its side of the
+``req`` and ``ack`` handshake, or its read data and response registers.
 
 Tile
 ~~~~
 
-The tile has no spare cells in this release. It is one hardened master placed eight
-times, so a fix inside it changes every output phase at once and needs a new tile
-database, GDS, LEF and Liberty views and the tile's own sign-off before the top can be
-timed on them. That is a new tile release, whichever layers the fix changes, and the
-tile's database, views and GDS stay as signed off in release 1.1. Its coefficients,
-their write bus and the commit come from the hub (``nzc_regs``, ``nzc_feeder``), so a
-fix in how coefficients are written or committed lands at the hub's side. Spares in
-the tile would also cost eight times their area and leakage, about 1,900 cells for 1%
-of its 24,005 cells of synthesis.
+The tile has no spare cells in this release. None of the tile's flow inputs change, so
+the release keeps its signed-off database, views and GDS, and a tile with spares needs a
+new tile build and its own sign-off. Until then, a fault inside the tile needs new base
+layers for all eight copies. Such faults include those in the shadow and active
+coefficient banks, the rule that a write joins a commit only if it comes before the
+commit's cycle, the pre-adders, the multiplies and sum, and the round and saturation. A
+fix in how coefficients are written or committed at the hub's side can use the top's
+spares.
+
+The cost of spares in the tile is small, which is the case for them in its next build.
+At 1% of its 24,005 cells of synthesis and at the top's kit, about 240 cells in
+clusters at the coefficient banks and at the round and saturation take about 30 um2,
+0.5% of the 75.222 x 75.600 um core. Utilization at the floorplan rises from 58.9% to
+about 59.4%, with the outline and the 6,017 um2 die unchanged, and the leakage rises by
+about 0.03 uW a tile at the recovered tile's 3.06 uW for 25,352 cells. These figures
+are estimates from the cell areas and have not been built.

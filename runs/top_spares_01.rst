@@ -112,5 +112,15 @@ netlist flop as the chain neighbour next to ``spare_out0_14``.
 A second run of the place and clock-tree stages gave databases equal to the first in
 every instance's master, place and orientation.
 
+``scripts/spare_cells.py`` on the database after the clock tree, against the place
+stage's ``spares.rpt``, passed, so the clock tree and its repairs left every spare's
+master, place and connections as placed. On that database every tie net has 20 loads
+(low) or 7 (high), and no spare flop is first or last in its chain. The QN of 19 spare
+flops drives a hold buffer that the repair put on the link, and that of the other 9 the
+next SI directly. Read from the same database, the nearest register of each cluster's
+target lies 0.7 to 15.8 um from the ``regs`` clusters (``nzc_regs``), 2.4 to 27.7 um
+from the ``delay`` clusters (the write and fetch pointers) and 1.2 to 22.5 um from the
+``out`` clusters (the ``out_data`` and ``out_valid`` registers).
+
 Not run here: routing, the sign-off of a routed top with spares, ``make clock-slew``,
 which needs the routed netlist and its SPEF, and the ECO 1 round on a top with spares.
