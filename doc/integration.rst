@@ -685,12 +685,58 @@ differs from it by the spread between the earliest and latest arrival at that ou
 (the second arc carries ``sdf_cond : "early"`` so that a timer keeps both). A timer
 then takes the later arc for setup and the earlier for hold. The clock pins'
 min_clock_tree_path and max_clock_tree_path give the insertion delay to the registers,
-the tiles' own trees included. Written from release 1.0's database this way, the top's
-view reads the channel's output hold between 16.7 ps pessimistic and 1.0 ps
-optimistic against flat timing at SS and FF, and its input hold between 12.3 ps
-pessimistic and 11.3 ps optimistic (``scan_in[13]``, whose path ends in a tile's view;
-``in_data[114]`` reads +4.6 ps at SS and +7.4 ps at FF), because the view takes each
-input at an ideal 10 ps edge where the chip's driver charges the port's wire. The tile's Liberty views carry an 80 ps max_transition
+the tiles' own trees included.
+
+The timing model alone does not give the chip the channel's timing at its ports. It
+takes every input, the clocks included, at an ideal 10 ps edge with the port's wire
+inside each constraint, while the chip drives the view's pin capacitance, which holds
+that whole wire, from a cell of its own. Its setup constraints carry no derate, and it
+times the tiles through their views. Release 1.2's SS views were therefore up to
+70.7 ps optimistic in input setup and 16.5 ps in input hold against flat timing of the
+channel (*Runs*, views and ports 1). Each top view is now finished in a last step.
+Flat timing of the channel at that corner (both netlists, the top's SPEF and the
+tile's) and a session that times the view as one cell each take every port from a zero
+port delay against its clock, with the derates and constants of the mode's SDC, in both
+modes and with four sets of drivers and loads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - set
+     - data inputs
+     - clocks
+     - outputs
+   * - the SDC's
+     - ``BUFx2_ASAP7_75t_R``
+     - ``BUFx2_ASAP7_75t_R``
+     - 4 fF
+   * - middle
+     - ``BUFx4_ASAP7_75t_R``
+     - ``BUFx2_ASAP7_75t_R``
+     - 4 fF
+   * - strong data
+     - ``BUFx12f_ASAP7_75t_R``
+     - ``BUFx2_ASAP7_75t_R``
+     - 10 fF
+   * - strong clock
+     - ``BUFx2_ASAP7_75t_R``
+     - ``BUFx12f_ASAP7_75t_R``
+     - 4 fF
+
+Each setup and hold constraint becomes a table over the transitions at its clock pin
+and at its own pin, whose values give the flat slack at the transitions that the view's
+pin capacitance sees with each set (the larger of the two modes). Where both the data
+and the clock drivers are strong, the two shifts are taken to add. Each clock-to-output
+arc becomes a table over the clock pin's transition and the load, moved by the
+difference in arrival over the derate that the chip applies to it (1.05 for the latest
+arc, 0.95 for the early one), linear in the load between 4 and 10 fF at the port. The
+load axis counts the output pin's own capacitance, the port's wire, on top of the
+load at the port. The constraints of ``rst_n`` and ``axi_rst_n``, which have no port
+budget in either mode, stay as the model wrote them. Outside the drivers and loads of
+the table the chip reads the tables extrapolated. The same record gives the figures of
+other drivers and loads.
+
+The tile's Liberty views carry an 80 ps max_transition
 on every input pin but ``clk``. Their setup constraints are tables over the edge at the pin
 (5 to 80 ps) and at ``clk`` (10 to 40 ps), measured with the functional derates, and each
 input pin carries the capacitance range of its net, whose smaller value a timer takes for
@@ -750,6 +796,16 @@ that corner, within 5 ps, one corner a session. In release 1.1 they agree to wit
 0.01 ps at both levels (``clk`` of the top from 550.4 to 677.4 ps at SS, 395.3 to
 494.8 ps at TT and 304.9 to 388.1 ps at FF).
 
+Last, ``make handoff-ports`` times every port of the top's SS and FF views against flat
+timing of the channel from the hand-off's own netlists and SPEF, one corner and mode a
+session (``scripts/view_port_check.tcl``), in the same way as the last step of the
+views. It takes setup and hold at each input and the latest and earliest arrival at
+each output, for rise and fall, and fails where a view promises more slack than flat
+timing by over 2 ps, where a port check has a figure in one session only, or where a
+file or a table line cannot be read. Ports that the mode holds constant or gives no
+port budget, checks on a false path, unused inputs and outputs tied low are listed and
+not compared. The tables are in ``ports`` of each hand-off folder.
+
 Open items
 ----------
 
@@ -766,8 +822,12 @@ check, and so did the top, also under the release bars.
   it between 1.3 and 1.9 ps pessimistic on release 1.2's databases (*Runs*, tile views
   1), and the top has not been rebuilt on them. Flat timing met setup, hold and port skew
   in every session.
-* The top's Liberty, written from release 1.0's database with the current scripts,
-  read input hold up to 11.3 ps optimistic against flat timing (*Views*).
+* Release 1.2's Liberty views of the top were up to 70.7 ps optimistic at SS against
+  flat timing, and the read-back now fails on them. The views written by the current
+  scripts from the same databases read between -0.23 and +0.13 ps at every port with
+  the SDC's drivers and load, and within 2 ps with the other drivers of *Runs*, views
+  and ports 1, but an output load of 20 fF leaves the earliest arrival at
+  ``scan_out[26]`` 2.17 ps optimistic at SS. They have not been delivered in a release.
 * The source SDC files of both levels can be read only where the sign-off tool is
   installed. The resolved files count the port delays from pins chosen at SS, as
   described under *Views*.

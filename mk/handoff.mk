@@ -6,7 +6,7 @@ HANDOFF ?= $(BUILD)/handoff
 # to the ECO's results, the top of release 1.2 (make handoff writes both, each in its folder).
 HANDOFF_TOP_RESULTS ?= $(TOP_ECO_RESULTS)
 HANDOFF_ECO ?= $(BUILD)/handoff_eco
-HANDOFF_TOP_LABEL ?= nzc, release 1.1 top
+HANDOFF_TOP_LABEL ?= nzc, the top before ECO 1
 HANDOFF_THREADS ?= 2
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_TILE_SOURCE = $(patsubst %/,%,$(dir $(TILE_VIEW_ODB)))
@@ -38,12 +38,30 @@ HANDOFF_CHECK = HANDOFF=$(abspath $(HANDOFF)) PLATFORM_DIR=$(ASAP7_DIR) \
 HANDOFF_RESOLVE = HANDOFF=$(abspath $(HANDOFF)) PLATFORM_DIR=$(ASAP7_DIR) \
                   openroad -no_init -threads $(HANDOFF_THREADS) -exit scripts/write_resolved_sdc.tcl
 
-.PHONY: handoff handoff-views handoff-check
+# Each port of the top's SS and FF views against flat timing of the channel from the same
+# hand-off, one corner and mode a session: the flat session first, then the view as one
+# cell. A view that promises more than flat timing by over VIEW_PORT_LIMIT_PS at any
+# port fails. VIEW_PORT_VIEWS reads the Liberty from another folder (nzc_CORNER.lib), and
+# VIEW_PORT_PROBE names a Tcl file that both sessions source after the mode's SDC, to try
+# other drivers or loads than the SDC's.
+VIEW_PORT_LIMIT_PS ?= 2
+VIEW_PORT_PROBE ?=
+VIEW_PORT_VIEWS ?= $(HANDOFF)/nzc
+VIEW_PORT_DIR ?= $(HANDOFF)/ports
+VIEW_PORT_CHECK = PLATFORM_DIR=$(ASAP7_DIR) VIEW_CHECK_DIR=$(abspath $(VIEW_PORT_DIR)) VIEW_CHECK_LIMIT_PS=$(VIEW_PORT_LIMIT_PS) \
+                  VIEW_CHECK_PROBE=$(VIEW_PORT_PROBE) \
+                  VIEW_CHECK_TOP_NETLIST=$(HANDOFF)/nzc/nzc.v VIEW_CHECK_TILE_NETLIST=$(HANDOFF)/nzc_tile/nzc_tile.v \
+                  VIEW_CHECK_TOP_SPEF=$(HANDOFF)/nzc/nzc_$$corner.spef VIEW_CHECK_TILE_SPEF=$(HANDOFF)/nzc_tile/nzc_tile_$$corner.spef \
+                  VIEW_CHECK_VIEW=$(VIEW_PORT_VIEWS)/nzc_$$corner.lib VIEW_CHECK_CORNER=$$corner VIEW_CHECK_MODE=$$mode \
+                  VIEW_CHECK_FLAT_TABLE=$(VIEW_PORT_DIR)/$${mode}_$$corner.flat.tsv VIEW_CHECK_TABLE=$(VIEW_PORT_DIR)/$${mode}_$$corner.tsv \
+                  sta -no_init -exit scripts/view_port_check.tcl
+
+.PHONY: handoff handoff-views handoff-check handoff-ports handoff-ports-planted
 
 handoff:
 	$(MAKE) --no-print-directory handoff-views
 	$(MAKE) --no-print-directory handoff-views HANDOFF=$(HANDOFF_ECO) HANDOFF_TOP_RESULTS=$(ECO_TOP_RESULTS) \
-	  HANDOFF_TOP_LABEL='nzc_eco, release 1.2 top (ECO 1)'
+	  HANDOFF_TOP_LABEL='nzc_eco, the top after ECO 1'
 
 handoff-views:
 	@missing=0; for file in $(HANDOFF_INPUTS); do \
@@ -65,7 +83,7 @@ handoff-views:
 	fi; \
 	rm -rf $(HANDOFF); \
 	mkdir -p $(HANDOFF)/nzc_tile $(HANDOFF)/nzc; \
-	echo "# top: $(HANDOFF_TOP_LABEL), from $(abspath $(HANDOFF_TOP_RESULTS))" > $(HANDOFF_MANIFEST)
+	echo "# top: $(HANDOFF_TOP_LABEL), from $(abspath $(HANDOFF_TOP_RESULTS))" > $(HANDOFF_MANIFEST); \
 	echo "# tile views: $$views" >> $(HANDOFF_MANIFEST)
 	echo "# commit $(HANDOFF_COMMIT), tree $(HANDOFF_TREE)" >> $(HANDOFF_MANIFEST)
 	printf 'level\tview\tcorner\tfile\tsha256\tdatabase\tmade_by\tcommit\ttree\n' >> $(HANDOFF_MANIFEST)
@@ -95,6 +113,7 @@ handoff-views:
 	  VIEW=$$view TOP_ODB=$(abspath $(HANDOFF_TOP_RESULTS))/6_final.odb VIEWS_DIR=$(abspath $(HANDOFF))/nzc \
 	  VIEWS_SDC=$(abspath constraints/nzc_views.sdc) TILE_VIEWS=$(abspath $(HANDOFF))/nzc_tile PLATFORM_DIR=$(ASAP7_DIR) \
 	  PYTHON=$(PYTHON) PROJECT_ROOT=$(CURDIR) \
+	  TOP_NETLIST=$(abspath $(HANDOFF_TOP_RESULTS))/6_final.v TILE_NETLIST=$(abspath $(HANDOFF))/nzc_tile/nzc_tile.v \
 	  openroad -no_init -threads $(HANDOFF_THREADS) -exit flow/nzc/views.tcl > $(HANDOFF)/nzc/views_$$view.log 2>&1 \
 	  || { tail -20 $(HANDOFF)/nzc/views_$$view.log; exit 1; }; \
 	done
@@ -123,4 +142,40 @@ handoff-check:
 	status=0; for level in nzc_tile nzc; do \
 	  LEVEL=$$level $(HANDOFF_CHECK) > $(HANDOFF)/check_$$level.log 2>&1 || status=1; \
 	  grep '^check_handoff' $(HANDOFF)/check_$$level.log || { tail -20 $(HANDOFF)/check_$$level.log; status=1; }; \
-	done; exit $$status
+	done; \
+	$(MAKE) --no-print-directory handoff-ports || status=1; \
+	exit $$status
+
+# both modes of a corner side by side, each flat session ahead of its view session
+handoff-ports:
+	rm -rf $(VIEW_PORT_DIR)
+	mkdir -p $(VIEW_PORT_DIR)
+	status=0; for corner in slow fast; do \
+	  for mode in func shift; do \
+	    { VIEW_CHECK_SIDE=flat $(VIEW_PORT_CHECK) > $(VIEW_PORT_DIR)/$${mode}_$${corner}_flat.log 2>&1 \
+	      && VIEW_CHECK_SIDE=view $(VIEW_PORT_CHECK) > $(VIEW_PORT_DIR)/$${mode}_$${corner}_view.log 2>&1; } & \
+	  done; \
+	  wait -n || status=1; wait -n || status=1; \
+	done; \
+	for corner in slow fast; do for mode in func shift; do \
+	  log=$(VIEW_PORT_DIR)/$${mode}_$${corner}_view.log; \
+	  test -s $$log || log=$(VIEW_PORT_DIR)/$${mode}_$${corner}_flat.log; \
+	  grep '^view_ports:' $$log >> $(VIEW_PORT_DIR)/summary.txt \
+	    || { echo "handoff-ports: $$log gives no result" >> $(VIEW_PORT_DIR)/summary.txt; status=1; }; \
+	done; done; \
+	cat $(VIEW_PORT_DIR)/summary.txt; \
+	exit $$status
+
+# The port check on copies of the views with one optimistic hold constraint and one setup
+# check taken out, both planted by tests/cases/view_ports_optimistic.py. It must fail on both.
+handoff-ports-planted:
+	rm -rf $(HANDOFF)/ports_planted
+	$(PYTHON) tests/cases/view_ports_optimistic.py $(HANDOFF)/nzc $(HANDOFF)/ports_planted
+	if $(MAKE) --no-print-directory handoff-ports VIEW_PORT_VIEWS=$(HANDOFF)/ports_planted \
+	  VIEW_PORT_DIR=$(HANDOFF)/ports_planted/ports; then \
+	  echo "handoff-ports-planted: the planted views passed"; exit 1; fi
+	grep -q 'OPTIMISTIC in_valid hold rise by +5' $(HANDOFF)/ports_planted/ports/summary.txt \
+	  || { echo "handoff-ports-planted: the lowered hold constraint of in_valid was not found"; exit 1; }
+	grep -q 'NO FIGURE s_axi_wvalid setup' $(HANDOFF)/ports_planted/ports/summary.txt \
+	  || { echo "handoff-ports-planted: the missing setup check of s_axi_wvalid was not found"; exit 1; }
+	echo "handoff-ports-planted: the check failed on both planted faults"

@@ -103,9 +103,11 @@ spare-cells:
 	openroad -python -exit scripts/spare_cells.py $(SPARE_ODB) --placed $(SPARE_PLACES) --table $(SPARE_TABLE)
 
 # The check must fail on a copy of the placed top with one spare moved onto its
-# neighbour, one flop freed, one tie net buffered and one flop's clock cut.
+# neighbour, one flop freed, one tie net buffered, one flop's clock cut and one gate's
+# ground pin left unconnected.
 SPARE_FAULTS := 'spare_out0_2: overlaps' 'spare_regs1_14: placement status PLACED' \
-                'spare_delay0_low: reaches fault_tie_buffer' 'spare_out5_14: CLK reaches no port'
+                'spare_delay0_low: reaches fault_tie_buffer' 'spare_out5_14: CLK reaches no port' \
+                'spare_regs2_5/VSS: on no ground net'
 
 spare-cells-fault:
 	@mkdir -p $(REPORTS)

@@ -41,6 +41,7 @@ release 1.2       all       sign-off    +16.7     0         +3.6 FF      0      
 tile views 1      both      views       -         -         -            -         -      -         ``tile_views_01.rst``
 CI schedule       both      placement   -         -         -            -         -      -         ``ci_01.rst``
 top spares 1      nzc       CTS         -         -         -            -         -      -         ``top_spares_01.rst``
+views and ports 1  nzc       hand-off    -         -         -            -         -      -         ``views_ports_01.rst``
 =================  ========  ==========  ========  ========  ===========  ========  =====  ========  ==========================
 
 The tile placement ran on commit 31494e3, the top placement on the top RTL of commit
@@ -72,3 +73,5 @@ side from a fresh clone with ``mk/ci.mk``.
 Top spares 1 was built at six threads in a working folder on commit 3516099 with the
 spare-cell script, and went no further than the clock tree; its record compares it with
 two reference runs.
+Views and ports 1 measured the top's views of release 1.2 in a clone at commit 3516099,
+and wrote and measured new views of both tops there from release 1.2's databases.

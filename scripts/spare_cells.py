@@ -165,6 +165,14 @@ def main():
                         and macro_box.yMin() < box.yMax() and box.yMin() < macro_box.yMax():
                     failures.append(f"{name}: overlaps {macro.getName()}")
 
+            # supplies
+            for iterm in inst.getITerms():
+                kind = iterm.getSigType()
+                if kind in ("POWER", "GROUND"):
+                    net = iterm.getNet()
+                    if net is None or net.getSigType() != kind:
+                        failures.append(f"{name}/{iterm.getMTerm().getName()}: on no {kind.lower()} net")
+
             # connections
             if master.startswith("SDFH"):
                 d_net = inst.findITerm("D").getNet()

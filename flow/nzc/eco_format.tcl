@@ -124,7 +124,7 @@ read_bit 9 OR2x2 A [list B $id_read]
 # scan: each group joins a clk chain behind a flop on its own clock leaf
 insert_in_chain [list $shadow_flop] [chain_neighbour [clock_net $shadow_flop] [location $shadow_sibling]]
 insert_in_chain [list $active_flop] [chain_neighbour [clock_net $active_flop] [location $active_sibling]]
-insert_in_chain $stage_flops $commit_flop
+insert_in_chain $stage_flops [chain_neighbour [clock_net $commit_flop] $stage_anchor]
 insert_in_chain [list $format_flop] [chain_neighbour $format_clock $format_anchor]
 
 # placement on the sites of removed fill, flops first

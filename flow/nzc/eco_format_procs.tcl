@@ -196,27 +196,72 @@ proc scan_successor {flop} {
   return $loads
 }
 
-# The new flops go behind a flop whose QN drives the next SI straight, so no buffer
-# on the chain has to move. Spare flops are passed over.
-proc chain_neighbour {clock target} {
-  set candidates {}
-  foreach iterm [$clock getITerms] {
-    set inst [$iterm getInst]
-    if {[[$iterm getMTerm] getName] ne "CLK"} continue
-    if {![string match SDFH* [[$inst getMaster] getName]] || [$inst getPlacementStatus] eq "NONE"} continue
-    if {[string match spare_* [$inst getName]]} continue
-    if {[llength [scan_successor $inst]] == 1} {
-      lappend candidates [list [distance [location $inst] $target] [$inst getName] $inst]
+# Flops of one gated clock: up the buffers to the gate or port, then down every buffer.
+proc gated_clock_flops {clock} {
+  set net $clock
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+    set net [[$driver findITerm A] getNet]
+  }
+  set flops {}
+  set work [list $net]
+  while {[llength $work]} {
+    set net [lindex $work 0]
+    set work [lrange $work 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master]} {
+        lappend work [[$inst findITerm Y] getNet]
+      } elseif {[[$iterm getMTerm] getName] eq "CLK" && [string match SDFH* $master]} {
+        lappend flops $inst
+      }
     }
   }
+  return $flops
+}
+
+# The new flops go behind a flop whose QN drives the next SI straight, so no buffer
+# on the chain has to move. Spare flops are passed over. Where no flop of the leaf
+# qualifies (every one on the top with spares drove its chain through a hold buffer),
+# the nearest one of the same gated clock is taken.
+proc chain_neighbour {clock target} {
+  set candidates {}
+  foreach scope {leaf gate} {
+    if {$scope eq "leaf"} {
+      set flops {}
+      foreach iterm [$clock getITerms] {
+        if {[[$iterm getMTerm] getName] eq "CLK"} { lappend flops [$iterm getInst] }
+      }
+    } else {
+      set flops [gated_clock_flops $clock]
+    }
+    foreach inst $flops {
+      if {![string match SDFH* [[$inst getMaster] getName]] || [$inst getPlacementStatus] eq "NONE"} continue
+      if {[string match spare_* [$inst getName]]} continue
+      if {[llength [scan_successor $inst]] == 1} {
+        lappend candidates [list [distance [location $inst] $target] [$inst getName] $inst]
+      }
+    }
+    if {[llength $candidates]} break
+    utl::warn FLW 1018 "eco_format: no chain neighbour on [$clock getName], taking one of its gated clock"
+  }
   if {![llength $candidates]} {
-    utl::error FLW 1008 "eco_format: no chain neighbour on [$clock getName]"
+    utl::error FLW 1008 "eco_format: no chain neighbour on [$clock getName] or its gated clock"
   }
   return [lindex [lsort -integer -index 0 [lsort -index 1 $candidates]] 0 2]
 }
 
 proc insert_in_chain {flops after} {
   set next [lindex [scan_successor $after] 0]
+  if {$next eq ""} {
+    utl::error FLW 1019 "eco_format: [$after getName] drives no scan input straight"
+  }
   set link [qn_net $after]
   set enable [[$after findITerm SE] getNet]
   foreach flop $flops {

@@ -208,4 +208,7 @@ foreach site $sites {
   utl::info FLW 993 "spare cluster $name: $number cells at [format {%.1f %.1f} [expr {double($centre_x) / $micron}] [expr {double($centre_y) / $micron}]]"
 }
 close $report
+
+# The floorplan's global connection ran before the spares existed.
+global_connect
 utl::info FLW 994 "$total spare cells in [llength $sites] clusters"

@@ -230,3 +230,226 @@ if {![regsub {comment\s*:\s*"";} $liberty "comment : \"$note\";" liberty]} {
 set channel [open $out/nzc_$view.lib w]
 puts -nonewline $channel $liberty
 close $channel
+
+# The model takes every input at an ideal 10 ps edge, with the port's wire inside each
+# constraint and the tiles through their views, and writes setup without derates, while
+# the chip drives the view's pin capacitance, which holds that wire, from its own cell.
+# Release 1.2's SS view was 71 ps optimistic in input setup and 16.5 ps in input hold
+# against flat timing. Each constraint and clock-to-output arc is therefore set from flat
+# timing of the channel (both netlists, this SPEF and the tile's) at every port, in both
+# modes, with the SDC's drivers and load, with stronger data drivers and a larger load,
+# and with a stronger clock driver, as tables over the edges at the pins and the load.
+# Where data and clock drivers are both strong, their shifts are taken to add.
+set calibration $out/ports_$view
+file delete -force $calibration
+file mkdir $calibration
+set script $::env(PROJECT_ROOT)/scripts/view_port_check.tcl
+set sdc_load 4.0
+set strong_load 10.0
+set probes [dict create sdc {} \
+              middle "set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y \[all_inputs -no_clocks\]" \
+              data "set_driving_cell -lib_cell BUFx12f_ASAP7_75t_R -pin Y \[all_inputs -no_clocks\]\nset_load $strong_load \[all_outputs\]" \
+              clock "foreach clock \[all_clocks\] {\n  set_driving_cell -lib_cell BUFx12f_ASAP7_75t_R -pin Y \[get_ports \[lmap source \[get_property \$clock sources\] { get_full_name \$source }\]\]\n}"]
+
+proc calibration_settings {folder mode probe} {
+  global view out platform
+  return [list VIEW_CHECK_CORNER=$view VIEW_CHECK_MODE=$mode VIEW_CHECK_DIR=$folder VIEW_CHECK_LIMIT_PS=0 \
+            PLATFORM_DIR=$platform VIEW_CHECK_VIEW=$out/nzc_$view.lib VIEW_CHECK_PROBE=$probe \
+            VIEW_CHECK_TOP_NETLIST=$::env(TOP_NETLIST) VIEW_CHECK_TILE_NETLIST=$::env(TILE_NETLIST) \
+            VIEW_CHECK_TOP_SPEF=$out/nzc_$view.spef VIEW_CHECK_TILE_SPEF=$::env(TILE_VIEWS)/nzc_tile_$view.spef \
+            VIEW_CHECK_FLAT_TABLE=$folder/$mode.flat.tsv VIEW_CHECK_TABLE=$folder/$mode.tsv]
+}
+
+# flat sessions, as many at a time as the session has threads
+set jobs {}
+dict for {round commands} $probes {
+  file mkdir $calibration/$round
+  set probe ""
+  if {$commands ne ""} {
+    set probe $calibration/$round/probe.tcl
+    set channel [open $probe w]
+    puts $channel $commands
+    close $channel
+  }
+  dict set probe_files $round $probe
+  foreach mode {func shift} { lappend jobs [list $round $mode] }
+}
+set width [expr {max(1, [ord::thread_count])}]
+for {set first 0} {$first < [llength $jobs]} {incr first $width} {
+  set sessions {}
+  foreach job [lrange $jobs $first [expr {$first + $width - 1}]] {
+    lassign $job round mode
+    set settings [calibration_settings $calibration/$round $mode [dict get $probe_files $round]]
+    lappend sessions $job [open "|env VIEW_CHECK_SIDE=flat $settings sta -no_init -exit $script 2>@1" r]
+  }
+  foreach {job session} $sessions {
+    lassign $job round mode
+    set log [open $calibration/$round/${mode}_flat.log w]
+    puts -nonewline $log [read $session]
+    close $log
+    if {[catch {close $session} message]} { error "views: flat session failed, see $calibration/$round/${mode}_flat.log ($message)" }
+  }
+}
+
+# The draft timed as one cell fails the comparison, but must give every figure. Each
+# check keeps the larger difference of the two modes.
+set deltas {}
+set slews {}
+foreach job $jobs {
+  lassign $job round mode
+  set folder $calibration/$round
+  catch {exec env VIEW_CHECK_SIDE=view {*}[calibration_settings $folder $mode [dict get $probe_files $round]] \
+           sta -no_init -exit $script > $folder/${mode}_view.log 2>@1}
+  set channel [open $folder/${mode}_view.log]
+  set log [read $channel]
+  close $channel
+  if {![regexp {view_ports: \S+ \S+ (\d+) port checks compared, \d+ optimistic by more than \S+ ps, 0 without a figure} $log -> compared]} {
+    error "views: the $mode comparison of the draft did not give every figure, see $folder/${mode}_view.log"
+  }
+  set channel [open $folder/$mode.tsv]
+  gets $channel
+  while {[gets $channel line] >= 0} {
+    lassign [split $line \t] pin group clock direction check transition view_slack flat_slack optimism slew clock_slew
+    set key [list $round $pin $check $transition]
+    if {![dict exists $deltas $key] || $optimism > [dict get $deltas $key]} { dict set deltas $key $optimism }
+    dict set slews $key [list $slew $clock_slew]
+  }
+  close $channel
+  puts "views: $round, $mode, $compared port checks of the draft compared with flat timing"
+  if {$round eq "sdc"} { puts [join [regexp -all -inline -line {^view_ports: .* worst optimism .*$} $log] "\n"] }
+}
+
+proc figure {table round pin check transition} {
+  if {![dict exists $table [list $round $pin $check $transition]]} {
+    error "views: no $round figure for the $check of $pin ($transition)"
+  }
+  return [dict get $table [list $round $pin $check $transition]]
+}
+
+# Index points in rising order, where two closer than half a picosecond become one with
+# the larger of their values, or the smaller for an early arc, which holds at both.
+proc axis {points {pick max}} {
+  set kept {}
+  foreach point [lsort -real -index 0 $points] {
+    lassign $point edge values
+    if {[llength $kept] && $edge < [lindex $kept end 0] + 0.5} {
+      lassign [lindex $kept end] last previous
+      set kept [lreplace $kept end end [list $last [lmap a $previous b $values { tcl::mathfunc::$pick $a $b }]]]
+    } else {
+      lappend kept $point
+    }
+  }
+  return [list [lmap point $kept { lindex $point 0 }] [lmap point $kept { lindex $point 1 }]]
+}
+
+# The resets have no port budget in either mode, so flat timing gives them no figure and
+# their constraints stay as the timing model wrote them. A check arc is not derated by
+# the chip, so a constraint takes the difference itself, while a clock-to-output arc
+# takes it over the late derate for the latest arc and over the early derate for the
+# early arc. An arc's load axis counts the output pin's own capacitance, which holds the
+# port's wire, on top of the load at the port.
+set compared [lsort -unique [lmap key [dict keys $deltas] { lindex $key 1 }]]
+set kept {}
+set derate {late 1.05 early 0.95}
+set channel [open $out/nzc_$view.lib]
+set lines [split [read $channel] "\n"]
+close $channel
+set pin ""
+set type ""
+set early 0
+set table ""
+set loads {}
+set constraints 0
+set arcs 0
+set edited {}
+foreach line $lines {
+  if {[regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)} $line -> pin]} { set type "" }
+  if {[regexp {^\s*timing\s*\(\s*\)} $line]} {
+    set type ""
+    set early 0
+  }
+  regexp {timing_type\s*:\s*(\w+)\s*;} $line -> type
+  regexp {^\s*capacitance\s*:\s*([-0-9.eE+]+)\s*;} $line -> pin_capacitance
+  if {[regexp {sdf_cond\s*:\s*"early"} $line]} { set early 1 }
+  regexp {^\s*(rise_constraint|fall_constraint|cell_rise|cell_fall|rise_transition|fall_transition)} $line -> table
+  set constraint [expr {$pin in $compared && [regexp {^(setup|hold)_} $type]}]
+  set arc [expr {$pin in $compared && $type in {rising_edge falling_edge} && $table in {cell_rise cell_fall}}]
+  if {$pin ni $compared && [regexp {^(setup|hold)_|^(rising|falling)_edge$} $type]} { dict set kept $pin 1 }
+
+  if {$constraint && [regexp {^(\s*)(rise|fall)_constraint\(scalar\)\s*\{\s*$} $line -> indent transition]} {
+    set line "${indent}${transition}_constraint(port_transitions) \{"
+  } elseif {$arc && [regexp {^(\s*)(cell_rise|cell_fall)\(template_1\)\s*\{\s*$} $line -> indent name]} {
+    set line "${indent}$name\(arc_transitions\) \{"
+  } elseif {$arc && [regexp {^(\s*)index_1\("([^"]*)"\);\s*$} $line -> indent numbers]} {
+    set loads [lmap number [split $numbers ,] { string trim $number }]
+    continue
+  } elseif {$constraint && [regexp {^(\s*)values\("([^"]*)"\)(.*)$} $line -> indent value rest]} {
+    regexp {^(setup|hold)_} $type -> check
+    set transition [dict get {rise_constraint rise fall_constraint fall} $table]
+    set value [string trim $value]
+    foreach round {sdc middle data clock} {
+      set constraint_of($round) [expr {$value + [figure $deltas $round $pin $check $transition]}]
+      lassign [figure $slews $round $pin $check $transition] data_edge($round) clock_edge($round)
+    }
+    set clock_shift [expr {$constraint_of(clock) - $constraint_of(sdc)}]
+    set points {}
+    foreach round {data middle sdc} {
+      lappend points [list $data_edge($round) [list [expr {$constraint_of($round) + $clock_shift}] $constraint_of($round)]]
+    }
+    lassign [axis $points] data_edges columns
+    set points {}
+    foreach round {clock sdc} row [list [lmap column $columns { lindex $column 0 }] [lmap column $columns { lindex $column 1 }]] {
+      lappend points [list $clock_edge($round) $row]
+    }
+    lassign [axis $points] clock_edges rows
+    lappend edited "${indent}index_1(\"[join [lmap edge $clock_edges { format %.3f $edge }] {, }]\");"
+    lappend edited "${indent}index_2(\"[join [lmap edge $data_edges { format %.3f $edge }] {, }]\");"
+    set line "${indent}values([join [lmap row $rows { format {"%s"} [join [lmap number $row { format %.5f $number }] {, }] }] {, }])$rest"
+    incr constraints
+  } elseif {$arc && [regexp {^(\s*)values\("([^"]*)"\)(.*)$} $line -> indent numbers rest]} {
+    set check [expr {$early ? "hold" : "setup"}]
+    set transition [dict get {cell_rise rise cell_fall fall} $table]
+    set factor [expr {$early ? -1.0 / [dict get $derate early] : 1.0 / [dict get $derate late]}]
+    set sdc [figure $deltas sdc $pin $check $transition]
+    set loaded [figure $deltas data $pin $check $transition]
+    set clocked [figure $deltas clock $pin $check $transition]
+    set clock_fast [lindex [figure $slews clock $pin $check $transition] 1]
+    set clock_slow [lindex [figure $slews sdc $pin $check $transition] 1]
+    set rows {}
+    foreach shift [list [expr {$clocked - $sdc}] 0.0] {
+      set row {}
+      foreach number [split $numbers ,] load $loads {
+        set difference [expr {$sdc + ($loaded - $sdc) * ($load - $pin_capacitance - $sdc_load) / ($strong_load - $sdc_load) + $shift}]
+        lappend row [format %.5f [expr {[string trim $number] + $factor * $difference}]]
+      }
+      lappend rows [join $row ,]
+    }
+    lassign [axis [list [list $clock_fast [split [lindex $rows 0] ,]] [list $clock_slow [split [lindex $rows 1] ,]]] \
+               [expr {$early ? "min" : "max"}]] clock_edges rows
+    lappend edited "${indent}index_1(\"[join [lmap edge $clock_edges { format %.3f $edge }] {, }]\");"
+    lappend edited "${indent}index_2(\"[join $loads {, }]\");"
+    set line "${indent}values([join [lmap row $rows { format {"%s"} [join $row ,] }] {, }])$rest"
+    incr arcs
+  }
+  lappend edited $line
+}
+if {$constraints == 0 || $arcs == 0} { error "views: no constraint or arc set in $out/nzc_$view.lib" }
+if {[lsort [dict keys $kept]] ne {axi_rst_n rst_n}} { error "views: [dict keys $kept] have no flat figure" }
+
+# templates of the new tables
+set template [lsearch -regexp $edited {^\s*lu_table_template\(}]
+if {$template < 0} { error "views: no lu_table_template in $out/nzc_$view.lib" }
+set edited [linsert $edited $template \
+              "  lu_table_template(port_transitions) \{" \
+              "    variable_1 : related_pin_transition;" "    variable_2 : constrained_pin_transition;" \
+              "    index_1(\"10.0, 100.0\");" "    index_2(\"10.0, 100.0\");" "  \}" \
+              "  lu_table_template(arc_transitions) \{" \
+              "    variable_1 : input_net_transition;" "    variable_2 : total_output_net_capacitance;" \
+              "    index_1(\"10.0, 100.0\");" "    index_2(\"1.0, 10.0\");" "  \}"]
+
+set channel [open $out/nzc_$view.lib w]
+puts -nonewline $channel [join $edited "\n"]
+close $channel
+file delete -force $calibration
+puts "views: [dict keys $kept] left as written, without a port budget in either mode"
+puts "views: $constraints input constraints over the clock and data transitions, $arcs clock-to-output arcs over the clock transition and load"

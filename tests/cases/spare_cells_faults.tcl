@@ -27,4 +27,7 @@ $input connect $branch
 # one flop taken off the clock
 [[$block findInst spare_out5_14] findITerm CLK] disconnect
 
+# one gate off its ground, as before the spares' global connection
+[[$block findInst spare_regs2_5] findITerm VSS] disconnect
+
 write_db $::env(SPARE_FAULT_OUT)
