@@ -65,7 +65,7 @@
       "+test=both_resets +cases=build/nzc_eco/source/tests/cases",
       "+test=axi_protocol +cases=build/nzc_eco/source/tests/cases",
       "+test=rounding +cases=build/nzc_eco/source/tests/cases",
-      "+test=eco_traffic,eco_commit,eco_registers,eco_core_reset,eco_axi_reset,eco_both_resets +cases=build/nzc_eco/source/tests/cases"
+      "+test=eco_traffic,eco_commit,eco_registers,eco_core_reset,eco_axi_reset,eco_both_resets,eco_slverr_commit,eco_commit_count +cases=build/nzc_eco/source/tests/cases"
     ]
   },
   "spec": "build/nzc_eco/source/doc/specification.rst",

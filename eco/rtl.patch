@@ -1,7 +1,7 @@
 diff -ruN a/doc/integration.rst b/doc/integration.rst
 --- a/doc/integration.rst
 +++ b/doc/integration.rst
-@@ -443,6 +443,32 @@
+@@ -444,6 +444,37 @@
  fourth ``axi_clk`` edge after it is sampled high. The 32-cycle core reset clears every
  datapath register, so ``out_data`` is defined in every cycle after it.
  
@@ -31,6 +31,11 @@ diff -ruN a/doc/integration.rst b/doc/integration.rst
 +the core need not hold its output again. After both resets together FMT is 0 again,
 +and the core holds its output until the next COMMIT with FMT = 1.
 +
++A COMMIT that a core reset answers with SLVERR can still have changed FMT (a known
++defect of release 1.2, specification section *Clocks, resets and modes*). Software that
++gets SLVERR for a COMMIT must read STATUS[1] after the reset for the format in use
++before it programs and commits the set again.
++
  Scan
  ----
  
@@ -48,13 +53,31 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  ``out_valid``      out  1      clk        ``out_data`` is the output of a valid input word
  ``axi_clk``        in   1      -          AXI clock, ``clk`` divided by two, rising together
  ``axi_rst_n``      in   1      -          AXI reset, active low, asynchronous, at least
-@@ -88,6 +90,14 @@
-                                            reset, and dropped
+@@ -85,9 +87,31 @@
+                                            can be read twice or skipped; its valid bit travels
+                                            with it
+ transfer pending when ``rst_n`` falls      answered SLVERR (read data 0) once the core is in
+-                                           reset, and dropped
++                                           reset, and dropped; a COMMIT that has already been
++                                           performed keeps its FMT (release 1.2, below)
  transfer pending when ``axi_rst_n`` falls  valid and ready outputs low from the third axi_clk
                                             edge; a write already at the core side completes
 +COMMIT that changes FMT (release 1.2)      ``out_data`` changes format with output word W, the
 +                                           first word computed with the new coefficients, at
 +                                           every delay
++COMMIT caught by a core reset after its    known defect of ECO 1. With the handshake at the edge
++commit edge (release 1.2)                  that begins cycle c and ``rst_n`` first sampled low
++                                           at one of the edges that end cycles c - 1 to c + 9,
++                                           the commit is performed at the edge that ends cycle
++                                           c and the COMMIT is then answered SLVERR. Its FMT
++                                           stays active, so STATUS[1] reads it after the reset
++                                           and ``out_data`` is in that format from the third
++                                           clk edge after ``rst_n`` is sampled low. DIR, D, the
++                                           commit count and the coefficients clear as in every
++                                           core reset. With ``rst_n`` sampled low at the edge
++                                           that ends cycle c - 2 or earlier the COMMIT has no
++                                           effect, and from the edge that ends cycle c + 10 on
++                                           it is answered OKAY
 +reset of one domain alone (release 1.2)    FMT is kept, so with FMT = 1 the zeros of a cleared
 +                                           datapath leave as 0x8000; the other reset pin must
 +                                           stay high around it as the specification gives
@@ -165,7 +188,7 @@ diff -ruN a/doc/specification.rst b/doc/specification.rst
  
  The filter windows keep the samples that they hold. Output words just after W
  therefore combine the new coefficients with older samples that were read with the old
-@@ -341,10 +380,10 @@
+@@ -341,10 +380,11 @@
                                         ``rst_n`` is sampled low until the second edge after it is
                                         sampled high; input words are not written, the read register
                                         holds zeros, the valid array, pointers, shadow and active
@@ -176,11 +199,12 @@ diff -ruN a/doc/specification.rst b/doc/specification.rst
 +                                       settings (FMT aside from release 1.2), commit count and the
 +                                       tiles' coefficient banks clear, ``out_valid`` is low from
 +                                       the third edge; a pending AXI transfer is answered with
-+                                       SLVERR and dropped, and no new transfer is accepted
++                                       SLVERR and dropped (from release 1.2 a COMMIT already
++                                       performed keeps its FMT), and no new transfer is accepted
  ``axi_rst_n``      16 cycles of        the AXI side is in reset from the second axi_clk edge after
                     axi_clk             ``axi_rst_n`` is sampled low; its valid and ready outputs are
                                         low from the third edge; a write in progress at the core side
-@@ -357,6 +396,38 @@
+@@ -357,6 +397,50 @@
  so every datapath register holds zeros when it ends and ``out_data`` is defined in
  every cycle after it.
  
@@ -195,6 +219,18 @@ diff -ruN a/doc/specification.rst b/doc/specification.rst
 +``commit_stage[4]`` empties it well within the 32-cycle minimum reset. The zeros of the
 +cleared datapath therefore leave as 0x8000 in offset binary. An AXI reset alone does
 +not reach the register file.
++
++A COMMIT that the core reset catches after its commit edge is not undone, which is a
++known defect of ECO 1. The active FMT is loaded at the commit edge, but the response
++waits for the acknowledgement, so a core reset between the two answers the COMMIT with
++SLVERR and leaves its FMT active. With the COMMIT's handshake at the edge that begins
++cycle c, this happens when ``rst_n`` is first sampled low at one of the edges that end
++cycles c - 1 to c + 9. STATUS[1] then reads the new FMT after the reset, ``out_format``
++takes it at the third edge after ``rst_n`` is sampled low, and the other settings of
++the commit clear with the reset. When ``rst_n`` is sampled low at the edge that ends
++cycle c - 2 or earlier, the reset stops the access and the COMMIT has no effect. From
++the edge that ends cycle c + 10 on, the COMMIT is answered OKAY before the reset acts.
++The correction, no effect from a COMMIT answered with SLVERR, is left for a later ECO.
 +
 +``format_clear`` is decoded on ``clk`` from ``core_rst_n`` and ``axi_reset_n``, the
 +outputs of the two synchronizers. ``axi_reset_n`` is a register on ``axi_clk``, and
@@ -527,7 +563,17 @@ diff -ruN a/model/nzc_model.py b/model/nzc_model.py
              self.regs.reset()
              self.ack = 0
              self.commit_due = None
-@@ -568,6 +600,8 @@
+@@ -561,6 +593,9 @@
+                 self.core_resp, self.core_rdata = response, 0
+                 if coef_write is not None:
+                     bus_write = (1, coef_write[0], coef_write[1] & 0xFFFF)
++                # The active FMT is loaded here. A core reset before the acknowledgement answers
++                # the COMMIT with SLVERR and clears the rest of the set, but keeps this FMT, as the
++                # RTL of ECO 1 does.
+                 if commit:
+                     self.regs.commit()
+                     commit_now = 1
+@@ -568,6 +603,8 @@
                  else:
                      self.ack = 1
              else:
@@ -536,7 +582,7 @@ diff -ruN a/model/nzc_model.py b/model/nzc_model.py
                  self.core_resp, self.core_rdata = self.regs.read(self.axi.req_addr)
                  self.ack = 1
          elif not request and self.ack:
-@@ -577,6 +611,7 @@
+@@ -577,6 +614,7 @@
          self.tile_reset = reset
          self.coef_bus = [bus_write, self.coef_bus[0]]
          self.commit_line = [commit_now] + self.commit_line[:-1]
@@ -659,7 +705,7 @@ diff -ruN a/model/test_model.py b/model/test_model.py
      assert regs.write(0x104, 0xBEEF, 0x2) == (okay, False, (1, -0x4200))
      assert regs.read(0x104) == (okay, 0xBE00)
      regs.write(0x104, 0xBEEF, 0x1)
-@@ -355,11 +370,169 @@
+@@ -355,11 +370,199 @@
      assert all(out["bvalid"] == 0 for out in bench.outputs[fall + 6:])
  
  
@@ -805,6 +851,36 @@ diff -ruN a/model/test_model.py b/model/test_model.py
 +    bench.read_all({PARAMS.addr_ctrl: 2 * fmt, PARAMS.addr_status: 2 * fmt})
 +
 +
++# A core reset from the commit edge to the acknowledgement answers the COMMIT with SLVERR and
++# keeps its FMT (known defect of ECO 1). Offset is the cycle of the first low rst_n, counted
++# from the cycle that begins with the write handshake.
++@pytest.mark.parametrize("offset", range(-4, 15))
++def test_format_commit_caught_by_core_reset(offset):
++    bench = TopBench(PARAMS, 30)
++    okay, slverr = PARAMS.okay, PARAMS.slverr
++    bench.power_on()
++    bench.traffic = random_traffic(0.9)
++    bench.program(coef=[1500] * PARAMS.unique_taps, delay=3, direction=1, fmt=0)
++    bench.write(PARAMS.addr_ctrl, 3, expect=(okay, 0))
++    bench.settle(20)
++    bench.align()
++    start = bench.cycle
++    commit = bench.write(PARAMS.addr_commit, 1, start=start)
++    bench.run(4 + offset)
++    bench.rst_n = 0
++    formats = []
++    for _ in range(32):
++        bench.step()
++        formats.append(bench.model.out_format)
++    bench.rst_n = 1
++    bench.settle(4)
++    assert commit.handshake == start + 4
++    assert commit.response == ((okay if offset >= 10 else slverr), 0)
++    fmt = int(offset >= -1)
++    bench.read_all({PARAMS.addr_status: 2 * fmt, PARAMS.addr_ctrl: 2})
++    assert formats[2:] == [fmt] * 30
++
++
 +def test_format_unknown_without_power_up():
 +    bench = TopBench(PARAMS, 29)
 +    bench.set_axi_reset(1)
@@ -830,7 +906,7 @@ diff -ruN a/model/test_model.py b/model/test_model.py
      assert set(written) == expected
      for case in sorted(expected):
          committed = CASES / f"{case}.hex"
-@@ -367,7 +540,8 @@
+@@ -367,7 +570,8 @@
          assert committed.read_bytes() == (tmp_path / f"{case}.hex").read_bytes(), f"{case} is stale"
  
  

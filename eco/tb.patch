@@ -29,7 +29,7 @@ diff -ruN a/model/gen_vectors.py b/model/gen_vectors.py
  
  
  def silence(bench, cycle):
-@@ -892,138 +903,336 @@
+@@ -892,138 +903,425 @@
  
  # output format runs
  
@@ -197,7 +197,7 @@ diff -ruN a/model/gen_vectors.py b/model/gen_vectors.py
 +    bench.write(p.addr_commit, 1, expect=okay)
 +    bench.write(p.addr_ctrl, 3, expect=okay)
 +    bench.write(p.addr_commit, 1, expect=okay)
-     bench.settle(40)
++    bench.settle(40)
 +    quiet(bench, 24, 2, 1)
 +    bench.traffic = silence
 +    bench.run(20)
@@ -207,10 +207,7 @@ diff -ruN a/model/gen_vectors.py b/model/gen_vectors.py
 +            bench.expect_zero(commit.handshake + 16, following.handshake + 15, fmt)
 +    return bench
 +
- 
--    # a core reset while a change of FMT is on its way to the output
--    for fmt, offset in ((0, 2), (1, 9), (0, 13), (1, 14), (0, 15), (1, 20)):
--        bench.program(fmt=fmt, commit=False)
++
 +def eco_registers(params):
 +    bench = TopBench(params, 313)
 +    p = params
@@ -280,9 +277,12 @@ diff -ruN a/model/gen_vectors.py b/model/gen_vectors.py
 +    bench.run(20)
 +    current = sparse_coefficients(rng, p)
 +    commit = reprogram(bench, [0] * p.unique_taps, current, 3, 0, 1)
-+    bench.settle(40)
+     bench.settle(40)
 +    bench.expect_zero(rise, commit.handshake + 15, 1)
-+
+ 
+-    # a core reset while a change of FMT is on its way to the output
+-    for fmt, offset in ((0, 2), (1, 9), (0, 13), (1, 14), (0, 15), (1, 20)):
+-        bench.program(fmt=fmt, commit=False)
 +    # A core reset behind a COMMIT that changes FMT clears the other settings of that commit
 +    # and keeps its FMT. From offset 13 on the reset meets or follows the format load.
 +    for fmt, offset, response in ((0, 2, slverr), (1, 9, None), (0, 13, None), (1, 14, None)):
@@ -306,9 +306,6 @@ diff -ruN a/model/gen_vectors.py b/model/gen_vectors.py
  
 -    # both resets together clear FMT
 -    bench.both_resets()
--    bench.settle(40)
--    bench.read_all({p.addr_ctrl: 0, p.addr_status: 0})
--    bench.program(coef=random_coefficients(rng, p.unique_taps, 8000), fmt=1)
 +    # A core reset keeps a shadow FMT that differs from the active one. The last access
 +    # before the reset reads CTRL after a write whose bit 1 differs from the shadow FMT, so
 +    # that address and bit stay on the request lines through the reset.
@@ -326,6 +323,21 @@ diff -ruN a/model/gen_vectors.py b/model/gen_vectors.py
 +        commit = reprogram(bench, [0] * p.unique_taps, current, 3, 0, shadow)
 +        bench.settle(40)
 +        bench.expect_zero(rise, commit.handshake + 15, active)
++
++    # A set written but never committed stays out of the filters, also in the first cycles
++    # of a core reset, in which the tiles clear both banks. The active set is zero here, so
++    # every word must be zero whichever stage the clear reaches first.
++    bench.core_reset(32)
++    rise = bench.cycle
++    for _ in range(2):
++        bench.run(4)
++        bench.program(coef=random_coefficients(rng, p.unique_taps, 30000), commit=False)
++        bench.settle(30)
++        bench.core_reset(32)
+     bench.settle(40)
+-    bench.read_all({p.addr_ctrl: 0, p.addr_status: 0})
+-    bench.program(coef=random_coefficients(rng, p.unique_taps, 8000), fmt=1)
++    bench.expect_zero(rise, bench.cycle, 1)
 +    bench.traffic = silence
 +    bench.run(30)
 +    return bench
@@ -455,10 +467,86 @@ diff -ruN a/model/gen_vectors.py b/model/gen_vectors.py
      bench.traffic = silence
 -    bench.run(40)
 +    bench.run(30)
++    return bench
++
++
++def eco_slverr_commit(params):
++    bench = TopBench(params, 317)
++    p = params
++    okay, slverr = p.okay, p.slverr
++    rng = bench.rng
++    bench.power_on()
++    bench.traffic = random_traffic(0.9)
++
++    # A COMMIT that changes FMT, with rst_n low for 32 cycles from each cycle of the transfer:
++    # from the cycle in which AWVALID rises (handshake - 4) to the B handshake (handshake + 14).
++    # With rst_n first low in handshake - 1 to handshake + 9 the commit is performed and then
++    # answered with SLVERR, and its FMT stays active through the reset (known defect of ECO 1).
++    active = fmt = 0
++    current = [0] * p.unique_taps
++    zero_from = None
++    for offset in range(-4, 15):
++        coef = sparse_coefficients(rng, p)
++        delay = int(rng.choice([0, 1, 4, 37]))
++        direction = int(rng.integers(0, 2))
++        commit = reprogram(bench, current, coef, delay, direction, active)
++        current = coef
++        bench.settle(16)
++
++        # the cleared banks give zero words in the active format up to word W of this commit
++        if zero_from is not None:
++            bench.expect_zero(zero_from, commit.handshake + 15, fmt)
++
++        new = 1 - active
++        bench.write(p.addr_ctrl, direction | new << 1, expect=(okay, 0))
++        bench.settle()
++        bench.align()
++        start = bench.cycle
++        commit = bench.write(p.addr_commit, 1, start=start)
++        bench.run(4 + offset)
++        bench.core_reset(32)
++        rise = bench.cycle
++        assert commit.handshake == start + 4
++
++        performed = offset >= -1
++        answered = okay if offset >= 10 else slverr
++        if performed:
++            active = new
++        bench.read(p.addr_status, start=bench.first_accepting_cycle(rise), expect=(okay, 2 * active))
++        bench.read_all({p.addr_ctrl: 2 * new})
++        assert commit.response == (answered, 0)
++        current = [0] * p.unique_taps
++        zero_from, fmt = rise, active
++    commit = reprogram(bench, current, sparse_coefficients(rng, p), 2, 0, active)
++    bench.settle(30)
++    bench.expect_zero(zero_from, commit.handshake + 15, fmt)
++    bench.traffic = silence
++    bench.run(30)
++    return bench
++
++
++def eco_commit_count(params):
++    bench = TopBench(params, 318)
++    p = params
++    okay = (p.okay, 0)
++    bench.power_on()
++    bench.traffic = random_traffic(0.5)
++    bench.program(delay=2, direction=1, fmt=1)
++    bench.settle(10)
++
++    # back-to-back COMMITs to counts 127 and 128, so that STATUS shows bits 0 to 6 of the
++    # commit count set and then clear with bit 7 set
++    for _ in range(126):
++        bench.write(p.addr_commit, 1, expect=okay)
++    bench.read_all({p.addr_status: 3 | 2 << 8 | 127 << 16})
++    bench.write(p.addr_commit, 1, expect=okay)
++    bench.read_all({p.addr_status: 3 | 2 << 8 | 128 << 16})
++    bench.traffic = silence
++    bench.run(20)
      return bench
  
  
-@@ -1231,8 +1440,12 @@
+@@ -1231,8 +1529,14 @@
  }
  
  ECO_RUNS = {
@@ -470,6 +558,8 @@ diff -ruN a/model/gen_vectors.py b/model/gen_vectors.py
 +    "core_reset": eco_core_reset,
 +    "axi_reset": eco_axi_reset,
 +    "both_resets": eco_both_resets,
++    "slverr_commit": eco_slverr_commit,
++    "commit_count": eco_commit_count,
  }
  
  TILE_RUNS = {

@@ -2,7 +2,7 @@ CI_JOBS ?= 4
 CI_LOGS := $(BUILD)/ci/logs
 CI_TIMES := $(CI_LOGS)/times.txt
 
-CI_CHECKS := model-test eco-guard-test xcheck function-top function-eco function-tile \
+CI_CHECKS := model-test eco-guard-test handoff-docs-test xcheck function-top function-eco function-tile \
              tile-place early-tile tile-floorplan-check top-place early-top top-floorplan-check \
              spare-cells spare-cells-fault
 

@@ -25,6 +25,12 @@ HANDOFF_INPUTS = $(HANDOFF_TOP_RESULTS)/6_final.odb $(HANDOFF_TOP_RESULTS)/6_fin
                  $(foreach corner,$(HANDOFF_CORNERS),$(TOP_VIEWS)/nzc_tile_$(corner).lib $(TOP_VIEWS)/nzc_tile_$(corner).spef) \
                  $(TILE_VIEW_ODB) $(HANDOFF_TILE_SOURCE)/6_final.v $(HANDOFF_TILE_SOURCE)/6_final.gds
 
+# Release 1.2's specification, interface and integration notes exist only in the patched
+# copy, so the ECO's hand-off carries them in doc/ beside its views.
+HANDOFF_DOCS := specification.rst interface.rst integration.rst integration_figures.rst
+HANDOFF_DOC_SOURCE ?= $(if $(filter $(abspath $(HANDOFF_ECO)),$(abspath $(HANDOFF))),$(ECO_SOURCE)/doc)
+HANDOFF_INPUTS += $(if $(HANDOFF_DOC_SOURCE),$(addprefix $(HANDOFF_DOC_SOURCE)/,$(HANDOFF_DOCS)))
+
 # manifest row: level, view, corner or mode, file, database, made by
 handoff_row = printf '%s\t%s\t%s\t%s\t%s\t%s\t%s\t%s\t%s\n' $(1) $(2) $(3) $(4) \
   "$$(sha256sum < $(HANDOFF)/$(1)/$(4) | cut -c1-64)" $(5) "$(6)" $(HANDOFF_COMMIT) $(HANDOFF_TREE) >> $(HANDOFF_MANIFEST)
@@ -56,7 +62,8 @@ VIEW_PORT_CHECK = PLATFORM_DIR=$(ASAP7_DIR) VIEW_CHECK_DIR=$(abspath $(VIEW_PORT
                   VIEW_CHECK_FLAT_TABLE=$(VIEW_PORT_DIR)/$${mode}_$$corner.flat.tsv VIEW_CHECK_TABLE=$(VIEW_PORT_DIR)/$${mode}_$$corner.tsv \
                   sta -no_init -exit scripts/view_port_check.tcl
 
-.PHONY: handoff handoff-views handoff-check handoff-ports handoff-ports-planted
+.PHONY: handoff handoff-views handoff-check handoff-ports handoff-ports-planted handoff-docs handoff-docs-check \
+        handoff-docs-test
 
 handoff:
 	$(MAKE) --no-print-directory handoff-views
@@ -134,11 +141,43 @@ handoff-views:
 	  $(call handoff_row,nzc,resolved_sdc,$$mode,nzc_$${mode}_resolved.sdc,$(abspath $(HANDOFF_TOP_RESULTS))/6_final.odb,scripts/write_resolved_sdc.tcl from nzc_$$mode.sdc at slow); \
 	done
 
+	$(if $(HANDOFF_DOC_SOURCE),$(MAKE) --no-print-directory handoff-docs)
 	$(MAKE) --no-print-directory handoff-check
+
+# documents, each with its manifest row
+handoff-docs:
+	@for file in $(HANDOFF_DOCS); do \
+	  test -s $(HANDOFF_DOC_SOURCE)/$$file || { echo "handoff: $(HANDOFF_DOC_SOURCE)/$$file is missing"; exit 1; }; \
+	done
+	mkdir -p $(HANDOFF)/doc
+	for file in $(HANDOFF_DOCS); do \
+	  cp $(HANDOFF_DOC_SOURCE)/$$file $(HANDOFF)/doc/; \
+	  $(call handoff_row,doc,rst,-,$$file,-,copy of $(abspath $(HANDOFF_DOC_SOURCE))/$$file); \
+	done
+
+# every document present and as the manifest lists it
+handoff-docs-check:
+	@test -s $(HANDOFF_MANIFEST) || { echo "handoff-check: $(HANDOFF_MANIFEST) is missing"; exit 1; }
+	@status=0; for file in $(HANDOFF_DOCS); do \
+	  listed=$$(awk -F'\t' -v file=$$file '$$1 == "doc" && $$4 == file { print $$5 }' $(HANDOFF_MANIFEST)); \
+	  if [ ! -s $(HANDOFF)/doc/$$file ] || [ -z "$$listed" ]; then \
+	    echo "handoff-check: FAIL doc/$$file is missing"; status=1; \
+	  elif [ "$$listed" != "$$(sha256sum < $(HANDOFF)/doc/$$file | cut -c1-64)" ]; then \
+	    echo "handoff-check: FAIL doc/$$file differs from the manifest"; status=1; \
+	  else \
+	    echo "handoff-check: pass doc/$$file"; \
+	  fi; \
+	done; exit $$status
+
+# the document check on a complete folder, and on one with a document missing and one changed
+handoff-docs-test:
+	$(MAKE) --no-print-directory handoff-docs-check HANDOFF=tests/cases/handoff_docs/complete
+	! $(MAKE) --no-print-directory handoff-docs-check HANDOFF=tests/cases/handoff_docs/missing
 
 # read-back of each level in a fresh session, as the chip would read it
 handoff-check:
 	@test -s $(HANDOFF_MANIFEST) || { echo "handoff-check: $(HANDOFF_MANIFEST) is missing"; exit 1; }
+	$(if $(HANDOFF_DOC_SOURCE),$(MAKE) --no-print-directory handoff-docs-check)
 	status=0; for level in nzc_tile nzc; do \
 	  LEVEL=$$level $(HANDOFF_CHECK) > $(HANDOFF)/check_$$level.log 2>&1 || status=1; \
 	  grep '^check_handoff' $(HANDOFF)/check_$$level.log || { tail -20 $(HANDOFF)/check_$$level.log; status=1; }; \

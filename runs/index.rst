@@ -41,6 +41,7 @@ release 1.2       all       sign-off    +16.7     0         +3.6 FF      0      
 tile views 1      both      views       -         -         -            -         -      -         ``tile_views_01.rst``
 CI schedule       both      placement   -         -         -            -         -      -         ``ci_01.rst``
 top spares 1      nzc       CTS         -         -         -            -         -      -         ``top_spares_01.rst``
+ECO 1 follow-up   nzc_eco   RTL         -         -         -            -         -      -         ``eco_01_followup.rst``
 views and ports 1  nzc       hand-off    -         -         -            -         -      -         ``views_ports_01.rst``
 =================  ========  ==========  ========  ========  ===========  ========  =====  ========  ==========================
 
@@ -75,3 +76,5 @@ spare-cell script, and went no further than the clock tree; its record compares 
 two reference runs.
 Views and ports 1 measured the top's views of release 1.2 in a clone at commit 3516099,
 and wrote and measured new views of both tops there from release 1.2's databases.
+The ECO 1 follow-up ran the function checks of ``nzc_eco`` on the patched copy of commit
+3516099 with its changes, in a working clone.

@@ -1,0 +1,1 @@
+stand-in for integration.rst in the hand-off document check

@@ -1,0 +1,1 @@
+stand-in for interface.rst in the hand-off document check

@@ -1,0 +1,1 @@
+stand-in for specification.rst in the hand-off document check

@@ -1,0 +1,2 @@
+stand-in for integration.rst in the hand-off document check
+edited after the manifest
