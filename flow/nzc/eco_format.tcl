@@ -34,8 +34,11 @@ set core_reset_qn [qn_net [register u_core_reset_sync.rst_sync_n]]
 set axi_reset_qn [qn_net [register u_axi_reset_sync.rst_sync_n]]
 set regs_anchor [centre [register u_regs.shadow_dir] [register {u_regs.ack_rdata[1]}]]
 
-set core_reset [tap $core_reset_qn 1 $regs_anchor]
-set core_reset_n [tap $core_reset_qn 0 $regs_anchor]
+# The core reset's tree also feeds the tiles' reset flops, whose far branch met setup by
+# 20 ps on the top with spares and lost 42 ps under the new loads at its nearest tap, so
+# the new logic hangs on one buffer there.
+set core_reset_n [gate core_reset_n BUFx2 $regs_anchor A [tap $core_reset_qn 0 $regs_anchor]]
+set core_reset [gate core_reset INVx1 $regs_anchor A $core_reset_n]
 set axi_reset [tap $axi_reset_qn 1 $regs_anchor]
 for {set bit 2} {$bit <= 11} {incr bit} {
   set addr_qn($bit) [qn_net [register "u_axi_slave.req_addr\[$bit\]"]]
