@@ -193,7 +193,6 @@ foreach site $sites {
           }
         }
       }
-      if {![string match SDFH* [$master getName]]} { $inst setDoNotTouch 1 }
       incr total
     }
     if {![llength $queue]} break
@@ -209,6 +208,12 @@ foreach site $sites {
 }
 close $report
 
-# The floorplan's global connection ran before the spares existed.
+# The floorplan's global connection ran before the spares existed, and global_connect
+# skips dont_touch cells (ODB-0383), so the gates and ties are held only after it.
 global_connect
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && ![string match SDFH* [[$inst getMaster] getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
 utl::info FLW 994 "$total spare cells in [llength $sites] clusters"
