@@ -39,14 +39,14 @@ set regs_anchor [centre [register u_regs.shadow_dir] [register {u_regs.ack_rdata
 # the new logic hangs on one buffer there.
 set core_reset_n [gate core_reset_n BUFx2 $regs_anchor A [tap $core_reset_qn 0 $regs_anchor]]
 set core_reset [gate core_reset INVx1 $regs_anchor A $core_reset_n]
-set axi_reset [tap $axi_reset_qn 1 $regs_anchor]
+set axi_reset [quiet_tap axi_reset $axi_reset_qn 1 $regs_anchor]
 for {set bit 2} {$bit <= 11} {incr bit} {
   set addr_qn($bit) [qn_net [register "u_axi_slave.req_addr\[$bit\]"]]
-  set addr_n($bit) [tap $addr_qn($bit) 1 $regs_anchor]
+  set addr_n($bit) [quiet_tap addr${bit}_n $addr_qn($bit) 1 $regs_anchor]
 }
-set addr(2) [tap $addr_qn(2) 0 $regs_anchor]
-set addr(4) [tap $addr_qn(4) 0 $regs_anchor]
-set wdata1 [tap [qn_net [register {u_axi_slave.req_wdata[1]}]] 0 [location [register u_regs.shadow_dir]]]
+set addr(2) [quiet_tap addr2 $addr_qn(2) 0 $regs_anchor]
+set addr(4) [quiet_tap addr4 $addr_qn(4) 0 $regs_anchor]
+set wdata1 [quiet_tap wdata1 [qn_net [register {u_axi_slave.req_wdata[1]}]] 0 [location [register u_regs.shadow_dir]]]
 
 # resets and address decode
 set format_clear [gate format_clear AND2x2 $regs_anchor A $core_reset B $axi_reset]

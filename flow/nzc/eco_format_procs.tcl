@@ -158,6 +158,21 @@ proc tap {root inverted target} {
   return [gate tap$::tap_count INVx1 $target A [tap $root [expr {!$inverted}] $target]]
 }
 
+# A tap whose driver has under 40 ps of setup slack takes the new loads through a buffer.
+# On the top with spares, the address decode's loads on req_addr[11] cost a path into the
+# active clock gate 38 ps of its 20 ps.
+proc quiet_tap {name root inverted target} {
+  set net [tap $root $inverted $target]
+  set slack INF
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    if {$pin ne "NULL"} { set slack [get_property $pin slack_max] }
+  }
+  if {$slack eq "INF" || $slack > 40} { return $net }
+  return [gate $name BUFx2 $target A $net]
+}
+
 # clocks and scan
 proc clock_is_plain {net} {
   for {set depth 0} {$depth < 40} {incr depth} {

@@ -73,11 +73,27 @@ record.
 - The top carries 224 RVT spare cells in 14 clusters, inserted before global placement,
   for metal-only fixes (`doc/specification.rst`, *Spare cells*; `runs/top_spares_01.rst`;
   design review S-1 to S-20).
-- A clock gate left driving halved clock nets gets a buffer beside it, and ECO 1 takes a
-  chain neighbour from the gated clock where its leaf has none.
+- The top's Liberty views are written as tables calibrated against flat timing, and the
+  hand-off read-back compares every channel port with flat timing at SS and FF in both
+  modes and fails above 2 ps (`runs/views_ports_01.rst`).
+- ECO 1's SLVERR commit is stated as a known defect and covered by a model test and the
+  bench case `eco_slverr_commit`; mutant draws of seeds 2 to 12 were made on the final
+  bench, and two survivors got cases; the patched documents go into the ECO's hand-off
+  folder (`runs/eco_01_followup.rst`).
+- A clock gate left driving halved clock nets gets a buffer beside it, and ECO 1's round
+  takes chain neighbours and taps that hold on a top with spares.
 - CI runs its checks side by side (`runs/ci_01.rst`).
 
-RELEASE13_STATUS
+The working builds (`runs/top_route_11.rst`) found four faults in the
+new scripts, each fixed on main: the spares' supply pins were left open (sign-off's grid
+and IR checks failed on 392 pins), and ECO 1's round stopped on a chain neighbour and
+then twice on its own timing guard, where its new loads hung on nets with little setup
+slack. On the top built with spares and the new tile views, before those fixes, sign-off
+passed every check but the grid, IR and the two that need the tile's own run in the same
+folder (setup +20.2 ps at SS, hold +9.1 ps at FF, clk port skew 39.4 ps), and flat timing
+met setup, hold and port skew in all four sessions, with the top's own setup at every
+tile input pin at least 1.3 ps pessimistic. The figures in the tables above stay release
+1.2's until release 1.3's run.
 
 ## Status
 
@@ -103,7 +119,40 @@ Closed in release 1.2:
 - ECO 1 with its own sign-off, goals and own checks, the fill check among them.
 
 Open:
-OPEN_ITEMS
+- Release 1.3 has no release run. One `make signoff` of one commit from an empty build
+  folder, `signoff run --release` at the three levels and `make handoff` on that build
+  are still to be made, and main's last commit has not been built to GDS. Its fixes of
+  the spares' supplies and of ECO 1's taps were checked on the stage they change, not
+  through sign-off.
+- Release 1.2's delivered top views are optimistic against flat timing at the channel's
+  ports: up to 70.7 ps of setup at the AXI inputs and 16.5 ps of hold at `in_data`
+  (`runs/views_ports_01.rst`). Main writes views within 0.3 ps at the SDC's drivers and
+  loads, calibrated in the view session against flat timing, so the hand-off check at
+  those drivers confirms the calibration rather than judging it afresh. With 20 fF on
+  the outputs, `scan_out[26]` hold reads 2.17 ps optimistic at SS. Writing them takes
+  about 32 to 37 minutes a folder.
+- Own against flat timing at the tile pins (`make flat-timing`): the tile pins' output
+  hold at `scan_out` and, in the shift mode, the input setup at `scan_in` come from the
+  register that the port budgets count from, which flat timing picks among every register
+  of the channel (up to 14.3 ps and 8.5 ps on the working build); output setup at
+  `lane_data[13]` reads up to 1.1 ps optimistic.
+- `make clock-slew` read 65.6 ps at TT at one repeater input of the clock tree
+  (`wire9588_rep6/A`) on a working build: the clock flow's long-net repair stops after
+  four rounds. Sign-off's register clock-pin slew passed at 27.3 ps.
+- ECO 1: a COMMIT answered with SLVERR can still change FMT, which the patched interface
+  states as a known defect of the ECO's logic, left for a later ECO on the spare cells;
+  FMT clears only when both resets overlap; survivors of the extra mutant draws in the
+  released logic have no case (`runs/eco_01_followup.rst`); the four-state check runs on
+  the patched RTL, not on the ECO netlist.
+- Spare cells: no `axi_clk` spare flop and no cluster at the hub's south or west edge,
+  no list of used spares that `make spare-cells` would exempt, congestion at the clusters
+  not measured, and a resized spare flop not among the planted faults (design review S-8
+  to S-16).
+- The tile's own raw views from `make tile-views` are optimistic (up to 35 ps of setup at
+  SS) and feed nothing; the views that the top and the hand-off use are written by
+  `flow/nzc/tile_views.tcl`.
+- The clock trim has no refeed move, so a late tile pin whose stage shares its driver is
+  met by aiming the other tiles later.
 
 ## Use
 
