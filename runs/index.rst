@@ -43,6 +43,7 @@ CI schedule       both      placement   -         -         -            -      
 top spares 1      nzc       CTS         -         -         -            -         -      -         ``top_spares_01.rst``
 ECO 1 follow-up   nzc_eco   RTL         -         -         -            -         -      -         ``eco_01_followup.rst``
 views and ports 1  nzc       hand-off    -         -         -            -         -      -         ``views_ports_01.rst``
+top route 11       nzc       sign-off    +20.2     0         +9.1 FF      0         0      3,962     ``top_route_11.rst``
 =================  ========  ==========  ========  ========  ===========  ========  =====  ========  ==========================
 
 The tile placement ran on commit 31494e3, the top placement on the top RTL of commit
@@ -78,3 +79,6 @@ Views and ports 1 measured the top's views of release 1.2 in a clone at commit 3
 and wrote and measured new views of both tops there from release 1.2's databases.
 The ECO 1 follow-up ran the function checks of ``nzc_eco`` on the patched copy of commit
 3516099 with its changes, in a working clone.
+Top route 11 built the top with spare cells on the new tile views in working folders at
+commits between 3516099 and c6356c4 with the tile of release 1.1; its row is build B's
+sign-off run, which failed grid and IR on the spares' supply pins (fixed since).

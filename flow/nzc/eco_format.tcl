@@ -36,8 +36,9 @@ set regs_anchor [centre [register u_regs.shadow_dir] [register {u_regs.ack_rdata
 
 # The core reset's tree also feeds the tiles' reset flops, whose far branch met setup by
 # 20 ps on the top with spares and lost 42 ps under the new loads at its nearest tap, so
-# the new logic hangs on one buffer there.
-set core_reset_n [gate core_reset_n BUFx2 $regs_anchor A [tap $core_reset_qn 0 $regs_anchor]]
+# the new logic hangs on one buffer at that tap's driver.
+set core_tap [tap $core_reset_qn 0 $regs_anchor]
+set core_reset_n [gate core_reset_n BUFx2 [driver_location $core_tap] A $core_tap]
 set core_reset [gate core_reset INVx1 $regs_anchor A $core_reset_n]
 set axi_reset [quiet_tap axi_reset $axi_reset_qn 1 $regs_anchor]
 for {set bit 2} {$bit <= 11} {incr bit} {

@@ -158,9 +158,10 @@ proc tap {root inverted target} {
   return [gate tap$::tap_count INVx1 $target A [tap $root [expr {!$inverted}] $target]]
 }
 
-# A tap whose driver has under 40 ps of setup slack takes the new loads through a buffer.
-# On the top with spares, the address decode's loads on req_addr[11] cost a path into the
-# active clock gate 38 ps of its 20 ps.
+# A tap whose driver has under 40 ps of setup slack takes the new loads through a buffer
+# placed at that driver, so that the wire to the new logic hangs on the buffer. On the top
+# with spares, the address decode's loads on req_addr[11] cost a path into the active
+# clock gate 38 ps of its 20 ps, and a buffer at the new logic did not help.
 proc quiet_tap {name root inverted target} {
   set net [tap $root $inverted $target]
   set slack INF
@@ -170,7 +171,9 @@ proc quiet_tap {name root inverted target} {
     if {$pin ne "NULL"} { set slack [get_property $pin slack_max] }
   }
   if {$slack eq "INF" || $slack > 40} { return $net }
-  return [gate $name BUFx2 $target A $net]
+  set place [driver_location $net]
+  if {![llength $place]} { set place $target }
+  return [gate $name BUFx2 $place A $net]
 }
 
 # clocks and scan
