@@ -28,6 +28,9 @@ $input connect $branch
 [[$block findInst spare_out5_14] findITerm CLK] disconnect
 
 # one gate off its ground, as before the spares' global connection
-[[$block findInst spare_regs2_5] findITerm VSS] disconnect
+set gate [$block findInst spare_regs2_5]
+$gate setDoNotTouch 0
+[$gate findITerm VSS] disconnect
+$gate setDoNotTouch 1
 
 write_db $::env(SPARE_FAULT_OUT)
