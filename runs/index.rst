@@ -80,5 +80,5 @@ and wrote and measured new views of both tops there from release 1.2's databases
 The ECO 1 follow-up ran the function checks of ``nzc_eco`` on the patched copy of commit
 3516099 with its changes, in a working clone.
 Top route 11 built the top with spare cells on the new tile views in working folders at
-commits between 3516099 and c6356c4 with the tile of release 1.1; its row is build B's
-sign-off run, which failed grid and IR on the spares' supply pins (fixed since).
+commits between 3516099 and c6356c4 with the tile of release 1.1; its row is build C's
+sign-off run (SIGNOFF PASS at ``nzc``).

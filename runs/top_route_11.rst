@@ -32,6 +32,10 @@ step put a buffer beside the gate::
 
    [INFO FLW-0987] u_axi_slave.u_read_gate.u_icg: 4 loads at up to 316.5 ps moved to a buffer beside the gate
 
+Build C repeated build B's placement, clock tree and final report (setup 39.2 ps in the
+flow's own report, 806 cells moved into the hub in both), with the spares' supply pins
+joined. ``nzc_route11_spares.png`` shows its routed top with every spare marked.
+
 The report line that follows it (FLW-0976) still read 316.5 ps from the session's stale
 timing. The saved database of a run on top spares 1's placement read 22.1 ps at the gate's
 output and 41.3 ps at the halves.
@@ -71,7 +75,17 @@ hold buffers at the clock tree                  2,108
 
 Release 1.2's column is the top after ECO 1, build B's the top before it.
 
-BUILD_C_SIGNOFF
+``signoff run signoff/nzc.toml -j 6`` on build C (28 min), after the tile's sign-off in
+the same folder (SIGNOFF PASS, 27 checks, 8 min)::
+
+   SIGNOFF PASS nzc: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+Its figures equal build B's (setup +20.18 ps at SS, hold +9.08 ps at FF, port skew 39.4
+and 32.1 ps, clock-pin slew 27.3 ps at TT, data slew 314.7 ps of 320 at SS at
+``place7007/A``), with IR drop 2.07% on VDD and 1.90% on VSS, power 156.7 mW on the
+workload (release 1.2: 156.5 mW) and 27,991 placed cells. ``make spare-cells`` passed on
+its databases, supply pins included, and ``make spare-cells-fault`` reported all five
+planted faults. The run was not recorded in ``runs/signoff.csv``.
 
 Own checks on build B
 ---------------------
@@ -116,8 +130,8 @@ FF.
 ECO 1 on the top with spares
 ----------------------------
 
-ECO 1's round failed three times on build A's database, each on a cause in the round's
-own script:
+ECO 1's round failed four times on builds A and B, each on a cause in the round's own
+script:
 
 - ``FLW-1008`` no chain neighbour on the leaf of ``u_regs.active_clk``: every flop of
   that leaf drove its chain through a hold buffer. The round now takes the nearest flop
@@ -129,15 +143,32 @@ own script:
   tiles' reset branch. The new logic now takes that tap through one buffer.
 - Its guard failed setup again, +20.18 to -18.20 ps, on ``u_axi_slave.req_addr[11]`` to
   the enable of ``u_regs.u_active_gate``: the address decode's loads on the flops'
-  outputs. A tap whose driver has under 40 ps of setup slack now takes the new loads
-  through a buffer.
+  outputs. With a buffer for each tap whose driver had under 40 ps of setup slack, placed
+  at the new logic, it still read -17.86 ps on the same path, because the wire from the
+  flop to the buffer stayed on the flop's output. The buffer now stands at the tap's
+  driver (commit af085e9).
 
-ECO_RESULT
+Build B's round with that script (six threads, 33 min) passed its guard::
+
+   [INFO FLW-1013] eco_format: 39 nets touched, 122 others rerouted, 0 lost
+   [INFO FLW-1016] eco_format: 56 cells added, 67 fill cells removed
+   eco guard: setup slow:    20.18 ->     3.32 ps kept
+   eco guard: hold  slow:    13.45 ->    13.17 ps kept
+   eco guard: hold  fast:     6.45 ->     6.40 ps kept
+   eco guard: PASS
+
+Its worst path is the ECO's own read data, ``u_axi_slave.req_addr[3]`` through
+``eco_fmt_rdata9_d`` into ``u_regs.ack_rdata[9]``, at +3.32 ps against +16.7 ps in
+release 1.2. The round adds 56 cells, within the goal of 60, where release 1.1's top
+took 48. The round's sign-off (``nzc_eco``) was not run, and its database carries build
+B's open spare supply pins.
 
 Not run
 -------
 
 No ``make signoff`` of main's last commit, from an empty build folder or otherwise. No
-sign-off of ``nzc_eco`` on a top with spares. No ``make handoff`` as one target. The
+sign-off of ``nzc_eco`` on a top with spares, and no ECO round on build C. Build C's own
+checks other than the spare check (flat timing, clock slew, scan shift, test-port proof,
+Vt report) were run on build B only, whose placement and tree build C repeated. No ``make handoff`` as one target. The
 views of build B were written (``make handoff-views``, 32 min for release 1.1's folder)
 and read back.

@@ -82,18 +82,22 @@ record.
   folder (`runs/eco_01_followup.rst`).
 - A clock gate left driving halved clock nets gets a buffer beside it, and ECO 1's round
   takes chain neighbours and taps that hold on a top with spares.
-- CI runs its checks side by side (`runs/ci_01.rst`).
+- CI runs its checks side by side (`runs/ci_01.rst`): a clean-clone run of `.ci/run`
+  with an empty HOME passed 15 checks in 952 s at commit 23541c7, on a machine that was
+  also carrying a sign-off run and an ECO round.
 
-The working builds (`runs/top_route_11.rst`) found four faults in the
-new scripts, each fixed on main: the spares' supply pins were left open (sign-off's grid
-and IR checks failed on 392 pins), and ECO 1's round stopped on a chain neighbour and
-then twice on its own timing guard, where its new loads hung on nets with little setup
-slack. On the top built with spares and the new tile views, before those fixes, sign-off
-passed every check but the grid, IR and the two that need the tile's own run in the same
-folder (setup +20.2 ps at SS, hold +9.1 ps at FF, clk port skew 39.4 ps), and flat timing
-met setup, hold and port skew in all four sessions, with the top's own setup at every
-tile input pin at least 1.3 ps pessimistic. The figures in the tables above stay release
-1.2's until release 1.3's run.
+The working builds (`runs/top_route_11.rst`) found four faults in the new scripts, each
+fixed on main: the spares' supply pins were left open (sign-off's grid and IR checks
+failed on 392 pins), and ECO 1's round stopped on a chain neighbour and then three times
+on its own timing guard, where its new loads hung on nets with little setup slack. With
+the supply fix, the top built with spares on the new tile views (build C, at commit
+c6356c4 for the top's flow) gave SIGNOFF PASS at `nzc` with 29 checks after the tile's
+own PASS in the same folder: setup +20.2 ps at SS, hold +9.1 ps at FF, clk port skew
+39.4 ps, IR drop 2.07%, 156.7 mW. On its placement, flat timing met setup, hold and port
+skew in all four sessions, with the top's own setup at every tile input pin at least
+1.3 ps pessimistic, and ECO 1's round with the final taps passed its guard with setup at
++3.32 ps at SS (56 cells added). The ECO's level was not signed off on a top with spares,
+and the figures in the tables above stay release 1.2's until release 1.3's run.
 
 ## Status
 
@@ -121,9 +125,9 @@ Closed in release 1.2:
 Open:
 - Release 1.3 has no release run. One `make signoff` of one commit from an empty build
   folder, `signoff run --release` at the three levels and `make handoff` on that build
-  are still to be made, and main's last commit has not been built to GDS. Its fixes of
-  the spares' supplies and of ECO 1's taps were checked on the stage they change, not
-  through sign-off.
+  are still to be made, and main's last commit has not been built to GDS. The ECO's
+  level (`nzc_eco`) has not been signed off on a top with spares; its round on one
+  passed its own guard.
 - Release 1.2's delivered top views are optimistic against flat timing at the channel's
   ports: up to 70.7 ps of setup at the AXI inputs and 16.5 ps of hold at `in_data`
   (`runs/views_ports_01.rst`). Main writes views within 0.3 ps at the SDC's drivers and
