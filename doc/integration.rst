@@ -832,14 +832,12 @@ check, and so did the top, also under the release bars.
   installed. The resolved files count the port delays from pins chosen at SS, as
   described under *Views*.
 * The SRAM's views are typical only and it has no layout, as described above.
-* The spare cells have been taken through placement and the clock tree in development
-  runs only (top spares 1, *Runs*). There, the spare check, the CI floorplan check,
-  the Vt report, the scan trace, the shift simulation, the test-port proof and
-  sign-off's equiv, rtl, gatesim, structure and crossings passed. Routing, the rest of
-  sign-off, ``make clock-slew``, flat timing, IR drop and the ECO 1 round were not run
-  there (routed sign-off: see the release record). In that run the placement changed
-  with the spares, and the clock flow left the clock gate of the AXI read data
-  (``u_axi_slave.u_read_gate``) driving four buffers up to 20 um away, so its 33
-  registers, the ``s_axi_rdata`` port registers among them, read about 190 ps later
-  than the ``axi_clk`` median at SS on placement estimates, 113 ps from the mean. If
-  routing keeps that, sign-off's clock check fails at those port registers.
+* The spare cells have been taken to a routed top in working builds only (top spares 1
+  and top route 11, *Runs*), and not yet through a release run. On the routed top with
+  spares, sign-off passed at ``nzc`` (29 checks), flat timing met in all four sessions,
+  and ``make clock-slew`` read 65.6 ps at one clock repeater input against 60 ps. The
+  clock flow left the clock gate of the AXI read data (``u_axi_slave.u_read_gate``)
+  driving four halved nets at 316.5 ps on that placement, and the clock stage now puts a
+  buffer beside such a gate, after which the ``axi_clk`` port registers read within
+  32.1 ps of their mean at SS. The ECO's level has not been signed off on a top with
+  spares.

@@ -72,9 +72,11 @@ every run to +20 ps.
 The gate stands at (128.7, 232.2) um after placement in every run, away from its
 registers along the hub's north edge, and reaches them only in the clock stage. Halving
 adds loads to the gate's own net, and the step that strengthens a slow driver swaps
-buffers only, so a gate that lands far from its subtree is not mended. This is open,
-and the routed top with spares will show whether sign-off's clock and electrical checks
-and ``make clock-slew`` see it.
+buffers only, so a gate that lands far from its subtree is not mended. The clock stage
+now puts a buffer beside a gate whose net reads over the leaf limit after the halving
+(commit 01a4fc9). Run on this record's placement, it read 22.1 ps at the gate's output
+and 41.3 ps at the halves, and on the routed tops of top route 11 the ``axi_clk`` port
+registers read within 32.1 ps of their mean at SS.
 
 A fourth run (spares after GP) sourced the same script as the first step of
 ``flow/nzc/global_place.tcl``, right after global placement and before the move into the
