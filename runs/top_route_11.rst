@@ -163,12 +163,23 @@ release 1.2. The round adds 56 cells, within the goal of 60, where release 1.1's
 took 48. The round's sign-off (``nzc_eco``) was not run, and its database carries build
 B's open spare supply pins.
 
+Views of build B
+----------------
+
+``make handoff-views`` on build B's top before the ECO (32 min, the views of the current
+``flow/nzc/views.tcl``) wrote both levels' views and read them back with 0 failures at
+both levels, and its port check passed in all four sessions (1,512 port checks in the
+functional mode and 1,664 in shift at each corner, none optimistic by more than 2 ps).
+Over every port group the view read between 0.21 ps pessimistic and 0.10 ps optimistic
+against flat timing (``axi_clk`` input hold at FF). The tile views in that folder were
+accepted as written by a ``tile_views.tcl`` that differs from main's in a comment only
+(``HANDOFF_STALE_VIEWS=accept``).
+
 Not run
 -------
 
 No ``make signoff`` of main's last commit, from an empty build folder or otherwise. No
-sign-off of ``nzc_eco`` on a top with spares, and no ECO round on build C. Build C's own
-checks other than the spare check (flat timing, clock slew, scan shift, test-port proof,
-Vt report) were run on build B only, whose placement and tree build C repeated. No ``make handoff`` as one target. The
-views of build B were written (``make handoff-views``, 32 min for release 1.1's folder)
-and read back.
+sign-off of ``nzc_eco`` on a top with spares, no ECO round on build C, and no hand-off of
+the ECO's top with spares. Build C's own checks other than the spare check (flat timing,
+clock slew, scan shift, test-port proof, Vt report) were run on build B only, whose
+placement and tree build C repeated. No ``make handoff`` as one target.

@@ -96,7 +96,9 @@ own PASS in the same folder: setup +20.2 ps at SS, hold +9.1 ps at FF, clk port 
 39.4 ps, IR drop 2.07%, 156.7 mW. On its placement, flat timing met setup, hold and port
 skew in all four sessions, with the top's own setup at every tile input pin at least
 1.3 ps pessimistic, and ECO 1's round with the final taps passed its guard with setup at
-+3.32 ps at SS (56 cells added). The ECO's level was not signed off on a top with spares,
++3.32 ps at SS (56 cells added). The new views of build B's top read back with every
+channel port between 0.21 ps pessimistic and 0.10 ps optimistic against flat timing at
+SS and FF. The ECO's level was not signed off on a top with spares,
 and the figures in the tables above stay release 1.2's until release 1.3's run.
 
 ## Status
