@@ -99,3 +99,14 @@ The top could be built on views of the tile's floorplan and overlap the tile's p
 (about 220 s), but its placement would then repair timing against other tile arcs than
 those of the placed tile. Each ORFS step reads the database and libraries again, and the
 five short steps at each level take 10 to 15 s each, about 130 s over both levels.
+
+Later runs
+----------
+
+The hand-off documents' check (``handoff-docs-test``) and the spare-cell check with its
+planted faults (``spare-cells``, ``spare-cells-fault``, after ``top-place``) joined the
+schedule afterwards. A clean-clone run of ``.ci/run`` with an empty ``HOME`` at commit
+af085e9 failed ``spare-cells-fault``, since ODB refused to disconnect a pin of a
+dont_touch spare in the planted copy. With that fixed, the run at commit 23541c7 passed
+15 checks in 952 s, beside a sign-off run and an ECO round (``tile-place`` 495 s,
+``function-top`` 361 s).
