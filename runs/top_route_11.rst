@@ -160,8 +160,12 @@ Build B's round with that script (six threads, 33 min) passed its guard::
 Its worst path is the ECO's own read data, ``u_axi_slave.req_addr[3]`` through
 ``eco_fmt_rdata9_d`` into ``u_regs.ack_rdata[9]``, at +3.32 ps against +16.7 ps in
 release 1.2. The round adds 56 cells, within the goal of 60, where release 1.1's top
-took 48. The round's sign-off (``nzc_eco``) was not run, and its database carries build
-B's open spare supply pins.
+took 48. ``signoff run signoff/nzc_eco.toml -j 8`` on that round's database (19 min)
+passed 26 checks, frozen (7 of 7) and the goals among them (56 cells added, 0 moved, 0
+removed, 243 nets rerouted against at most 300), with setup +3.32 ps at SS and hold
++9.33 ps at FF, and failed grid and IR on build B's open spare supply pins, and levels
+and record because that folder held no sign-off run of the tile (power 54.8 mW without
+the tiles).
 
 Views of build B
 ----------------
@@ -179,7 +183,7 @@ Not run
 -------
 
 No ``make signoff`` of main's last commit, from an empty build folder or otherwise. No
-sign-off of ``nzc_eco`` on a top with spares, no ECO round on build C, and no hand-off of
-the ECO's top with spares. Build C's own checks other than the spare check (flat timing,
+passing sign-off of ``nzc_eco`` on a top with spares, no ECO round on build C, and no
+hand-off of the ECO's top with spares. Build C's own checks other than the spare check (flat timing,
 clock slew, scan shift, test-port proof, Vt report) were run on build B only, whose
 placement and tree build C repeated. No ``make handoff`` as one target.

@@ -98,7 +98,9 @@ skew in all four sessions, with the top's own setup at every tile input pin at l
 1.3 ps pessimistic, and ECO 1's round with the final taps passed its guard with setup at
 +3.32 ps at SS (56 cells added). The new views of build B's top read back with every
 channel port between 0.21 ps pessimistic and 0.10 ps optimistic against flat timing at
-SS and FF. The ECO's level was not signed off on a top with spares,
+SS and FF. Sign-off of the ECO's level on build B passed frozen, the goals (56 cells
+added) and timing (setup +3.32 ps at SS), and failed only on build B's open spare supply
+pins and the tile run missing from that folder, so it is not signed off on a top with spares,
 and the figures in the tables above stay release 1.2's until release 1.3's run.
 
 ## Status
@@ -128,8 +130,8 @@ Open:
 - Release 1.3 has no release run. One `make signoff` of one commit from an empty build
   folder, `signoff run --release` at the three levels and `make handoff` on that build
   are still to be made, and main's last commit has not been built to GDS. The ECO's
-  level (`nzc_eco`) has not been signed off on a top with spares; its round on one
-  passed its own guard.
+  level (`nzc_eco`) has not been signed off on a top with spares, and its setup margin
+  there was +3.32 ps at SS.
 - Release 1.2's delivered top views are optimistic against flat timing at the channel's
   ports: up to 70.7 ps of setup at the AXI inputs and 16.5 ps of hold at `in_data`
   (`runs/views_ports_01.rst`). Main writes views within 0.3 ps at the SDC's drivers and
