@@ -153,7 +153,7 @@ foreach net [touched_nets] {
 global_route -end_incremental
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_format_drc.rpt \
   -output_maze $::env(RESULTS_DIR)/eco_format_maze.log -verbose 1]
-detailed_route {*}$route_args
+route_eco_nets $route_args
 check_route_clean $::env(REPORTS_DIR)/eco_format_drc.rpt
 
 filler_placement -prefix ECO_FMT_FILL_ $::env(FILL_CELLS)

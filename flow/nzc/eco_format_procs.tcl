@@ -530,6 +530,42 @@ proc check_route_clean {drc_report} {
   }
 }
 
+# An incremental detailed route also rips up nets beside the changed ones, and it has
+# access points only for the pins of the nets that it was given. On top route 12's build C
+# it stopped with DRT-1231 at the SE pin of a register-file flop whose scan-enable net the
+# round had not touched. Each such net is taken up as the round's own: its wire is
+# destroyed, it is routed globally again, and the router runs again, at most eight times.
+# Any other error, a message that names no pin, or a pin already taken up fails the round.
+proc route_eco_nets {route_args} {
+  set block [ord::get_db_block]
+  set ::access_nets {}
+  for {set attempt 1} {$attempt <= 8} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$route_args} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} { return }
+    if {$message ne "DRT-1231" ||
+        ![regexp {\[ERROR DRT-1231\] Pin (\S+)/(\S+) does not have access point} $output -> name pin]} {
+      utl::error FLW 1020 "eco_format: detailed_route failed: $message"
+    }
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [set iterm [$inst findITerm $pin]] eq "NULL" || [set net [$iterm getNet]] eq "NULL"} {
+      utl::error FLW 1020 "eco_format: DRT-1231 names $name/$pin, which is no connected pin"
+    }
+    if {[dict exists $::touched [$net getName]]} {
+      utl::error FLW 1020 "eco_format: DRT-1231 at $name/$pin, on [$net getName], which the round already routes"
+    }
+    utl::info FLW 1019 "eco_format: [$net getName] taken up for the pin access of $name/$pin (attempt $attempt)"
+    dict set ::touched [$net getName] 1
+    lappend ::access_nets [$net getName]
+    global_route -start_incremental
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    global_route -end_incremental
+  }
+  utl::error FLW 1020 "eco_format: detailed_route still stopped at a pin without access after 8 attempts"
+}
+
 proc wire_signatures {block} {
   set signatures [dict create]
   foreach net [$block getNets] {
@@ -593,6 +629,8 @@ proc write_eco_report {file} {
   foreach name $::removed_fill { puts $file "  $name" }
   puts $file "touched nets [dict size $::touched]"
   foreach name [dict keys $::touched] { puts $file "  $name" }
+  puts $file "of which taken up for pin access [llength $::access_nets]"
+  foreach name $::access_nets { puts $file "  $name" }
   puts $file "other nets rerouted [llength $::rerouted_untouched]"
   foreach name $::rerouted_untouched { puts $file "  $name" }
   utl::info FLW 1016 "eco_format: [llength $::new_cells] cells added, [llength $::removed_fill] fill cells removed"
