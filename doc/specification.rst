@@ -755,7 +755,9 @@ port 63.0 ps. Release 1.1 reads 25.5 ps at the worst register clock pin and 52.7
 the worst of the 5,433 pins of its clock trees at TT (``make clock-slew``).
 
 From release 1.3 each clock net that reaches a load more than 60 um from its driver is
-routed at double width and spacing on M2 to M7. On top
+routed at twice the spacing on M2 to M7, at twice the width on M2 and M3 and at three
+times the width on M4 to M7, since the deck forbids widths that are even multiples of
+the minimum on M4 to M7 (rules M4.W.3 to M7.W.3). On top
 route 11, with the spare cells placed, ``wire9588_rep6/A`` read 65.6 ps at TT routed,
 over the 60 ps limit: the repair had put that repeater halfway to its load, on
 ``u_tile4``, and legalisation moved it 38 um east after the repair had timed it. Two
@@ -763,7 +765,9 @@ repairs with more repeaters met the limit but lengthened ``u_tile3``'s clock bra
 two stages, so that the trim left that tile 60.7 ps late and aimed the others 41.6 ps
 later, and flat timing's port skew failed (top route 12, release 1.3 run). With the rule
 on route 11's tree, 7 nets are widened, that input reads 37.4 ps, every clock-tree pin
-is within 48.7 ps at TT, and the trim leaves no tile late (top route 12, build C).
+is within 48.7 ps at TT, and the trim leaves no tile late (top route 12, build C); at
+double width on M4 and M5, where those nets mostly run, sign-off's deck failed M4.W.3
+and M5.W.3 at the wires' ends, hence the triple width there.
 
 Power grid and IR drop
 ----------------------

@@ -390,16 +390,19 @@ utl::info FLW 976 "$upsized clock buffers taken up for slew, worst clock input [
 
 source $::env(PROJECT_ROOT)/flow/scripts/post_cts.tcl
 
-# A clock net that reaches a load more than 60 um from its driver is routed at double
-# width and spacing on M2 to M7. On top route 11 the repeater
-# wire9588_rep6 had been put halfway to its load, on u_tile4, and legalisation moved it
-# 38 um east after the repair above had timed it: its input read 65.6 ps at TT routed,
-# over the clock trees' 60 ps (make clock-slew). Repairing it with more repeaters (top
-# route 12, fixes 1 and 2) lengthened u_tile3's clock branch by two stages, left that tile
-# 60.7 ps late after the trim and failed flat timing's port skew in release 1.3's run.
-# With the rule, the same tree read 37.4 ps there and the trim left no tile late (top
-# route 12, build C).
-create_ndr -name CLK_LONG -width {M2:M7 *2} -spacing {M2:M7 *2}
+# A clock net that reaches a load more than 60 um from its driver is routed at twice the
+# spacing on M2 to M7, at twice the width on M2 and M3 and at three times the width on M4
+# to M7, where the deck forbids a width that is an even multiple of the minimum (M4.W.3 to
+# M7.W.3). On top route 11 the repeater wire9588_rep6 had been put halfway to its load, on
+# u_tile4, and legalisation moved it 38 um east after the repair above had timed it: its
+# input read 65.6 ps at TT routed, over the clock trees' 60 ps (make clock-slew).
+# Repairing it with more repeaters (top route 12, fixes 1 and 2) lengthened u_tile3's
+# clock branch by two stages, left that tile 60.7 ps late after the trim and failed flat
+# timing's port skew in release 1.3's first run. With double width on M2 to M7, the same
+# tree read 37.4 ps there and the trim left no tile late (top route 12, build C), but
+# sign-off's deck failed M4.W.3 and M5.W.3 at the ends of those wires, which run mostly on
+# M4 and M5.
+create_ndr -name CLK_LONG -width {M2:M3 *2 M4:M7 *3} -spacing {M2:M7 *2}
 set long_ndr 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" || [$net getNonDefaultRule] ne "NULL"} continue
@@ -418,4 +421,4 @@ foreach net [$block getNets] {
     incr long_ndr
   }
 }
-utl::info FLW 988 "$long_ndr clock nets with a load over 60 um from their driver routed at double width and spacing"
+utl::info FLW 988 "$long_ndr clock nets with a load over 60 um from their driver routed at two or three times the width and twice the spacing"
