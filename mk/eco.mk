@@ -85,6 +85,10 @@ ECO_VARIANT := fmt
 ECO_TOP_RESULTS := $(ECO_WORK)/results/asap7/nzc/$(ECO_VARIANT)
 ECO_TOP_LOGS := $(ECO_WORK)/logs/asap7/nzc/$(ECO_VARIANT)
 ECO_TOP_ORFS = $(ECO_ORFS) FLOW_VARIANT=$(ECO_VARIANT)
+# Nets that an attempt of the round found without pin access (flow/nzc/eco_format_procs.tcl,
+# route_eco_nets): each failed attempt adds one, and the round is made again from the start
+# with them, at most eight attempts.
+ECO_ACCESS_NETS = $(ECO_TOP_RESULTS)/eco_access_nets.txt
 ECO_TOP_INPUTS = $(ECO_START_ODB) $(ECO_START_SDC) $(ECO_START_SPEF) constraints/nzc_func.sdc flow/nzc/eco_format.tcl \
                  flow/nzc/eco_format_procs.tcl flow/nzc/eco_guard.tcl scripts/eco_guard_check.py \
                  flow/nzc/final_report.tcl flow/nzc/config.mk \
@@ -104,9 +108,16 @@ $(ECO_STAMPS)/top.hash: FORCE
 $(ECO_STAMPS)/top.done: $(ECO_STAMPS)/top.hash
 	rm -rf $(ECO_TOP_RESULTS) $(foreach folder,logs reports objects,$(ECO_WORK)/$(folder)/asap7/nzc/$(ECO_VARIANT))
 	mkdir -p $(ECO_TOP_RESULTS) $(ECO_TOP_LOGS)
-	$(ECO_TOP_ORFS) ECO_ODB=$(abspath $(ECO_START_ODB)) ECO_SDC=$(abspath constraints/nzc_func.sdc) \
-	  ECO_SPEF=$(abspath $(ECO_START_SPEF)) RUN_SCRIPT=$(abspath flow/nzc/eco_format.tcl) \
-	  RUN_LOG_NAME_STEM=6_eco_format run > /dev/null
+	for attempt in 1 2 3 4 5 6 7 8; do \
+	  if $(ECO_TOP_ORFS) ECO_ODB=$(abspath $(ECO_START_ODB)) ECO_SDC=$(abspath constraints/nzc_func.sdc) \
+	       ECO_SPEF=$(abspath $(ECO_START_SPEF)) RUN_SCRIPT=$(abspath flow/nzc/eco_format.tcl) \
+	       ECO_ACCESS_NETS=$(abspath $(ECO_ACCESS_NETS)) RUN_LOG_NAME_STEM=6_eco_format_$$attempt run > /dev/null; then \
+	    break; \
+	  fi; \
+	  taken=$$(cat $(ECO_ACCESS_NETS) 2>/dev/null | wc -l); \
+	  test "$$taken" = "$$attempt" || { echo "eco-top: the round failed, see $(ECO_TOP_LOGS)/6_eco_format_$$attempt.log"; exit 1; }; \
+	  echo "eco-top: attempt $$attempt stopped at a pin without access, made again with $$taken nets taken up"; \
+	done
 	test -f $(ECO_TOP_RESULTS)/6_1_fill.odb
 	$(MAKE) --no-print-directory eco-guard
 	for name in 5_route 6_1_fill 6_final; do cp $(ECO_START_SDC) $(ECO_TOP_RESULTS)/$$name.sdc; done

@@ -136,6 +136,9 @@ insert_in_chain [list $active_flop] [chain_neighbour [clock_net $active_flop] [l
 insert_in_chain $stage_flops [chain_neighbour [clock_net $commit_flop] $stage_anchor]
 insert_in_chain [list $format_flop] [chain_neighbour $format_clock $format_anchor]
 
+# nets that an earlier attempt of the round found without pin access (route_eco_nets)
+read_access_nets $block
+
 # placement on the sites of removed fill, flops first
 place_new_cells
 global_connect

@@ -530,40 +530,52 @@ proc check_route_clean {drc_report} {
   }
 }
 
-# An incremental detailed route also rips up nets beside the changed ones, and it has
-# access points only for the pins of the nets that it was given. On top route 12's build C
-# it stopped with DRT-1231 at the SE pin of a register-file flop whose scan-enable net the
-# round had not touched. Each such net is taken up as the round's own: its wire is
-# destroyed, it is routed globally again, and the router runs again, at most eight times.
-# Any other error, a message that names no pin, or a pin already taken up fails the round.
+# An incremental detailed route also rips up nets beside the changed ones, and it can
+# lack access points for the pins of those nets. On top route 12's build C it stopped with
+# DRT-1231 at the SE pin of a register-file flop whose scan-enable net the round had not
+# touched. Running the router again in the same session, with that net's wire destroyed
+# and routed globally again, got past the pin but rerouted 10,334 other nets of the hub and
+# lost 57 ps of setup. So the net is written to ECO_ACCESS_NETS and the round stops; the
+# round is then made again from the start in a new session (mk/eco.mk), with each net of
+# that file taken up as its own from the beginning. Any other error, or a message that
+# names no connected pin, fails the round.
+proc read_access_nets {block} {
+  set ::access_nets {}
+  if {![file exists $::env(ECO_ACCESS_NETS)]} return
+  set file [open $::env(ECO_ACCESS_NETS)]
+  foreach name [split [string trim [read $file]] "\n"] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      utl::error FLW 1020 "eco_format: $::env(ECO_ACCESS_NETS) names $name, which is no net"
+    }
+    utl::info FLW 1021 "eco_format: $name taken up for pin access"
+    touch $net
+    lappend ::access_nets $name
+  }
+  close $file
+}
+
 proc route_eco_nets {route_args} {
   set block [ord::get_db_block]
-  set ::access_nets {}
-  for {set attempt 1} {$attempt <= 8} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route {*}$route_args} message]
-    set output [utl::teeStringEnd]
-    if {!$failed} { return }
-    if {$message ne "DRT-1231" ||
-        ![regexp {\[ERROR DRT-1231\] Pin (\S+)/(\S+) does not have access point} $output -> name pin]} {
-      utl::error FLW 1020 "eco_format: detailed_route failed: $message"
-    }
-    set inst [$block findInst $name]
-    if {$inst eq "NULL" || [set iterm [$inst findITerm $pin]] eq "NULL" || [set net [$iterm getNet]] eq "NULL"} {
-      utl::error FLW 1020 "eco_format: DRT-1231 names $name/$pin, which is no connected pin"
-    }
-    if {[dict exists $::touched [$net getName]]} {
-      utl::error FLW 1020 "eco_format: DRT-1231 at $name/$pin, on [$net getName], which the round already routes"
-    }
-    utl::info FLW 1019 "eco_format: [$net getName] taken up for the pin access of $name/$pin (attempt $attempt)"
-    dict set ::touched [$net getName] 1
-    lappend ::access_nets [$net getName]
-    global_route -start_incremental
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    global_route -end_incremental
+  utl::teeStringBegin
+  set failed [catch {detailed_route {*}$route_args} message]
+  set output [utl::teeStringEnd]
+  if {!$failed} return
+  if {$message ne "DRT-1231" ||
+      ![regexp {\[ERROR DRT-1231\] Pin (\S+)/(\S+) does not have access point} $output -> name pin]} {
+    utl::error FLW 1020 "eco_format: detailed_route failed: $message"
   }
-  utl::error FLW 1020 "eco_format: detailed_route still stopped at a pin without access after 8 attempts"
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || [set iterm [$inst findITerm $pin]] eq "NULL" || [set net [$iterm getNet]] eq "NULL"} {
+    utl::error FLW 1020 "eco_format: DRT-1231 names $name/$pin, which is no connected pin"
+  }
+  if {[dict exists $::touched [$net getName]]} {
+    utl::error FLW 1020 "eco_format: DRT-1231 at $name/$pin, on [$net getName], which the round already routes"
+  }
+  set file [open $::env(ECO_ACCESS_NETS) a]
+  puts $file [$net getName]
+  close $file
+  utl::error FLW 1019 "eco_format: [$net getName] written to $::env(ECO_ACCESS_NETS) for the pin access of $name/$pin; the round is to be made again"
 }
 
 proc wire_signatures {block} {
