@@ -38,8 +38,8 @@ set regs_anchor [centre [register u_regs.shadow_dir] [register {u_regs.ack_rdata
 # 20 ps on the top with spares and lost 42 ps under the new loads at its nearest tap, so
 # the new logic hangs on one buffer at that tap's driver.
 set core_tap [tap $core_reset_qn 0 $regs_anchor]
-set core_reset_n [gate core_reset_n BUFx2 [driver_location $core_tap] A $core_tap]
-set core_reset [gate core_reset INVx1 $regs_anchor A $core_reset_n]
+set core_reset_n [gate core_reset_n BUFx4f [driver_location $core_tap] A $core_tap]
+set core_reset [gate core_reset INVx3 $regs_anchor A $core_reset_n]
 set axi_reset [quiet_tap axi_reset $axi_reset_qn 1 $regs_anchor]
 for {set bit 2} {$bit <= 11} {incr bit} {
   set addr_qn($bit) [qn_net [register "u_axi_slave.req_addr\[$bit\]"]]
@@ -112,6 +112,16 @@ foreach driver $sign_drivers {
   $input connect $sign
 }
 
+# The core reset's synchroniser can be clocked well after the registers here: on top
+# route 12's build C it launched at 695 ps against their 555 ps at SS, and its path
+# through the format clear into shadow_fmt missed setup by 45.76 ps with these gates in
+# RVT at x2 and x1. So the reset's gates are stronger and, with the clear and load terms
+# that follow them, in SLVT.
+foreach name {core_reset_n core_reset format_clear core_alone shadow_keep shadow_next active_next
+              format_take format_hold format_next} {
+  use_slvt $name
+}
+
 # read data: FMT on bit 1 of CTRL and STATUS, ID version 2 in bits 9:8
 # The gate stands last on the read-data select's path into ack_rdata, which crosses from
 # axi_clk with 50 ps of uncertainty. On release 1.3's run an RVT OR2x2 there (38.5 ps) took
@@ -124,7 +134,7 @@ proc read_bit {bit master old_pin pins} {
   $input disconnect
   touch $old
   $input connect [gate rdata${bit}_d $master [location $flop] {*}$pins $old_pin $old]
-  [[ord::get_db_block] findInst eco_fmt_rdata${bit}_d] swapMaster [[ord::get_db] findMaster ${master}_ASAP7_75t_SL]
+  use_slvt rdata${bit}_d
 }
 read_bit 1 AO221x1 C [list A1 $ctrl_load A2 $shadow_fmt B1 $status_read B2 $active_fmt]
 read_bit 8 AND2x2 A [list B $id_read_n]

@@ -114,6 +114,12 @@ proc gate {name master target args} {
   return $out
 }
 
+proc use_slvt {name} {
+  set inst [[ord::get_db_block] findInst eco_fmt_$name]
+  set master [regsub {_ASAP7_75t_R$} [[$inst getMaster] getName] _ASAP7_75t_SL]
+  $inst swapMaster [[ord::get_db] findMaster $master]
+}
+
 proc flop {name clock target} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster SDFHx1_ASAP7_75t_R] $name]
