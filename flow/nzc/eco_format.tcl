@@ -26,6 +26,21 @@ set ::m2_penalty 2000
 index_m2 $block
 
 # The router only takes up nets that change from here on, so the edits come after this.
+# The router of the round reroutes some clock nets beside the changed ones, and on top
+# route 12's build D it left two of the long clock nets at three times the width open
+# (clknet_1_1_0_clk_rep1, net9587_rep8) and rerouted 423 nets in all. With the
+# non-default rules taken off for the round, those nets keep their wide wires where the
+# router leaves them and take the default width where it reroutes them, and the same
+# round rerouted 187 nets with none open.
+set ndr_nets 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ndr_nets
+  }
+}
+utl::info FLW 1022 "eco_format: non-default rule taken off $ndr_nets nets"
+
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
