@@ -411,7 +411,9 @@ release 1.3 closes are rows R5-1 to R5-4.
        modes and fails above 2 ps (``make handoff-ports``, seen failing on planted
        views).
      - views and ports 1 (release 1.2's views failing, new views within -0.23 to
-       +0.13 ps); release 1.3 run: every port within -0.23 to +0.10 ps, 0 failures
+       +0.13 ps); first release 1.3 run: every port within -0.23 to +0.10 ps, 0
+       failures; second run: every
+       port within -0.28 to +0.12 ps, 0 failures
    * - R5-2
      - serious
      - the tile views' setup constraints carried no derate, so the top's own setup at
@@ -420,9 +422,10 @@ release 1.3 closes are rows R5-1 to R5-4.
        18.5 ps pessimistic.
      - setup as derated tables over the pin's and ``clk``'s edges, measured with the
        functional derates, with capacitance ranges (``flow/nzc/tile_views.tcl``).
-     - tile views 1; release 1.3 run: the functional input setup -1.35 ps at SS and
-       -1.34 ps at FF (pessimistic at every pin); the ``scan_in`` and ``scan_out`` rows
-       of the port budgets' reference register stay open (up to +35.3 ps)
+     - tile views 1; first release 1.3 run: the functional input setup -1.35 ps at SS
+       and -1.34 ps at FF (pessimistic at every pin); second run: -1.37 and -1.30 ps;
+       the ``scan_in`` and ``scan_out`` rows of the port budgets' reference register
+       stay open (up to +35.3 ps in the first run, +10.16 ps in the second)
    * - R5-3
      - serious
      - the top had no spare cells, so a logic fix after tape-out could only be a
@@ -431,10 +434,10 @@ release 1.3 closes are rows R5-1 to R5-4.
        row and the delay buffer's control, inserted and fixed before global placement
        (``flow/nzc/spares.tcl``), flops on ``clk`` in the scan chains, gates and ties
        dont_touch; the specification says how each check treats them (S-1 to S-20).
-     - top spares 1, top route 11; release 1.3 run: ``make spare-cells`` and its five
-       planted faults, ``nzc`` SIGNOFF PASS with the spares, scan shift through 22,803
-       flops; ECO 1's round on that top stopped at its timing guard (setup -1.42 ps),
-       so no metal-only ECO has been signed off on the spares yet
+     - top spares 1, top route 11; both release 1.3 runs: ``make spare-cells`` and its
+       five planted faults, ``nzc`` SIGNOFF PASS with the spares, scan shift through
+       22,803 flops; ECO 1's round failed in both runs, so no metal-only ECO has been
+       signed off on the spares yet
    * - R5-4
      - serious
      - a COMMIT answered with SLVERR (the core reset fell while its response waited) can
@@ -444,8 +447,9 @@ release 1.3 closes are rows R5-1 to R5-4.
        of ECO 1's logic, left for a later ECO on the spare cells.
      - the patched model's test over 19 offsets and the bench case
        ``eco_slverr_commit`` (ECO 1 follow-up, seen failing on three broken copies);
-       release 1.3 run: the bench of ``nzc_eco``; CI's ``make function-eco`` runs the patched bench with
-       that case; the release 1.3 run did not reach the sign-off of ``nzc_eco``
+       CI's ``make function-eco`` runs the patched bench with that case; neither
+       release 1.3 run reached the sign-off of ``nzc_eco``, whose bench check passed on
+       the working round of top route 12, build D
 
 The remaining remarks on the spare-cell plan are answered as follows. The spare flops'
 clock power has not been measured, and sign-off's power check on the routed top gives

@@ -114,3 +114,6 @@ The same run at commit afd58bb, beside two working builds of the top (six thread
 each), passed 15 checks in 1,055 s (``tile-place`` 520 s, ``top-place`` 499 s,
 ``function-top`` 352 s), within the 20 minutes; the stop's own CI on commit 86e6642 had
 taken 836 s.
+At commit 60bd4db, beside an ECO sign-off and a tile sign-off of a working build (four
+threads each), the run passed 15 checks in 897 s; the stop's own CI on commit 19aee14
+had taken 737 s.

@@ -34,18 +34,20 @@ top route 8        nzc       sign-off    +20.1     0         +4.9 FF      0     
 top route 9        nzc       sign-off    +20.2     0         +6.4 FF      0         0      3,901     ``top_route_08.rst``
 top route 10       nzc       sign-off    +20.1     0         +5.2 FF      0         0      3,903     ``top_route_10.rst``
 release 1.1        both      sign-off    +20.1     0         +4.0 FF      0         0      3,918     ``release_1_1.rst``
-ECO 1 round 1     nzc_eco   ECO guard   +16.7     -         -5.2 FF      -         -      -         ``eco_01.rst``
-ECO 1 round 2     nzc_eco   ECO guard   +16.7     -         -4.0 FF      -         -      -         ``eco_01.rst``
-ECO 1 round 3     nzc_eco   sign-off    +16.7     0         +3.6 FF      0         0      3,926     ``eco_01.rst``
-release 1.2       all       sign-off    +16.7     0         +3.6 FF      0         0      3,926     ``release_1_2.rst``
-tile views 1      both      views       -         -         -            -         -      -         ``tile_views_01.rst``
-CI schedule       both      placement   -         -         -            -         -      -         ``ci_01.rst``
-top spares 1      nzc       CTS         -         -         -            -         -      -         ``top_spares_01.rst``
-ECO 1 follow-up   nzc_eco   RTL         -         -         -            -         -      -         ``eco_01_followup.rst``
+ECO 1 round 1      nzc_eco   ECO guard   +16.7     -         -5.2 FF      -         -      -         ``eco_01.rst``
+ECO 1 round 2      nzc_eco   ECO guard   +16.7     -         -4.0 FF      -         -      -         ``eco_01.rst``
+ECO 1 round 3      nzc_eco   sign-off    +16.7     0         +3.6 FF      0         0      3,926     ``eco_01.rst``
+release 1.2        all       sign-off    +16.7     0         +3.6 FF      0         0      3,926     ``release_1_2.rst``
+tile views 1       both      views       -         -         -            -         -      -         ``tile_views_01.rst``
+CI schedule        both      placement   -         -         -            -         -      -         ``ci_01.rst``
+top spares 1       nzc       CTS         -         -         -            -         -      -         ``top_spares_01.rst``
+ECO 1 follow-up    nzc_eco   RTL         -         -         -            -         -      -         ``eco_01_followup.rst``
 views and ports 1  nzc       hand-off    -         -         -            -         -      -         ``views_ports_01.rst``
 top route 11       nzc       sign-off    +20.2     0         +9.1 FF      0         0      3,962     ``top_route_11.rst``
 top route 12       nzc       sign-off    +20.2     0         +8.6 FF      0         0      3,967     ``top_route_12.rst``
 release 1.3 run    all       sign-off    +20.2     0         +8.6 FF      0         0      3,967     ``release_1_3.rst``
+top route 12 D     nzc_eco   sign-off    +2.8      0         +11.4 FF     0         0      3,973     ``top_route_12.rst``
+release 1.3 run 2  all       sign-off    +20.1     0         +11.2 FF     0         0      3,965     ``release_1_3.rst``
 =================  ========  ==========  ========  ========  ===========  ========  =====  ========  ==========================
 
 The tile placement ran on commit 31494e3, the top placement on the top RTL of commit
@@ -90,3 +92,9 @@ its row is the second fix's sign-off at ``nzc``. The release 1.3 run is one
 ``make signoff`` of commit b26822a from an empty build folder; it passed sign-off at
 ``nzc_tile`` and ``nzc``, and failed flat timing's port skew and ECO 1's timing guard, so
 it gave no release; its row is the top's.
+Top route 12's build D is the top of commits 6337f21 and 70be3ef, built in a working
+folder; its row is ECO 1's round on it with the fixes of commits 67312b7 and 60bd4db
+and that round's sign-off of ``nzc_eco``. The second release 1.3 run is one
+``make signoff`` of commit 70be3ef from an empty build folder; it passed sign-off at
+``nzc_tile`` and ``nzc`` and every own check of both levels, and failed ECO 1's timing
+guard, so it gave no release; its row is the top's.

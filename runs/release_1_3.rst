@@ -1,5 +1,225 @@
-Release 1.3 run
-===============
+Release 1.3 runs
+================
+
+Release 1.3 has had two release runs, each one ``make signoff`` of one commit in a fresh
+clone of the project with an empty build folder, neither stopped nor moved to another
+commit while it ran. Neither gave a release, and release 1.2 stays the current one. Both
+failed in ECO 1's round on the new top: the first (commit b26822a) also failed flat
+timing's port skew, and the second (commit 70be3ef) passed every other step. Commits
+after the second run change only ECO 1's round, each checked on a working build of the
+same top (top route 12, build D).
+
+Second run, of commit 70be3ef
+-----------------------------
+
+Commit 70be3ef is the first run's design with the top's clock tree of top route 12's
+build C (route 11's long-net repair, no legalisation in its rounds) and its long clock
+nets at twice the spacing, twice the width on M2 and M3 and three times the width on M4
+to M7 (``top_route_12.rst``), and with ECO 1's round made again in a new session where
+its router finds a pin without access. The run started at 16:30 UTC on 2026-12-27.
+
+Three runs ahead of it that session were stopped by hand during the tile's build, before
+any level was judged, each when a working build of the same top showed a fault that the
+run would meet (``top_route_12.rst``): the run of commit 19aee14 (15:11 to 15:35), when
+ECO 1's round on build C stopped at a pin without access; of 79eb8cc (15:43 to 15:55),
+when build C's sign-off failed the deck's M4.W.3 and M5.W.3 at the double-width clock
+wires; and of 6337f21 (15:55 to 16:29), when the round's second router run in the same
+session rerouted 10,334 nets. None left a result that this record uses.
+
+=============================================  ========  ====  ======================================
+step                                           ended     exit  verdict
+=============================================  ========  ====  ======================================
+``make signoff``: tile to GDS and its          17:06
+leakage round (six threads)
+``make signoff``: top to GDS and its leakage   18:26
+round (eight threads)
+``make signoff``: sign-off of ``nzc_tile``     18:31           SIGNOFF PASS, 26 checks
+``make signoff``: sign-off of ``nzc``          19:02           SIGNOFF PASS, 28 checks
+``make signoff``: own checks of both levels    19:24           all passed
+``make signoff``: ECO 1's round                20:08           guard FAILED: setup at SS +20.05 to
+                                                               -15.63 ps; ``nzc_eco`` not signed off
+``make signoff``, the whole run                20:08     2     failed: the ECO round (13,090 s)
+``signoff run --release``, ``nzc_tile``        18:12     0     SIGNOFF PASS, 27 checks (511 s)
+``signoff run --release``, ``nzc``             19:30     0     SIGNOFF PASS, 29 checks (2,728 s)
+``make handoff-views``, the top before ECO 1   20:02     0     read-back 0 failures at both levels,
+(2,122 s)                                                      every channel port within 2 ps
+=============================================  ========  ====  ======================================
+
+The release runs of ``nzc_tile`` and ``nzc`` and the hand-off of the top before ECO 1
+were started while ``make signoff`` went on, once those levels' delivered databases
+were final (no later step writes them), each with its own output folder. Working builds of the same top
+ran beside the run at eight and four threads.
+
+The tile
+~~~~~~~~
+
+None of the tile's flow inputs changed, and at six threads its database came out as
+release 1.1's again: the final netlists of the routed and the delivered tile have the
+same SHA-256 as in release 1.1 and the first run::
+
+   9e09a166c4beae2083982803a834641a97495ac5ed864fcc65baf41d0f9760ae  nzc_tile/base/6_final.v
+   e034d4644db3214a30f5db2c468c80c79efbe5dbed1e86f99c21ca476befaafc  nzc_tile/eco/6_final.v
+
+Its figures are release 1.1's (setup +82.3 ps at SS, hold +22.5 ps at FF, IR drop
+0.403%, 12.74 mW, 25,352 placed cells).
+
+The top
+~~~~~~~
+
+The clock flow gave route 11's tree, with 7 nets on the wide rule, and the trim left no
+tile late::
+
+   [INFO FLW-0986] long clock nets: 16 repeaters to far loads, 8 nets halved, in 4 rounds
+   [INFO FLW-0988] 7 clock nets with a load over 60 um from their driver routed at two or three times the width and twice the spacing
+   [INFO FLW-0981] tile clock pins trimmed in 3 rounds
+
+Its final netlists are those of top route 12's build D, built from the same placement
+and clock flow in a working folder at eight threads. ``signoff`` passed at ``nzc`` (28
+checks), the deck with them, which had failed at double width on build C: setup +20.05
+ps at SS, hold +11.20 ps at FF and +25.13 ps at SS, ``clk`` port skew 38.52 ps against
+50, register clock-pin slew 25.70 ps at TT, IR drop 2.073%, 156.66 mW, 28,023 placed
+cells and 3,965.31 um2 of cell area. The routed top with its 14 spare clusters in red
+is ``nzc_routed_1_3_run2.png`` (``flow/nzc/layout_image.py --spares``).
+
+Flat timing and own checks
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Flat timing met in all four sessions:
+
+=======  ======  ==========  =========  ================  ===========
+mode     corner  setup WNS   hold WNS   clk port skew     mean clk
+=======  ======  ==========  =========  ================  ===========
+func     SS      +20.04 ps   +26.83 ps  +37.77 ps (50)    613.97 ps
+func     FF      +308.41 ps  +11.20 ps  -27.68 ps (50)    345.19 ps
+shift    SS      +783.94 ps  +26.83 ps  +37.77 ps (500)   613.97 ps
+shift    FF      +893.74 ps  +11.20 ps  -27.68 ps (500)   345.19 ps
+=======  ======  ==========  =========  ================  ===========
+
+``axi_clk`` port skew read -33.10 ps at SS against 100. The top's own slack at the tile
+pins against flat timing (own minus flat, positive is optimistic):
+
+=====================================  ===========  ===========  ===========
+check                                  release 1.2  run 2, SS    run 2, FF
+=====================================  ===========  ===========  ===========
+input setup, functional mode           +18.72 ps    -1.37 ps     -1.30 ps
+input setup at ``scan_in``, shift      not given    -1.37 ps     +10.16 ps
+input hold                             -1.79 ps     -2.70 ps     -3.51 ps
+output setup (``lane_data[13]``)       +1.22 ps     +0.94 ps     -0.64 ps
+output hold at ``scan_out``            +15.60 ps    -1.75 ps     +9.54 ps
+=====================================  ===========  ===========  ===========
+
+The other own checks passed: the four-state run (RTL and patched RTL), scan shift
+through 4 chains of 2,361 flops in the tile and 38 chains of 22,803 flops in the top,
+both levels' functional proofs with ``scan_in`` random (and the ``scan_en`` random runs
+failing as they must), clock slew (5,457 tree pins, worst 41.88 ps at TT at
+``clkbuf_leaf_11_clk_regs_sram1/Y``, 62.70 ps at SS), the spare cells (224 in 14
+clusters, 0.81% of 27,799 other own cells, every planted fault reported), and the Vt
+reports: the top 98.1/1.2/0.7% RVT/LVT/SLVT over 27,799 cells, 521.06 uW at TT of which
+the SRAMs' 515.60 uW come from their typical-only view (an estimate).
+
+ECO 1's round
+~~~~~~~~~~~~~
+
+``make eco-synth eco-top`` synthesised the patched top and made the round in one
+attempt, since its router met no pin without access on this top: 50 cells added on the
+sites of 65 fill cells, 39 nets touched, 240 others rerouted, none lost, and no
+violation after 33 router iterations. Its guard failed::
+
+   eco guard: setup slow:    20.05 ->   -15.63 ps LOST
+   eco guard: hold  slow:    22.46 ->    19.42 ps kept
+   eco guard: hold  fast:     9.76 ->     8.82 ps kept
+   eco guard: FAIL setup at slow went from 20.05 to -15.63 ps
+
+The path is the ECO's own reset logic: from ``u_core_reset_sync.rst_sync_n``, clocked at
+692.01 ps, through the reset tree (``place6229``, ``place6227``) and the round's
+``eco_fmt_core_reset_n`` (BUFx2, 118.62 ps) and ``eco_fmt_core_reset`` (INVx1, 116.45 ps)
+and the format clear into ``u_regs.shadow_fmt``, clocked at 554.01 ps. This is the fault
+that the working round on build C had shown ahead of the run (-45.76 ps there), fixed
+after this run's commit. ``make signoff`` therefore ran neither the sign-off of
+``nzc_eco`` nor the own checks on its top, and the release run of ``nzc_eco`` and the
+ECO's hand-off were not made.
+
+Views at the channel's ports
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff-views`` on the top before ECO 1 read back with 0 failures at
+``nzc_tile`` and ``nzc``, and the port check passed in all four sessions (1,512 and
+1,664 port checks), none optimistic by more than 2 ps:
+
+==========================  ====================================  =====================================
+port group                  worst optimism, SS and FF             worst pessimism
+==========================  ====================================  =====================================
+AXI                         +0.12 ps hold at ``s_axi_araddr[8]``  -0.28 ps setup at ``s_axi_araddr[4]``
+``scan_in``                 +0.05 ps hold at ``scan_in[7]``       -0.16 ps setup at ``scan_in[7]``
+``in_data``                 +0.10 ps hold at ``in_data[40]``      -0.21 ps setup at ``in_data[70]``
+``out_data``, ``scan_out``  +0.00 ps                              -0.00 ps
+==========================  ====================================  =====================================
+
+
+Against release 1.2
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.2's figures are from its record (``release_1_2.rst``): release 1.1's top
+(``nzc`` 1.1) and the top after ECO 1 (``nzc_eco`` 1.2). This run's top is ``nzc``, run
+2; the last column is the working round of ECO 1 on build D, the same top, with the
+fixes made after the run (``top_route_12.rst``), and is no release figure. Top figures
+rest on the SRAM's typical-only view, so they are estimates.
+
+==========================================  =============  ===============  =================================  ========================
+figure                                      ``nzc`` 1.1    ``nzc_eco`` 1.2  ``nzc``, run 2                     ECO 1 on build D
+==========================================  =============  ===============  =================================  ========================
+sign-off                                    PASS (28)      PASS (29)        PASS (28; 29 under ``--release``)  every check, two runs
+setup WNS at SS, func                       +20.1 ps       +16.7 ps         +20.05 ps                          +2.75 ps
+hold WNS at FF                              +4.0 ps        +3.6 ps          +11.20 ps                          +11.37 ps
+hold WNS at SS                              +14.7 ps       +14.5 ps         +25.13 ps                          +25.25 ps
+clk port skew at SS, sign-off (50)          28.6 ps        28.5 ps          38.5 ps                            38.5 ps
+register clock-pin slew at TT (60)          25.5 ps        25.6 ps          25.7 ps                            25.9 ps
+every clock-tree pin at TT (60, own)        52.7 ps        52.7 ps          41.9 ps                            41.9 ps
+flat timing                                 met            met              met (clk port skew +37.8 ps)       not run
+own minus flat, tile input setup (SS)       +18.72 ps      +18.72 ps        -1.37 ps                           not run
+own minus flat, ``scan_out`` hold           not given      +15.60 ps (SS)   +9.54 ps (FF)                      not run
+view minus flat at the channel ports        as 1.2's       +70.71 ps        +0.12 ps at most                   not made
+static IR drop                              2.07%          2.07%            2.07%                              2.05%
+power on the workload                       156.5 mW       156.6 mW         156.7 mW                           156.7 mW
+RVT/LVT/SLVT                                98.2/1.2/0.5%  98.2/1.2/0.5%    98.1/1.2/0.7%                      not run
+TT leakage, own cells (SRAMs aside)         4.99 uW        5.00 uW          5.46 uW                            not run
+placed cells                                27,634         27,682           28,023                             28,073
+own cells, without and with spares          27,634         27,682           27,799 and 28,023                  not counted
+ECO 1: cells added, fill removed, rerouted                 48, 61, 266      guard failed (50, 65)              50, 64, 187
+==========================================  =============  ===============  =================================  ========================
+
+The spares are 0.81% of the top's 27,799 other own cells; the placed own cells are 1.74
+times the plan's 16,000 without them and 1.75 times with them.
+
+Fixes of ECO 1's round after the run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Build D is this run's top, bit for bit, so ECO 1's round was tried there ahead of the
+run's own. Three faults came to light, each on build C or D (``top_route_12.rst``):
+
+* the router stopped at a pin without access (DRT-1231) on a net that the round had not
+  touched; run again in the same session it rerouted 10,334 nets of the hub, so commit
+  70be3ef makes the round again in a new session with that net taken up (build C: 270
+  other nets rerouted, in this run's commit);
+* the core reset's synchroniser launches at 695 ps against 555 ps at the format
+  registers, and the path through the format clear into ``shadow_fmt`` missed setup by
+  45.76 ps (build C); commit 67312b7 puts the reset's gates at x4 and x3 and the terms
+  behind them in SLVT;
+* the round's router left two of the wide clock nets open and rerouted 423 nets (build
+  D, ``nzc_eco``'s routing, LVS, parasitics and goals failed); commit 60bd4db takes the
+  non-default rules off for the round.
+
+With all three, the round on build D passed its guard (setup +20.05 to +2.75 ps at SS,
+hold +22.46 and +9.76 ps kept), rerouted 187 nets with none open, and ``nzc_eco`` passed
+frozen, routing, LVS, parasitics and slack (``--only``), the clock slew of its top met
+41.88 ps at TT. Its full sign-off then passed 28 checks, the deck among them, and
+failed only levels and record, since that working folder held no sign-off of the tile of
+its own; with the tile signed off there (SIGNOFF PASS, 27 checks), levels, power and
+record passed too (``--only``, 156.68 mW). These are working runs, not a release run,
+and no single run gave SIGNOFF PASS at ``nzc_eco``.
+
+First run, of commit b26822a
+----------------------------
 
 The release run of release 1.3 is one ``make signoff`` of commit b26822a in a fresh clone
 of the project with an empty build folder, started at 10:53 UTC on 2026-12-27 and neither
@@ -28,7 +248,7 @@ working build of that commit's fix still read 63.6 ps (``top_route_12.rst``). Ne
 left a result that this record uses.
 
 The run
--------
+~~~~~~~
 
 =============================================  ========  ====  ======================================
 step                                           ended     exit  verdict
@@ -40,7 +260,7 @@ round (eight threads)
 ``make signoff``: sign-off of ``nzc_tile``     12:53           SIGNOFF PASS, 26 checks
 ``make signoff``: sign-off of ``nzc``          13:20           SIGNOFF PASS, 28 checks
 ``make signoff``: own checks of both levels    13:42           flat timing FAILED, the others passed
-``make signoff``: ECO 1's round               14:10           guard FAILED: setup at SS +20.19 to
+``make signoff``: ECO 1's round                14:10           guard FAILED: setup at SS +20.19 to
                                                                -1.42 ps; ``nzc_eco`` not signed off
 ``make signoff``, the whole run                14:10     2     failed: flat timing, the ECO round
                                                                (11,381 s)
@@ -60,7 +280,7 @@ the ECO's hand-off were not made. Each ``--release`` run had its own output fold
 run, at six threads, until 12:37 and again from 13:42.
 
 The tile
---------
+~~~~~~~~
 
 None of the tile's flow inputs changed since release 1.1, and at the pinned six threads
 its database came out as release 1.1's: the final netlists of the routed tile and of the
@@ -74,7 +294,7 @@ clock-pin slew 26.6 ps at TT, ``clk`` port skew 9.1 ps, IR drop 0.403%, 12.74 mW
 placed cells, 99.6/0.1/0.3% RVT/LVT/SLVT and 3.06 uW at TT after its leakage round.
 
 The top
--------
+~~~~~~~
 
 The top was built from synthesis on the tile's views (``flow/nzc/tile_views.tcl``), with
 the 224 spare cells placed before global placement and the clock flow of commit b26822a.
@@ -86,7 +306,7 @@ every sign-off figure given below came out the same. The long-net repair settled
    [INFO FLW-0987] u_axi_slave.u_read_gate.u_icg: 2 loads at up to 192.9 ps moved to a buffer beside the gate
 
 Flat timing's port skew
------------------------
+~~~~~~~~~~~~~~~~~~~~~~~
 
 Flat timing (``make flat-timing``: both levels' final netlists, sign-off's SPEF of the
 top and the tile's SPEF for each copy, one session a corner and mode, every register of
@@ -153,7 +373,7 @@ budgets count from (``tile_views_01.rst``); they grew from route 11's figures as
 tiles were aimed 41.6 ps later in place of 21.8 ps.
 
 Own checks
-----------
+~~~~~~~~~~
 
 * ``XCHECK PASS 300 cycles, 18 registers read back`` (RTL and patched RTL);
 * ``SCAN PASS tile 4 chains 2361 flops``, ``SCAN PASS top 38 chains 22803 flops`` (the
@@ -171,7 +391,7 @@ Own checks
   of the top's 27,803 other own cells; every planted fault reported.
 
 ECO 1's round
--------------
+~~~~~~~~~~~~~
 
 ``make eco-synth eco-top`` synthesised the patched top and made the round on the new
 top's routed database: 56 cells added on the sites of 68 fill cells, 39 nets touched, 136
@@ -205,7 +425,7 @@ That copy's round is a working run, not part of the release run; the sign-off of
 ``nzc_eco`` was not run on it.
 
 Views at the channel's ports
-----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make handoff-views`` on the top before ECO 1 wrote the views from the release's
 databases and read them back in a fresh session: ``check_handoff`` 0 failures at
@@ -213,24 +433,20 @@ databases and read them back in a fresh session: ``check_handoff`` 0 failures at
 flat timing of the channel with the SDC's drivers and loads, both modes) passed in all
 four sessions, 1,512 and 1,664 port checks, none optimistic by more than 2 ps:
 
-==============  ==================================  ==========================
-port group      worst optimism, SS and FF            worst pessimism
-==============  ==================================  ==========================
-AXI             +0.10 ps hold at ``s_axi_wdata[5]``  -0.17 ps setup at
-                                                     ``s_axi_araddr[8]`` (FF)
-``scan_in``     +0.06 ps hold at ``scan_in[0]``      -0.18 ps setup at
-                                                     ``scan_in[0]`` (SS, shift)
-``in_data``     +0.10 ps hold at ``in_data[40]``     -0.23 ps setup at
-                                                     ``in_data[77]`` (SS)
-``out_data``,   +0.00 ps                             -0.00 ps
-``scan_out``
-==============  ==================================  ==========================
+==========================  ===================================  ============================================
+port group                  worst optimism, SS and FF            worst pessimism
+==========================  ===================================  ============================================
+AXI                         +0.10 ps hold at ``s_axi_wdata[5]``  -0.17 ps setup at ``s_axi_araddr[8]`` (FF)
+``scan_in``                 +0.06 ps hold at ``scan_in[0]``      -0.18 ps setup at ``scan_in[0]`` (SS, shift)
+``in_data``                 +0.10 ps hold at ``in_data[40]``     -0.23 ps setup at ``in_data[77]`` (SS)
+``out_data``, ``scan_out``  +0.00 ps                             -0.00 ps
+==========================  ===================================  ============================================
 
 Release 1.2's views, measured the same way, read up to +70.71 ps of setup at
 ``s_axi_bready`` and +16.53 ps of hold at ``in_data[82]`` (``views_ports_01.rst``).
 
 Against release 1.2
--------------------
+~~~~~~~~~~~~~~~~~~~
 
 Release 1.2's figures are from its record (``release_1_2.rst``), on release 1.1's top
 (``nzc`` 1.1) and the top after ECO 1 (``nzc_eco`` 1.2); release 1.3's are this run's top
@@ -270,7 +486,7 @@ times with them. The 0.59 uW of added leakage comes with 393 more cells (the 224
 and 169 others) and a larger SLVT share (0.8% against 0.5%).
 
 Not run
--------
+~~~~~~~
 
 * ``signoff run --release`` of ``nzc_eco`` and the ECO's hand-off
   (``build/handoff_eco``): the ECO round did not give a database.

@@ -1,5 +1,5 @@
 Top route 12: the clock tree's long-net repair, working build
-============================================================
+=============================================================
 
 Top route 11's builds failed ``make clock-slew`` at one pin of the clock tree:
 ``wire9588_rep6/A`` read 65.58 ps at TT (73.21 ps at SS, 62.45 ps at FF) against the
@@ -119,7 +119,89 @@ flat timing: functional input setup -1.37 ps at SS and -1.30 ps at FF (pessimist
 ``scan_out`` hold -2.79 ps at SS and +9.43 ps at FF, ``scan_in`` setup in the shift mode
 +8.74 ps at FF.
 
-Sign-off of this build at ``nzc`` (six threads) was still running when this record was
-written: the 25 checks that had ended (among them slack, clocks, electrical, routing, LVS
-and IR drop) had passed, and the rest had not ended, so it has no verdict here.
-Neither the ECO round, the views nor the other own checks were run on it.
+Sign-off of this build at ``nzc`` had passed 25 checks when the session's end stopped
+it, before ``drc`` and ``goals`` had ended. ``drc`` alone (``signoff run --only drc -j
+3``, its own output folder) then failed::
+
+   FAIL  drc          3 of 5 items passed, 2376 s
+           fail rule/M4.W.3: 4 of 'M4 vertical width may not be an even integer multiple of its minimum width' at (146.29, 236.51) in nzc, (146.11, 236.51) in nzc, (92.00, 154.00) in nzc and 1 more; stock blocks have none
+           fail rule/M5.W.3: 4 of 'M5 horizontal width may not be an even integer multiple of its minimum width' at (138.54, 175.52) in nzc, (134.75, 175.96) in nzc, (134.75, 175.57) in nzc and 1 more; stock blocks have none
+           note: the deck ran on 200 of the die's 999 windows; --seed draws others
+
+The 7 nets run mostly on M4 and M5 (``net9586``: 83.6 um on M4, 64.0 um on M5, 2.7 um
+below), and at double width their wire ends are 48 nm, twice the minimum, which the
+deck forbids on M4 to M7. The technology LEF's width tables list 24, 120 and 216 nm on
+M4 and M5 and 32, 160 and 288 nm on M6 and M7; the router reported no violation at 48 nm,
+so it does not hold NDR wires to those tables. From commit 6337f21 the rule takes twice
+the width on M2 and M3, which have no such rule, and three times on M4 to M7 (72 nm on
+M4 and M5, 96 nm on M6 and M7), with twice the spacing throughout. The 72 nm width is
+not in the LEF's width table either; the deck, which is sign-off's, allows odd
+multiples.
+
+ECO 1's round on this build (``make eco-synth eco-top``, eight threads) stopped in the
+router::
+
+   [ERROR DRT-1231] Pin u_regs.g_coef\[7\].g_byte\[1\].byte_value\[3\]$_DFF_P_/SE does not have access point
+
+The scan-enable net ``net9008`` of that flop was none of the round's 39 touched nets;
+the router had taken it up beside them, and no new cell stands within 9 um of the flop.
+A first fix (commit 79eb8cc) destroyed that net's wire, routed it globally again and ran
+the router again in the same session: the router got past the pin and ended with no
+violation after 26 iterations, but 10,334 other nets of the hub were rerouted (136 on
+the release 1.3 run's build) and the round's guard failed::
+
+   [INFO FLW-1013] eco_format: 40 nets touched, 10334 others rerouted, 0 lost
+   [INFO FLW-1001] eco_format after  setup  -37.48 ps (SS)  hold  21.27 ps (SS)   7.91 ps (FF)  slew misses 1
+   eco guard: FAIL setup at slow went from 20.04 to -37.48 ps
+
+From commit 70be3ef the round writes such a net to a file and stops, and ``make eco-top``
+makes the round again from the start in a new session with that net taken up as the
+round's own, at most eight attempts. On build C the second attempt rerouted 270 other
+nets, and the guard failed on the ECO's own reset logic::
+
+   [INFO FLW-1021] eco_format: net9008 taken up for pin access
+   [INFO FLW-1013] eco_format: 40 nets touched, 270 others rerouted, 0 lost
+   eco guard: FAIL setup at slow went from 20.04 to -45.76 ps
+
+The path runs from ``u_core_reset_sync.rst_sync_n``, clocked at 694.83 ps, through the
+reset tree and the round's ``eco_fmt_core_reset_n`` (BUFx2, 116.55 ps) and
+``eco_fmt_core_reset`` (INVx1, 112.73 ps) into ``u_regs.shadow_fmt``, clocked at
+554.79 ps. Commit 67312b7 takes those two gates at x4 and x3 and puts them and the
+terms behind them in SLVT.
+
+Build D
+-------
+
+Build D is the top of commits 6337f21 and 70be3ef: build C's clock flow with the long
+clock nets at three times the width on M4 to M7, synthesised and placed again in a
+working folder at eight threads from the same inputs. Its final netlists are bit for bit
+those of the second release run of release 1.3 (``release_1_3.rst``), which signed it
+off at ``nzc`` (28 checks, the deck among them) and met flat timing and clock slew
+(41.88 ps at TT). ``drc`` alone on build D, ahead of that run, passed on the same 200
+windows.
+
+ECO 1's round on build D, with the round of commit 70be3ef and the core reset's gates
+of commit 67312b7, passed its guard (setup +20.05 to +5.10 ps at SS) but not sign-off::
+
+   fail opens: 2 of 28501 signal nets open: clknet_1_1_0_clk_rep1 (clkbuf_1_1_0_clk_rep1/Y on M1 at 86.112 202.464 um does not reach clkbuf_leaf_0_clk/A), net9587_rep8 (max_length9589_rep8/Y on M1 at 183.150 237.024 um does not reach clock_delay_24/A)
+   fail rules/Min_Area/M6: 2 in build/signoff/nzc_eco/routing/violations.txt: clknet_1_1_0_clk_rep1 at 45.564 182.544 um, clknet_1_1_0_clk_rep1 at 49.644 182.544 um
+   fail nets_rerouted: 423 (at most 300)
+
+Both open nets are on the wide rule, and neither was one of the round's touched nets;
+the round's router had taken them up among 246 others and rerouted them with gaps, one
+of them 90 um west of any new cell. On the same build before the round, routing, LVS
+and parasitics passed. With the non-default rules taken off for the round (commit
+60bd4db), the router rerouted 96 other nets in place of 246::
+
+   [INFO FLW-1022] eco_format: non-default rule taken off 91 nets
+   [INFO FLW-1013] eco_format: 39 nets touched, 96 others rerouted, 0 lost
+   eco guard: setup slow:    20.05 ->     2.75 ps kept
+   eco guard: PASS
+
+and ``nzc_eco`` passed frozen, parasitics, slack, routing and LVS (``--only``), with
+187 nets rerouted, the clock slew of its top 41.88 ps at TT (``make eco-clock-slew``).
+The worst setup path after the round is released logic, from ``u_axi_slave.req_addr[10]``
+(``axi_clk``) through the address decode into the enable of the clock gate
+``u_regs.g_coef[3].g_byte[1].u_coef_gate`` (``clk``), which the address taps load; with
+the wide rule kept it had been ``req_addr[6]`` into ``u_regs.u_active_gate`` at +5.10
+ps.

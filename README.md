@@ -60,36 +60,42 @@ view):
 | `nzc` 1.1 | 27,634 | 98.2% | 1.2% | 0.5% | 4.99 uW |
 | `nzc_eco` 1.2 | 27,682 | 98.2% | 1.2% | 0.5% | 5.00 uW |
 
-## Release 1.3 on main: release run failed
+## Release 1.3 on main: not signed off
 
-Main holds the changes for release 1.3. Its release run, one `make signoff` of commit
-b26822a from an empty build folder (`runs/release_1_3.rst`), did not give a release.
-`signoff` passed at `nzc_tile` (26 checks) and `nzc` (28), and under `--release` (27 and
-29). Two things failed. ECO 1's round on the new top stopped at its own timing guard
-(setup at SS from +20.19 to -1.42 ps, on the read-data path through the ECO's gate), so
-`nzc_eco` was not signed off. And flat timing failed its port skew: at SS in the
-functional mode the top's `clk` port registers stand up to 65.62 ps before the mean clock
-arrival of all 22,736 registers of the channel, against 50 ps (162 of 258 over). The clock flow's fix for the clock-slew miss
-of the working builds (every clock-tree pin now within 52.2 ps at TT against 60) put two
-repeaters into `u_tile3`'s clock branch, which runs round `u_tile4`; the trim, which has
-no refeed move, then aimed every tile 41.6 ps later, and the channel's mean moved with
-them. Nothing below is signed off as a release, and the tables above stay release 1.2's.
-Main now carries another clock fix and a faster ECO gate, each checked on a working build
-(open list below); neither has had a release run.
+Main holds the changes for release 1.3, and neither of its two release runs gave a
+release (`runs/release_1_3.rst`). Each was one `make signoff` of one commit from an
+empty build folder. The second, of commit 70be3ef, passed `signoff` at `nzc_tile` (26
+checks, 27 under `--release`) and at `nzc` (28), and every own check of both levels:
+flat timing met in all four sessions (`clk` port skew +37.8 ps at SS against 50),
+every clock-tree pin within 41.9 ps at TT, scan shift through 22,803 flops, spare
+cells, Vt reports. It failed in ECO 1's round, so `nzc_eco` is not signed off; the
+first run, of commit b26822a, failed there too and in flat timing's port skew. Nothing
+below is signed off as a release, and the tables above stay release 1.2's.
 
-What the release run showed besides:
-- The tile came out bit for bit as release 1.1's (the same SHA-256 of both final
-  netlists), with its figures.
-- The top carries 224 RVT spare cells in 14 clusters (0.81% of its 27,803 other own
+Three faults of ECO 1's round on the new top were found and fixed after that run's
+commit, each checked on a working build of the same top (`runs/top_route_12.rst`,
+build D): a pin without access point in the router, the core reset's late synchroniser
+(setup -45.8 ps), and two wide clock nets left open by the round's router. With the
+fixes the round passed its guard (setup +2.75 ps at SS) and `nzc_eco` passed frozen,
+routing, LVS, parasitics and slack there; its full sign-off failed only
+the two checks that need the tile's own sign-off in the same folder, which passed once
+that was run (no single run gave SIGNOFF PASS). A third release run of main
+is the next step.
+
+What the release runs showed besides:
+- The tile came out bit for bit as release 1.1's in both runs (the same SHA-256 of both
+  final netlists), with its figures.
+- The top carries 224 RVT spare cells in 14 clusters (0.81% of its 27,799 other own
   cells), held to their places, masters, ties and supplies (`make spare-cells`, and the
-  five planted faults reported). `nzc` signed off with them: setup +20.2 ps at SS, hold
-  +8.6 ps at FF, `clk` port skew 41.3 ps, IR drop 2.07%, 156.7 mW, 28,027 placed cells,
-  98.0/1.2/0.8% RVT/LVT/SLVT.
-- The top's views read back with every channel port between 0.23 ps pessimistic and
-  0.10 ps optimistic against flat timing at SS and FF in both modes (release 1.2's views
-  read up to 70.7 ps optimistic); the hand-off check fails above 2 ps
-  (`runs/views_ports_01.rst`).
-- In the functional mode the top's own setup at every tile input reads 1.3 ps or more
+  five planted faults reported). `nzc` signed off with them in the second run: setup
+  +20.05 ps at SS, hold +11.20 ps at FF, `clk` port skew 38.5 ps, IR drop 2.07%,
+  156.7 mW, 28,023 placed cells, 98.1/1.2/0.7% RVT/LVT/SLVT.
+- In the first run the top's views read back with every channel port between 0.23 ps
+  pessimistic and 0.10 ps optimistic against flat timing at SS and FF in both modes
+  (release 1.2's views read up to 70.7 ps optimistic); the hand-off check fails above
+  2 ps (`runs/views_ports_01.rst`). In the second run
+  the same check read every port between 0.28 ps pessimistic and 0.12 ps optimistic.
+- The top's own setup at every tile input in the functional mode reads 1.3 ps or more
   pessimistic against flat timing (release 1.2: up to 18.7 ps optimistic), from the tile
   views' derated tables (`runs/tile_views_01.rst`).
 - ECO 1's SLVERR commit is stated as a known defect and covered by a model test and the
@@ -97,7 +103,7 @@ What the release run showed besides:
   bench, and two survivors got cases; the patched documents go into the ECO's hand-off
   folder (`runs/eco_01_followup.rst`).
 - CI runs its checks side by side (`runs/ci_01.rst`): a clean-clone run of `.ci/run` with
-  an empty HOME passed 15 checks in 1,055 s at commit afd58bb, beside two working builds.
+  an empty HOME passed 15 checks in 897 s at commit 60bd4db, beside working runs.
 
 ## Status
 
@@ -123,22 +129,25 @@ Closed in release 1.2:
 - ECO 1 with its own sign-off, goals and own checks, the fill check among them.
 
 Open:
-- Release 1.3 is not signed off: its release run of commit b26822a failed flat timing's
-  `clk` port skew at SS (-65.62 ps against 50) and ECO 1's timing guard (setup -1.42 ps at
-  SS), `runs/release_1_3.rst`. `signoff run --release` of `nzc_eco` and the ECO's
-  hand-off were not run on that build.
-  - Port skew. Cause: the long-net repair's extra repeaters in `u_tile3`'s clock branch
-    (round `u_tile4`) and a trim without a refeed move, which aimed the other tiles
-    41.6 ps later. Attempts: top route 11 (port skew met at -40.4 ps, clock slew 65.6 ps
-    over 60), the first fix of top route 12 (63.6 ps), the second fix in the release run
-    (clock slew met, port skew missed), and build C of top route 12: route 11's tree with
-    its 7 long clock nets at double width and spacing, clock slew 48.7 ps, no tile left
-    late, flat timing met setup, hold and port skew in all four sessions (clk port skew +38.64 ps at SS, -26.97 ps at FF, against 50). Main carries build C's script; its sign-off at `nzc`
-    and the ECO round on it have not been run to an end.
-  - ECO guard. Cause: the ECO's RVT OR2x2 at the end of the read-data path from
-    `u_axi_slave.req_addr[3]` to `u_regs.ack_rdata[9]` (axi_clk to clk). With the three
-    read-data gates in SLVT, the same round on a copy of the release run's build passed
-    its guard at +14.89 ps; main carries that script.
+- Release 1.3 is not signed off (`runs/release_1_3.rst`, `signoff/pending`). Its
+  second release run, of commit 70be3ef, failed in ECO 1's round (its guard: setup at
+  SS +20.05 to -15.63 ps, on the core reset's path into the ECO's `shadow_fmt`), so
+  `nzc_eco` was not signed off. Main carries three fixes of the round since (router
+  stopping at a pin without access, the core reset's late synchroniser, wide clock nets
+  left open by the round's router), checked on a working build of the same top: guard
+  +2.75 ps at SS, 187 nets rerouted, and in `nzc_eco`'s full sign-off every check but
+  the two that need the tile's own run in the same folder, which passed once that was
+  run. The first run's port-skew miss is closed by the clock tree of build C with its
+  long clock nets at two and three times the width (flat `clk` port skew +37.8 ps at SS
+  in the second run).
+  - The long clock nets' widths, 72 nm on M4 and M5 and 96 nm on M6 and M7, are odd
+    multiples of the minimum, as the deck asks, but not in the technology LEF's width
+    tables (24, 120 and 216 nm on M4); the router does not hold rules to those tables.
+  - ECO 1's setup margin on the new top is thin: +2.75 ps at SS after the round, on a
+    released address-decode path into a coefficient clock gate.
+  - ECO 1's round takes the non-default rules off, so a wide clock net that its router
+    takes up is rerouted at the default width there (clock slew on build D's ECO top
+    41.9 ps at TT, as before the round).
 - With 20 fF on the outputs, `scan_out[26]` hold reads 2.17 ps optimistic at SS against
   flat timing (release 1.2's databases); the views are calibrated in the view session
   against flat timing, so the hand-off check at the SDC's drivers confirms the
@@ -147,10 +156,11 @@ Open:
 - Own against flat timing at the tile pins (`make flat-timing`): the tile pins' output
   hold at `scan_out` and, in the shift mode, the input setup at `scan_in` come from the
   register that the port budgets count from, which flat timing picks among every register
-  of the channel: up to 30.8 ps and 35.3 ps optimistic in the release run (6.7 and 8.5 ps
-  on top route 11); output setup at `lane_data[13]` reads up to 0.9 ps optimistic.
-- Sign-off's data slew at SS read 319.8 ps against 320 at `place6993/A` in the release
-  run.
+  of the channel: up to 9.5 ps and 10.2 ps optimistic at FF in the second release run
+  (30.8 and 35.3 ps in the first); output setup at `lane_data[13]` reads up to 0.9 ps
+  optimistic.
+- Sign-off's data slew at SS read 319.8 ps against 320 at `place6993/A` in the first
+  release run, 316.1 ps at `place7077/A` in the second.
 - ECO 1: a COMMIT answered with SLVERR can still change FMT, which the patched interface
   states as a known defect of the ECO's logic, left for a later ECO on the spare cells;
   FMT clears only when both resets overlap; survivors of the extra mutant draws in the
@@ -164,7 +174,7 @@ Open:
   SS) and feed nothing; the views that the top and the hand-off use are written by
   `flow/nzc/tile_views.tcl`.
 - The clock trim has no refeed move, so a late tile pin whose stage shares its driver is
-  met by aiming the other tiles later (the release run's miss above).
+  met by aiming the other tiles later (the first release run's port-skew miss).
 
 ## Use
 
