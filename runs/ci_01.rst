@@ -117,3 +117,4 @@ taken 836 s.
 At commit 60bd4db, beside an ECO sign-off and a tile sign-off of a working build (four
 threads each), the run passed 15 checks in 897 s; the stop's own CI on commit 19aee14
 had taken 737 s.
+At commit 78dcd3e, with the machine otherwise idle, it passed 15 checks in 818 s.

@@ -103,7 +103,7 @@ What the release runs showed besides:
   bench, and two survivors got cases; the patched documents go into the ECO's hand-off
   folder (`runs/eco_01_followup.rst`).
 - CI runs its checks side by side (`runs/ci_01.rst`): a clean-clone run of `.ci/run` with
-  an empty HOME passed 15 checks in 897 s at commit 60bd4db, beside working runs.
+  an empty HOME passed 15 checks in 818 s at commit 78dcd3e.
 
 ## Status
 
