@@ -54,27 +54,77 @@ ci:
 	$(MAKE) --no-print-directory ci-verdict || status=1; \
 	exit $$status
 
-# Every level to GDS, the sign-off of each level, then the project's own checks. Every
-# step runs even after a failure, and the target fails if any step failed.
+# Every level to GDS, then the sign-off of each level and the project's own checks in four
+# chains side by side (below). Every step runs even after a failure, and the target fails
+# if any step failed or left no result.
 SIGNOFF_STEPS := xcheck scan-sim-tile scan-sim-top func-proof-tile func-proof-top \
                  vt-report-tile vt-report-top flat-timing clock-slew spare-cells spare-cells-fault
+# the own checks that read the parasitics that the sign-off of nzc and nzc_tile extracted
+SIGNOFF_SPEF_STEPS := flat-timing clock-slew
+ECO_SPEF_STEPS := eco-flat-timing eco-clock-slew
+SIGNOFF_STATUS := $(BUILD)/signoff/status
+SIGNOFF_RESULTS := nzc_tile nzc $(SIGNOFF_STEPS) eco-round nzc_eco $(ECO_SIGNOFF_STEPS)
+
+# one step of make signoff: its exit status goes to a file, and the chain goes on
+define signoff_step
+mkdir -p $(SIGNOFF_STATUS); \
+if $(2); then echo 0 > $(SIGNOFF_STATUS)/$(1); \
+else echo 1 > $(SIGNOFF_STATUS)/$(1); echo "make signoff: $(1) failed"; fi
+endef
+SUB_MAKE = $(MAKE) --no-print-directory -j1
+# the sign-off command runs outside the chains' job server, as it did from a serial make
+SIGNOFF_RUN = env -u MAKEFLAGS -u MFLAGS signoff run
+
+.PHONY: signoff-tile-run signoff-chain-top signoff-chain-own signoff-eco-round signoff-chain-eco \
+        signoff-chain-eco-own signoff-chain-eco-spef
 
 # Release 1.2 adds the output-format ECO on the released top as a third level: its round,
-# its sign-off and the own checks on its top.
+# its sign-off and the own checks on its top. After the top is built, the sign-off of nzc
+# and nzc_tile, the own checks, and the ECO round with what follows it do not read each
+# other's results, except the checks that read extracted parasitics, which wait for them.
+# Each flow and check keeps its own thread count, so the results are those of one chain.
 signoff: tile-eco top-eco
+	rm -rf $(SIGNOFF_STATUS)
+	$(MAKE) --no-print-directory -j 6 signoff-chain-top signoff-chain-own signoff-chain-eco \
+	  signoff-chain-eco-own signoff-chain-eco-spef
 	status=0; \
-	signoff run signoff/nzc_tile.toml -j 8 --record --out $(BUILD)/signoff/nzc_tile || status=1; \
-	signoff run signoff/nzc.toml -j 8 --record --out $(BUILD)/signoff/nzc || status=1; \
-	for step in $(SIGNOFF_STEPS); do \
-	  $(MAKE) --no-print-directory $$step || { echo "make signoff: $$step failed"; status=1; }; \
+	for name in $(SIGNOFF_RESULTS); do \
+	  result=$$(cat $(SIGNOFF_STATUS)/$$name 2>/dev/null || echo none); \
+	  case $$result in \
+	    0) ;; \
+	    none) echo "make signoff: $$name has no result"; status=1 ;; \
+	    *) echo "make signoff: $$name failed"; status=1 ;; \
+	  esac; \
 	done; \
-	if $(MAKE) --no-print-directory eco-synth eco-top; then \
-	  signoff run signoff/nzc_eco.toml -j 8 --record --out $(BUILD)/signoff/nzc_eco || status=1; \
-	  $(MAKE) --no-print-directory eco-checks || status=1; \
-	else \
-	  echo "make signoff: the ECO round failed, so nzc_eco was not signed off"; status=1; \
-	fi; \
 	exit $$status
+
+signoff-tile-run:
+	$(call signoff_step,nzc_tile,$(SIGNOFF_RUN) signoff/nzc_tile.toml -j 8 --record --out $(BUILD)/signoff/nzc_tile)
+
+signoff-chain-top: signoff-tile-run
+	$(call signoff_step,nzc,$(SIGNOFF_RUN) signoff/nzc.toml -j 8 --record --out $(BUILD)/signoff/nzc)
+	for step in $(SIGNOFF_SPEF_STEPS); do $(call signoff_step,$$step,$(SUB_MAKE) $$step); done
+
+signoff-chain-own:
+	for step in $(filter-out $(SIGNOFF_SPEF_STEPS),$(SIGNOFF_STEPS)); do $(call signoff_step,$$step,$(SUB_MAKE) $$step); done
+
+signoff-eco-round:
+	$(call signoff_step,eco-round,$(SUB_MAKE) eco-synth eco-top)
+
+# a failed round leaves nothing to sign off or check, and each of its steps says so
+define after_eco_round
+if test "$$(cat $(SIGNOFF_STATUS)/eco-round)" = 0; then $(1); \
+else echo "make signoff: the ECO round failed, so $(2) did not run"; fi
+endef
+
+signoff-chain-eco: signoff-eco-round
+	$(call after_eco_round,$(call signoff_step,nzc_eco,$(SIGNOFF_RUN) signoff/nzc_eco.toml -j 8 --record --out $(BUILD)/signoff/nzc_eco),the sign-off of nzc_eco)
+
+signoff-chain-eco-own: signoff-eco-round
+	$(call after_eco_round,for step in $(filter-out $(ECO_SPEF_STEPS),$(ECO_SIGNOFF_STEPS)); do $(call signoff_step,$$step,$(SUB_MAKE) $$step); done,the own checks on its top)
+
+signoff-chain-eco-spef: signoff-chain-eco signoff-tile-run
+	$(call after_eco_round,for step in $(ECO_SPEF_STEPS); do $(call signoff_step,$$step,$(SUB_MAKE) $$step); done,flat timing and the clock-slew check on its top)
 
 clean:
 	rm -rf $(BUILD)/*

@@ -188,7 +188,7 @@ OpenSTA (`sta`), Verilator, Icarus Verilog, and Python 3 with NumPy and pytest.
 | `make vectors` | regenerates `tests/cases/*.hex` from the model |
 | `make tile-place`, `make top-place` | each level through placement |
 | `make tile-eco`, `make top-eco` | each level to GDS with its leakage recovery |
-| `make signoff` | every level to GDS, `signoff` at each level and the project's own checks, then the ECO round, `signoff` of `nzc_eco` and the own checks on its top; every step runs, and it fails if any failed |
+| `make signoff` | every level to GDS, then `signoff` at each level and the project's own checks, and the ECO round, `signoff` of `nzc_eco` and the own checks on its top, in four chains side by side; every step runs, and it fails if any failed or left no result |
 | `make handoff` | hand-off views of both levels with a manifest and each level's SDC per mode, read back in a fresh session: release 1.1's top in `build/handoff`, the ECO's top and the patched documents in `build/handoff_eco` |
 | `make flat-timing`, `make eco-flat-timing` | the top with all eight tiles, flat, at SS and FF in both modes, and the top's own slack at the tile pins against it |
 | `make clock-slew` | slew at every pin of the top's clock trees at TT against 60 ps, on sign-off's SPEF |
