@@ -48,6 +48,8 @@ top route 12       nzc       sign-off    +20.2     0         +8.6 FF      0     
 release 1.3 run    all       sign-off    +20.2     0         +8.6 FF      0         0      3,967     ``release_1_3.rst``
 top route 12 D     nzc_eco   sign-off    +2.8      0         +11.4 FF     0         0      3,973     ``top_route_12.rst``
 release 1.3 run 2  all       sign-off    +20.1     0         +11.2 FF     0         0      3,965     ``release_1_3.rst``
+release 1.3 run 3  all       sign-off    +20.1     0         +11.2 FF     0         0      3,965     ``release_1_3.rst``
+release 1.3 run 4  both      sign-off    -         -         -            -         -      -         ``release_1_3.rst``
 =================  ========  ==========  ========  ========  ===========  ========  =====  ========  ==========================
 
 The tile placement ran on commit 31494e3, the top placement on the top RTL of commit
@@ -98,3 +100,9 @@ and that round's sign-off of ``nzc_eco``. The second release 1.3 run is one
 ``make signoff`` of commit 70be3ef from an empty build folder; it passed sign-off at
 ``nzc_tile`` and ``nzc`` and every own check of both levels, and failed ECO 1's timing
 guard, so it gave no release; its row is the top's.
+The third and fourth release 1.3 runs are ``make signoff`` of commit b688c1f from an
+empty build folder, each stopped by a restart of the machine. The third passed sign-off
+at ``nzc_tile`` and ``nzc``, every own check of both levels and ECO 1's timing guard
+(setup +2.75 ps at SS), and was stopped during the sign-off of ``nzc_eco``; its row is
+the top's. The fourth passed sign-off at ``nzc_tile`` and was stopped during that of
+``nzc``, so it has no top figures.

@@ -1,13 +1,54 @@
 Release 1.3 runs
 ================
 
-Release 1.3 has had two release runs, each one ``make signoff`` of one commit in a fresh
-clone of the project with an empty build folder, neither stopped nor moved to another
-commit while it ran. Neither gave a release, and release 1.2 stays the current one. Both
+Release 1.3 has had five release runs, each one ``make signoff`` of one commit in a fresh
+clone of the project with an empty build folder, none moved to another commit while it
+ran. None has given a release yet, and release 1.2 stays the current one. The first two
 failed in ECO 1's round on the new top: the first (commit b26822a) also failed flat
-timing's port skew, and the second (commit 70be3ef) passed every other step. Commits
-after the second run change only ECO 1's round, each checked on a working build of the
-same top (top route 12, build D).
+timing's port skew, and the second (commit 70be3ef) passed every other step. The third
+and fourth (commit b688c1f) were stopped by restarts of the machine before ``nzc_eco``
+was judged, and each built the tile and the top again bit for bit. The fifth (commit
+5a1c365) runs the steps after both levels are built side by side.
+
+Third and fourth runs, of commit b688c1f
+----------------------------------------
+
+Commit b688c1f holds the three fixes of ECO 1's round made after the second run (below).
+Its third run started at 20:54 UTC on 2026-12-27 and ended at about 00:45 on 2026-12-28,
+when the machine was replaced during the sign-off of ``nzc_eco``. Its fourth run started
+at 00:34:33 on a new machine and ended at about 03:35, when the machine was restarted
+during the sign-off of ``nzc``. Neither was stopped by hand, and neither left a build
+folder, so the figures below are the ones read off while they ran.
+
+===================================================  ========  ========  ====================================
+step                                                 run 3     run 4     result
+===================================================  ========  ========  ====================================
+``make signoff``: tile and its leakage round         21:28     01:21     netlists as release 1.1
+``make signoff``: top and its leakage round          22:48     02:47     netlists as run 2
+``make signoff``: sign-off of ``nzc_tile``           22:53     03:13     SIGNOFF PASS, 26 checks
+``make signoff``: sign-off of ``nzc``                23:33     stopped   SIGNOFF PASS, 28 checks (run 3)
+``make signoff``: own checks of both levels          23:58               all passed (run 3)
+``make signoff``: ECO 1's round                      00:19               guard passed (run 3)
+``make signoff``: sign-off of ``nzc_eco``            stopped             not ended
+``signoff run --release``, ``nzc_tile``              21:45     01:35     SIGNOFF PASS, 27 checks, exit 0
+``signoff run --release``, ``nzc``                   23:46     stopped   SIGNOFF PASS, 29 checks, exit 0 (run 3)
+``make handoff-views``, the top before ECO 1         23:36     stopped   read-back 0 failures, ports within 2 ps (run 3)
+===================================================  ========  ========  ====================================
+
+In both runs the tile's final netlists had release 1.1's SHA-256 (``9e09a166...0ae`` for
+the routed tile, ``e034d464...efaafc`` for the delivered one), and the top's had run
+2's (``2710dbf1...78ed5`` before the leakage round's netlist, ``b011b4ad...55d48``
+after it), with the same clock-tree database (``4_cts.odb``, ``b58283fd...c0e025``).
+Every figure of the tile, the top, flat timing and the own checks read in run 3 equals
+run 2's above. The views at the channel's ports were again within 0.28 ps of flat timing
+at every port (worst optimism +0.12 ps hold at ``s_axi_araddr[8]``, worst pessimism
+-0.28 ps setup at ``s_axi_araddr[4]``), and the base hand-off took 2,365 s.
+
+ECO 1's round of run 3 made one attempt, and its guard passed with setup at SS from
++20.05 to +2.75 ps, hold at SS +22.46 ps and at FF +9.76 ps before and after, and no
+more slew misses. These are the figures of the working round on build D (``top_route_12.rst``). The
+sign-off of ``nzc_eco``, its own checks, its release run and its hand-off were not
+reached in either run.
 
 Second run, of commit 70be3ef
 -----------------------------

@@ -62,28 +62,29 @@ view):
 
 ## Release 1.3 on main: not signed off
 
-Main holds the changes for release 1.3, and neither of its two release runs gave a
-release (`runs/release_1_3.rst`). Each was one `make signoff` of one commit from an
-empty build folder. The second, of commit 70be3ef, passed `signoff` at `nzc_tile` (26
-checks, 27 under `--release`) and at `nzc` (28), and every own check of both levels:
-flat timing met in all four sessions (`clk` port skew +37.8 ps at SS against 50),
-every clock-tree pin within 41.9 ps at TT, scan shift through 22,803 flops, spare
-cells, Vt reports. It failed in ECO 1's round, so `nzc_eco` is not signed off; the
-first run, of commit b26822a, failed there too and in flat timing's port skew. Nothing
-below is signed off as a release, and the tables above stay release 1.2's.
+Main holds the changes for release 1.3, and none of its release runs has given a release
+yet (`runs/release_1_3.rst`). Each was one `make signoff` of one commit from an empty
+build folder. The second, of commit 70be3ef, passed `signoff` at `nzc_tile` (26 checks,
+27 under `--release`) and at `nzc` (28), and every own check of both levels: flat timing
+met in all four sessions (`clk` port skew +37.8 ps at SS against 50), every clock-tree
+pin within 41.9 ps at TT, scan shift through 22,803 flops, spare cells, Vt reports. It
+failed in ECO 1's round; the first run, of commit b26822a, failed there too and in flat
+timing's port skew. Nothing below is signed off as a release, and the tables above stay
+release 1.2's.
 
-Three faults of ECO 1's round on the new top were found and fixed after that run's
-commit, each checked on a working build of the same top (`runs/top_route_12.rst`,
-build D): a pin without access point in the router, the core reset's late synchroniser
-(setup -45.8 ps), and two wide clock nets left open by the round's router. With the
-fixes the round passed its guard (setup +2.75 ps at SS) and `nzc_eco` passed frozen,
-routing, LVS, parasitics and slack there; its full sign-off failed only
-the two checks that need the tile's own sign-off in the same folder, which passed once
-that was run (no single run gave SIGNOFF PASS). A third release run of main
-is the next step.
+Three faults of ECO 1's round on the new top were fixed after the second run's commit
+(`runs/top_route_12.rst`, build D): a pin without access point in the router, the core
+reset's late synchroniser (setup -45.8 ps), and two wide clock nets left open by the
+round's router. The third run, of commit b688c1f with those fixes, passed `signoff` at
+`nzc_tile` and `nzc` (27 and 29 under `--release`), every own check of both levels and
+the round's guard (setup +2.75 ps at SS), with the tile and top bit for bit as before,
+and was stopped by a restart of the machine during the sign-off of `nzc_eco`. The fourth
+run of the same commit was stopped the same way during the sign-off of `nzc`. `make
+signoff` now runs its steps after both levels are built in four chains side by side, and
+a fifth run, of commit 5a1c365, is the next step.
 
 What the release runs showed besides:
-- The tile came out bit for bit as release 1.1's in both runs (the same SHA-256 of both
+- The tile came out bit for bit as release 1.1's in every run (the same SHA-256 of both
   final netlists), with its figures.
 - The top carries 224 RVT spare cells in 14 clusters (0.81% of its 27,799 other own
   cells), held to their places, masters, ties and supplies (`make spare-cells`, and the
