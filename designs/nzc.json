@@ -54,17 +54,17 @@
     ],
     "seconds": 30,
     "plusargs": [
-      "+test=workload +delay=37",
-      "+test=delay_zero",
-      "+test=delay_edges",
-      "+test=commit_all",
-      "+test=bursts",
-      "+test=saturate",
-      "+test=core_reset",
-      "+test=axi_reset",
-      "+test=both_resets",
-      "+test=axi_protocol",
-      "+test=rounding"
+      "+test=workload +delay=37 +sram_write_order",
+      "+test=delay_zero +sram_write_order",
+      "+test=delay_edges +sram_write_order",
+      "+test=commit_all +sram_write_order",
+      "+test=bursts +sram_write_order",
+      "+test=saturate +sram_write_order",
+      "+test=core_reset +sram_write_order",
+      "+test=axi_reset +sram_write_order",
+      "+test=both_resets +sram_write_order",
+      "+test=axi_protocol +sram_write_order",
+      "+test=rounding +sram_write_order"
     ]
   },
   "spec": "doc/specification.rst",

@@ -54,18 +54,18 @@
     ],
     "seconds": 30,
     "plusargs": [
-      "+test=workload +delay=37 +cases=build/nzc_eco/source/tests/cases",
-      "+test=delay_zero +cases=build/nzc_eco/source/tests/cases",
-      "+test=delay_edges +cases=build/nzc_eco/source/tests/cases",
-      "+test=commit_all +cases=build/nzc_eco/source/tests/cases",
-      "+test=bursts +cases=build/nzc_eco/source/tests/cases",
-      "+test=saturate +cases=build/nzc_eco/source/tests/cases",
-      "+test=core_reset +cases=build/nzc_eco/source/tests/cases",
-      "+test=axi_reset +cases=build/nzc_eco/source/tests/cases",
-      "+test=both_resets +cases=build/nzc_eco/source/tests/cases",
-      "+test=axi_protocol +cases=build/nzc_eco/source/tests/cases",
-      "+test=rounding +cases=build/nzc_eco/source/tests/cases",
-      "+test=eco_traffic,eco_commit,eco_registers,eco_core_reset,eco_axi_reset,eco_both_resets,eco_slverr_commit,eco_commit_count +cases=build/nzc_eco/source/tests/cases"
+      "+test=workload +delay=37 +cases=build/nzc_eco/source/tests/cases +sram_write_order",
+      "+test=delay_zero +cases=build/nzc_eco/source/tests/cases +sram_write_order",
+      "+test=delay_edges +cases=build/nzc_eco/source/tests/cases +sram_write_order",
+      "+test=commit_all +cases=build/nzc_eco/source/tests/cases +sram_write_order",
+      "+test=bursts +cases=build/nzc_eco/source/tests/cases +sram_write_order",
+      "+test=saturate +cases=build/nzc_eco/source/tests/cases +sram_write_order",
+      "+test=core_reset +cases=build/nzc_eco/source/tests/cases +sram_write_order",
+      "+test=axi_reset +cases=build/nzc_eco/source/tests/cases +sram_write_order",
+      "+test=both_resets +cases=build/nzc_eco/source/tests/cases +sram_write_order",
+      "+test=axi_protocol +cases=build/nzc_eco/source/tests/cases +sram_write_order",
+      "+test=rounding +cases=build/nzc_eco/source/tests/cases +sram_write_order",
+      "+test=eco_traffic,eco_commit,eco_registers,eco_core_reset,eco_axi_reset,eco_both_resets,eco_slverr_commit,eco_commit_count +cases=build/nzc_eco/source/tests/cases +sram_write_order"
     ]
   },
   "spec": "build/nzc_eco/source/doc/specification.rst",
