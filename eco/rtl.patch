@@ -1,7 +1,7 @@
 diff -ruN a/doc/integration.rst b/doc/integration.rst
 --- a/doc/integration.rst
 +++ b/doc/integration.rst
-@@ -444,6 +444,37 @@
+@@ -453,6 +453,37 @@
  fourth ``axi_clk`` edge after it is sampled high. The 32-cycle core reset clears every
  datapath register, so ``out_data`` is defined in every cycle after it.
  
@@ -423,7 +423,7 @@ diff -ruN a/model/gen_vectors.py b/model/gen_vectors.py
  # tile runs
  
  def tile_workload(params):
-@@ -1092,6 +1230,11 @@
+@@ -1102,6 +1240,11 @@
      "rounding": top_rounding,
  }
  
@@ -435,7 +435,7 @@ diff -ruN a/model/gen_vectors.py b/model/gen_vectors.py
  TILE_RUNS = {
      "workload": tile_workload,
      "impulse": tile_impulse,
-@@ -1107,7 +1250,7 @@
+@@ -1117,7 +1260,7 @@
      folder = Path(folder)
      folder.mkdir(parents=True, exist_ok=True)
      written = {}

@@ -546,7 +546,7 @@ diff -ruN a/model/gen_vectors.py b/model/gen_vectors.py
      return bench
  
  
-@@ -1231,8 +1529,14 @@
+@@ -1241,8 +1539,14 @@
  }
  
  ECO_RUNS = {

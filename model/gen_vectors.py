@@ -959,6 +959,16 @@ def tile_commit(params):
     bench.step(source(), commit=1)
     for _ in range(20):
         bench.step(source())
+
+    # every entry written in the cycle of a commit, which must not take the new value
+    for entry in range(unique):
+        value = int(bench.model.shadow[entry]) + int(rng.integers(1, 0x10000))
+        bench.step(source(), write=(entry, value), commit=1)
+        for _ in range(12):
+            bench.step(source())
+        bench.step(source(), commit=1)
+        for _ in range(12):
+            bench.step(source())
     for _ in range(12):
         bench.step(0)
     return bench
