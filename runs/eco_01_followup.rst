@@ -146,6 +146,130 @@ within the specified reset lengths, so no top-level test can catch them:
   ``read_valid`` is 0 through the reset, so the 12-stage chain is empty long before
   the 32-cycle minimum reset ends, and ``out_valid`` has a clear of its own.
 
+Tests for the survivors
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Three of the delay buffer's four survivor lines now fail the bench in the SRAM model
+that the benches use (``tb/models/fakeregfile_128x64.sv``), and the tile's own bench
+now catches the three tile survivors. These runs were made later, in a clone of commit
+5a1c365.
+
+The model gained two checks, each of which stops the run with ``BENCH FAIL``:
+
+- A read of the word that is written at the same edge. The kit gives no read data for
+  it, as its Liberty view of the register file has separate read and write clocks with
+  no arc between them, and the specification (*Delay buffer*) states that the buffer
+  never makes such a read. The check is always on.
+- With ``+sram_write_order``, a write in the cycle after a write that does not go to
+  the next word. Out of reset the buffer writes at ``wptr`` and advances it by one every
+  cycle, so two writes in a row always address consecutive words. Scan shift loads the
+  pointer from the chain, and the scan benches use the same model, so the check is
+  behind the plusarg. Every run of ``designs/nzc.json`` and ``designs/nzc_eco.json``
+  passes it.
+
+Each check failed on scratch copies of the patched RTL with the drawn change made by
+hand, in the bench check of ``nzc_eco``:
+
+====================================================  =============  ============================
+change in ``nzc_delay_buffer.sv``                     runs failed    check
+====================================================  =============  ============================
+``rst_n`` stuck at 1 in ``bank0_write`` (line 59)     12 of 12       write order, word 0 written
+                                                                     in every cycle of the reset
+the same, without ``+sram_write_order``               0 of 12
+``rst_n`` stuck at 1 in ``bank1_write`` (line 60)     0 of 12
+``bank0_read`` stuck at 1 (line 61)                   12 of 12       read of the written word
+``!bypass`` stuck at 1 in ``bank1_read`` (line 62)    7 of 12        read of the written word
+====================================================  =============  ============================
+
+The tile's survivors were checked on scratch copies of the tile with the bench of
+``nzc_tile``. The inverted write enable of the edge register (``nzc_tile.sv:34``) and of
+shadow entry 1 or 5 (``nzc_tile_coef_bank.sv:27``) failed all six runs, because the tile
+bench writes entries back to back, commits in the next cycle and drives the bus with
+noise while ``coef_wr_en`` is low. A shadow entry's clock inverted at its gate
+(``nzc_clock_gate.sv:8``) needs a write in the cycle of ``coef_commit``. The commit case
+made such writes to four of the twelve entries (1, 2, 4 and 7), and the copies with the
+clock of any other entry inverted passed. The case now ends by writing each entry in
+the cycle of a commit with a value that differs from the committed one, and committing
+it 13 cycles later (599 cycles, 287 before). Every one of the twelve copies fails it,
+with 6 to 39 mismatches.
+
+The four draws on the patched top whose survivors included delay-buffer lines were
+repeated with the new model (``signoff run signoff/nzc_eco.toml --only mutants --seed N
+-j 3``). Each drew the record's survivors again, and the counts before are those of the
+table above. Seed 6's draw, repeated on the old model in the same clone, gave those
+counts with the same 50 mutants.
+
+====  ==========  ==========  ==============  ==============  ==========================
+seed  all before  all after   control before  control after   caught now
+====  ==========  ==========  ==============  ==============  ==========================
+3     30 of 30    30 of 30    17 of 20        18 of 20        ``nzc_delay_buffer.sv:61``
+6     29 of 30    30 of 30    19 of 20        19 of 20        ``nzc_delay_buffer.sv:59``
+8     29 of 30    29 of 30    18 of 20        19 of 20        ``nzc_delay_buffer.sv:62``
+11    30 of 30    30 of 30    18 of 20        19 of 20        ``nzc_delay_buffer.sv:59``
+====  ==========  ==========  ==============  ==============  ==========================
+
+The tile's own draws (``signoff run signoff/nzc_tile.toml --only mutants --seed N -j
+3`` for seeds 2 to 12, and the default draw of its function run) drew the same changes
+on the tile 16 times. The edge register's write enable was inverted in five draws, a
+shadow entry's write enable in ten, and the clock of entry 9 at its gate once (seed 8).
+Every one was caught, the clock change by the new section of the commit case, as entry
+9 had no write in the cycle of a commit before. All twelve tile draws caught 20 of 20
+in control logic, and all but seed 5 caught 30 of 30. Seed 5's survivor, bit 32 of an
+operand stuck at 1 in the adder tree's carry-save compressor
+(``nzc_tile_compressor.sv:32``), is not one of the record's survivors and has no test
+or worked-out reason.
+
+What stays uncaught, with the reason read from the RTL:
+
+- ``rst_n`` stuck at 1 in ``bank1_write`` (``nzc_delay_buffer.sv:60``, seeds 6 and 8).
+  During the reset ``wptr`` is 0, so bank 1 is not addressed. The only extra write is
+  the one at the first edge of the reset when ``wptr`` is in bank 1, and it goes to the
+  word after the last one written, as an ordinary write would. The same edge clears
+  that word's valid bit, and the word is written again before it is read as valid. At
+  the macro's pins this write differs from an ordinary one only in its timing against
+  the synchronized core reset, which the macro does not see.
+- The tile survivors at the top (``nzc_tile.sv:34``, ``nzc_tile_coef_bank.sv:27``,
+  ``nzc_clock_gate.sv:8``). The tile's own bench catches the same changes, but at the
+  top each would need a tile write within one cycle of ``coef_commit``. The slave
+  answers each transfer and returns to IDLE before it accepts the next, so a COMMIT
+  reaches ``nzc_regs`` at least 8 cycles of ``clk`` after a COEF write, and the commit
+  marker then passes six registers more than the write on the way to the tile.
+  ``coef_commit`` is therefore at least 14 cycles after the tile's write, as the probe
+  measured.
+- The write enable of the coefficient bus inverted or set in the tile's copy or in
+  the register file (``nzc.sv:205``, ``nzc.sv:206``, ``nzc_regs.sv:241``), for the
+  same 14 cycles and the reasons given above.
+- The ``!ack`` term of the IDLE acceptance (``nzc_axi_slave.sv:65``). The core raises
+  ``ack`` with ``req`` low only at the end of a COMMIT's 10-cycle wait, so IDLE could
+  see it only after an AXI reset that begins after the COMMIT's access and ends within
+  that wait. The specified minimum AXI reset is 16 cycles of ``axi_clk`` (32 of
+  ``clk``).
+- ``valid_stage`` not cleared by the core reset (``nzc.sv:340``), as given above.
+
+The generator's longer commit case moved the hunks of ``eco/rtl.patch`` and
+``eco/tb.patch`` that follow it, so both were regenerated with the same content, and
+``make eco-source`` applies them with ``--fuzz=0`` and no offset. ``make model-test``
+(32 passed) and ``make eco-model-test`` (74 passed) passed, and the four-state check
+passed on both copies. The function checks at three threads (``signoff run
+signoff/NAME.toml --only lock,design,bench,mutants,coverage -j 3``) gave SIGNOFF PARTIAL
+with lock N/A, as the clone has no lock beside it, and the rest passed:
+
+============  ==========  ====================  ======================  ==================
+design        bench runs  lines covered         branches covered        default draw
+============  ==========  ====================  ======================  ==================
+``nzc_eco``   12, pass    335 of 335            118 of 118              30 of 30, 20 of 20
+``nzc``       11, pass    318 of 318            109 of 109              30 of 30, 20 of 20
+``nzc_tile``  6, pass     42 of 42              6 of 6                  30 of 30, 20 of 20
+============  ==========  ====================  ======================  ==================
+
+Gatesim, the scan simulation and the functional scan proof were not run, as the clone
+has no netlists. All three use the same SRAM model, and gatesim passes the plusarg. Both
+checks hold from any register state. A read and a write of one word at one edge needs
+D = 0, which selects the bypass, and a write is made exactly when the pointer advances,
+as both follow the synchronized core reset. This was reasoned from the RTL and not
+simulated on the netlists. The scan benches pass no plusarg, so the write-order check
+is off there.
+
 Hand-off documents
 ------------------
 
@@ -198,8 +322,9 @@ What was not done
 -----------------
 
 - The defect stays in the hardware of release 1.2.
-- The survivors listed above have no test, for the reasons given. The bits of the
-  commit count above bit 7 need 256 or more commits and are left to the bars.
+- The survivors that remain after *Tests for the survivors* have no test, for the
+  reasons given. The bits of the commit count above bit 7 need 256 or more commits
+  and are left to the bars.
 - Seeds 2 to 11 were not repeated after ``eco_commit_count`` was added. That case only
   adds checks, so their caught mutants stay caught.
 - No full sign-off of ``nzc_eco`` ran on the new bench, only its function checks and
@@ -207,3 +332,9 @@ What was not done
 - The full ``make handoff`` and ``make ci`` were not run. Of CI, only the ECO's steps,
   the released model tests and the two checks' test cases ran, and the function check
   at three threads instead of four.
+- Of the extra draws on the patched top, only seeds 3, 6, 8 and 11 were repeated with
+  the new SRAM model and tile vectors. The others have no survivor that the new checks
+  address. Nothing was drawn again on ``nzc`` beyond its default draw.
+- Gatesim, the scan simulation, the functional scan proof and ``make ci`` were not run
+  with the new SRAM model.
+- The tile's seed 5 survivor in the compressor has no test.

@@ -164,8 +164,10 @@ Open:
   release run, 316.1 ps at `place7077/A` in the second.
 - ECO 1: a COMMIT answered with SLVERR can still change FMT, which the patched interface
   states as a known defect of the ECO's logic, left for a later ECO on the spare cells;
-  FMT clears only when both resets overlap; survivors of the extra mutant draws in the
-  released logic have no case (`runs/eco_01_followup.rst`); the four-state check runs on
+  FMT clears only when both resets overlap; of the survivors of the extra mutant draws
+  in the released logic, three of the delay buffer's four now fail in the benches' SRAM
+  model and the tile's three in the tile's own bench, and the rest have no case that the
+  top's interface allows (`runs/eco_01_followup.rst`); the four-state check runs on
   the patched RTL, not on the ECO netlist.
 - Spare cells: no `axi_clk` spare flop and no cluster at the hub's south or west edge,
   no list of used spares that `make spare-cells` would exempt, congestion at the clusters
