@@ -214,10 +214,15 @@ on the tile 16 times. The edge register's write enable was inverted in five draw
 shadow entry's write enable in ten, and the clock of entry 9 at its gate once (seed 8).
 Every one was caught, the clock change by the new section of the commit case, as entry
 9 had no write in the cycle of a commit before. All twelve tile draws caught 20 of 20
-in control logic, and all but seed 5 caught 30 of 30. Seed 5's survivor, bit 32 of an
-operand stuck at 1 in the adder tree's carry-save compressor
-(``nzc_tile_compressor.sv:32``), is not one of the record's survivors and has no test
-or worked-out reason.
+in control logic, and all but seed 5 caught 30 of 30. Seed 5's survivor is not one of
+the record's. It is bit 32 of the adder tree's row 22 stuck at 1 in the sum of a
+carry-save counter (``nzc_tile_compressor.sv:32``). Row 22 is product row 2 of tap 5,
+whose bit 32 comes only from the multiplier's sign-extension constant (0xF55560000,
+bit 32 set, bit 31 clear) and is therefore 1 from the product register's first edge
+on. The change shows only before that edge, inside the first reset, where the outputs
+are not defined, so no test can catch it. This was read from the RTL, and a scratch
+simulation of the multiplier alone found bit 32 of that row set for 200,000 random
+operands.
 
 What stays uncaught, with the reason read from the RTL:
 
@@ -337,4 +342,4 @@ What was not done
   address. Nothing was drawn again on ``nzc`` beyond its default draw.
 - Gatesim, the scan simulation, the functional scan proof and ``make ci`` were not run
   with the new SRAM model.
-- The tile's seed 5 survivor in the compressor has no test.
+- The tile's seed 5 survivor in the compressor has no test, for the reason given.
