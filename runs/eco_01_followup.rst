@@ -248,8 +248,15 @@ What stays uncaught, with the reason read from the RTL:
   ``ack`` with ``req`` low only at the end of a COMMIT's 10-cycle wait, so IDLE could
   see it only after an AXI reset that begins after the COMMIT's access and ends within
   that wait. The specified minimum AXI reset is 16 cycles of ``axi_clk`` (32 of
-  ``clk``).
-- ``valid_stage`` not cleared by the core reset (``nzc.sv:340``), as given above.
+  ``clk``). A scratch probe outside the interface placed AXI resets of 1, 2, 3 and 16
+  cycles of ``axi_clk`` at eight offsets after a COMMIT's handshake, with a read queued
+  behind each. The patched RTL passed all 32 cases against the model, and a copy with
+  the term stuck at 1 failed four, each with a reset of one or two cycles.
+- ``valid_stage`` not cleared by the core reset (``nzc.sv:340``), as given above. The
+  same probe with core resets of 2 to 32 cycles in valid traffic found ``out_valid``
+  of such a copy different from the patched RTL only for resets of 12 cycles or fewer.
+  There the model agrees with the copy rather than with the RTL, as it does not clear
+  its valid chain in a reset, which is outside the specified interface.
 
 The generator's longer commit case moved the hunks of ``eco/rtl.patch`` and
 ``eco/tb.patch`` that follow it, so both were regenerated with the same content, and
@@ -343,3 +350,5 @@ What was not done
 - Gatesim, the scan simulation, the functional scan proof and ``make ci`` were not run
   with the new SRAM model.
 - The tile's seed 5 survivor in the compressor has no test, for the reason given.
+- The model's ``out_valid`` after a core reset of 12 cycles or fewer, shorter than
+  specified, differs from the RTL. It was left as it is.
