@@ -83,6 +83,10 @@ SIGNOFF_RUN = env -u MAKEFLAGS -u MFLAGS signoff run
 # and nzc_tile, the own checks, and the ECO round with what follows it do not read each
 # other's results, except the checks that read extracted parasitics, which wait for them.
 # Each flow and check keeps its own thread count, so the results are those of one chain.
+# The round's session holds about 16 GB, so the top's sign-off waits for the round, and
+# only the tile's sign-off and the light own checks run beside it. Release 1.3's fifth run
+# had the round beside the top's sign-off, a release run of the top and its hand-off, and
+# the kernel ended the round for lack of memory.
 signoff: tile-eco top-eco
 	rm -rf $(SIGNOFF_STATUS)
 	$(MAKE) --no-print-directory -j 6 signoff-chain-top signoff-chain-own signoff-chain-eco \
@@ -101,7 +105,7 @@ signoff: tile-eco top-eco
 signoff-tile-run:
 	$(call signoff_step,nzc_tile,$(SIGNOFF_RUN) signoff/nzc_tile.toml -j 8 --record --out $(BUILD)/signoff/nzc_tile)
 
-signoff-chain-top: signoff-tile-run
+signoff-chain-top: signoff-tile-run signoff-eco-round
 	$(call signoff_step,nzc,$(SIGNOFF_RUN) signoff/nzc.toml -j 8 --record --out $(BUILD)/signoff/nzc)
 	for step in $(SIGNOFF_SPEF_STEPS); do $(call signoff_step,$$step,$(SUB_MAKE) $$step); done
 
