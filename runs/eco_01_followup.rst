@@ -282,6 +282,15 @@ as both follow the synchronized core reset. This was reasoned from the RTL and n
 simulated on the netlists. The scan benches pass no plusarg, so the write-order check
 is off there.
 
+Later, these ran with the new model on the netlists of release 1.3's fifth run (the tile
+and top of commit 5a1c365, and ECO 1's round made after it in the same folder), in a
+clone of commit e943fe9. ``signoff run --only gatesim`` passed 12 of 12 items at
+``nzc_tile``, 22 of 22 at ``nzc`` and 24 of 24 at ``nzc_eco``, and scan shift (4 chains
+of 2,361 flops in the tile, 38 chains of 22,803 flops in the top and of 22,814 in the
+ECO's top) and the functional proofs of both levels and of the ECO's top passed, each
+run with ``scan_en`` random failing as it must. A clean-clone run of ``.ci/run`` passed
+its 15 checks at commit 6c89294.
+
 Hand-off documents
 ------------------
 
@@ -347,8 +356,9 @@ What was not done
 - Of the extra draws on the patched top, only seeds 3, 6, 8 and 11 were repeated with
   the new SRAM model and tile vectors. The others have no survivor that the new checks
   address. Nothing was drawn again on ``nzc`` beyond its default draw.
-- Gatesim, the scan simulation, the functional scan proof and ``make ci`` were not run
-  with the new SRAM model.
+- Gatesim, the scan simulation and the functional scan proof ran with the new SRAM
+  model only on the netlists of release 1.3's fifth run, not in a sign-off of a commit
+  that holds the model.
 - The tile's seed 5 survivor in the compressor has no test, for the reason given.
 - The model's ``out_valid`` after a core reset of 12 cycles or fewer, shorter than
   specified, differs from the RTL. It was left as it is.

@@ -50,6 +50,8 @@ top route 12 D     nzc_eco   sign-off    +2.8      0         +11.4 FF     0     
 release 1.3 run 2  all       sign-off    +20.1     0         +11.2 FF     0         0      3,965     ``release_1_3.rst``
 release 1.3 run 3  all       sign-off    +20.1     0         +11.2 FF     0         0      3,965     ``release_1_3.rst``
 release 1.3 run 4  both      sign-off    -         -         -            -         -      -         ``release_1_3.rst``
+release 1.3 run 5  all       sign-off    +20.1     0         +11.2 FF     0         0      3,965     ``release_1_3.rst``
+run 5 ECO round    nzc_eco   sign-off    +2.8      0         +11.4 FF     0         0      3,973     ``release_1_3.rst``
 =================  ========  ==========  ========  ========  ===========  ========  =====  ========  ==========================
 
 The tile placement ran on commit 31494e3, the top placement on the top RTL of commit
@@ -106,3 +108,8 @@ at ``nzc_tile`` and ``nzc``, every own check of both levels and ECO 1's timing g
 (setup +2.75 ps at SS), and was stopped during the sign-off of ``nzc_eco``; its row is
 the top's. The fourth passed sign-off at ``nzc_tile`` and was stopped during that of
 ``nzc``, so it has no top figures.
+The fifth release 1.3 run is ``make signoff`` of commit 5a1c365 from an empty build
+folder. It passed sign-off at ``nzc_tile`` and ``nzc`` and every own check of both levels,
+and failed because the kernel ended ECO 1's round for lack of memory; its row is the
+top's. The round was then made again by hand in the same folder, and the row below it is
+the sign-off of ``nzc_eco`` on that round, which is not part of the release run.

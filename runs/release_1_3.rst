@@ -3,12 +3,110 @@ Release 1.3 runs
 
 Release 1.3 has had five release runs, each one ``make signoff`` of one commit in a fresh
 clone of the project with an empty build folder, none moved to another commit while it
-ran. None has given a release yet, and release 1.2 stays the current one. The first two
+ran. None has given a release, and release 1.2 stays the current one. The first two
 failed in ECO 1's round on the new top: the first (commit b26822a) also failed flat
 timing's port skew, and the second (commit 70be3ef) passed every other step. The third
 and fourth (commit b688c1f) were stopped by restarts of the machine before ``nzc_eco``
-was judged, and each built the tile and the top again bit for bit. The fifth (commit
-5a1c365) runs the steps after both levels are built side by side.
+was judged. The fifth (commit 5a1c365) ran the steps after both levels side by side,
+and the kernel ended ECO 1's round for lack of memory; every other step passed, and the
+round, made again by hand in the same folder, passed, as did the sign-off of
+``nzc_eco`` on its top. Each run built the tile and the top again bit for bit.
+
+Fifth run, of commit 5a1c365
+----------------------------
+
+Commit 5a1c365 is commit b688c1f with ``make signoff`` running its steps after both
+levels are built in four chains side by side, so that the longest chain (ECO 1's round,
+the sign-off of ``nzc_eco`` and the own checks on its top) sets the time, not the sum
+of the steps. The run started at 03:33:31 UTC on 2026-12-28 in the clone
+``rel13h`` and ended at 06:33:25 with exit 2. The release run of ``nzc_tile`` was
+started once the tile was final, and the release run of ``nzc`` and the hand-off of the
+top before ECO 1 once the top was final, as in the earlier runs.
+
+==============================================  ========  ====  ======================================
+step                                            ended     exit  result
+==============================================  ========  ====  ======================================
+``make signoff``: tile and its leakage round    04:14           netlists as release 1.1
+(six threads)
+``make signoff``: top and its leakage round     05:36           netlists as run 2
+(eight threads)
+``make signoff``: sign-off of ``nzc_tile``      05:43           SIGNOFF PASS, 26 checks
+``make signoff``: light own checks (below)      05:47           all passed
+``make signoff``: ECO 1's round                 05:49           ended by the kernel, no result
+``make signoff``: sign-off of ``nzc``           06:16           SIGNOFF PASS, 28 checks
+``make signoff``: flat timing, clock slew       06:33           both passed
+``make signoff``, the whole run                 06:33     2     failed: the ECO round (10,794 s)
+``signoff run --release``, ``nzc_tile``         04:23     0     SIGNOFF PASS, 27 checks (554 s)
+``signoff run --release``, ``nzc``              06:46     0     SIGNOFF PASS, 29 checks (4,190 s)
+``make handoff-views``, the top before ECO 1    06:39     0     read-back 0 failures at both levels,
+(3,767 s)                                                       every channel port within 2 ps
+==============================================  ========  ====  ======================================
+
+The light own checks are the four-state run, scan shift of both levels, both functional
+proofs, both Vt reports and the spare cells with their planted faults. The sign-off of
+``nzc_eco`` and the own checks on its top had no round to judge, and ``make signoff``
+reported each of them as without a result.
+
+The round's session was ended at 05:49:26 by the kernel's out-of-memory killer::
+
+   Out of memory: Killed process 31569 (openroad.bin) total-vm:17377136kB, anon-rss:16330532kB
+
+At that moment the round ran beside the sign-off of ``nzc``, the release run of ``nzc``
+and the hand-off, with 46.7 of 48 GB in use (sampled every 30 s). The serial order of
+the earlier runs had never put the round beside a sign-off of the top. Commit e943fe9
+makes the top's sign-off chain wait for the round, so that only the tile's sign-off and
+the light own checks run beside it, and the release runs of the tops are to start only
+after the sign-off of their level.
+
+Every figure of the tile and the top equals run 2's: the tile's final netlists have
+release 1.1's SHA-256, the top's those of runs 2 to 4 with the same clock-tree database,
+and ``nzc`` gave setup +20.05 ps at SS, hold +11.20 ps at FF and +25.13 ps at SS,
+``clk`` port skew 38.52 ps, register clock-pin slew 25.70 ps at TT, IR drop 2.073%,
+156.66 mW, 28,023 placed cells and 3,965.31 um2. Flat timing met in all four sessions
+(setup +20.04 ps at SS, hold +11.20 ps at FF, ``clk`` port skew +37.77 ps at SS against
+50) with the same tile-pin table as run 2, and clock slew read 41.88 ps at TT over 5,457
+tree pins. The top's hand-off read every channel port between 0.28 ps pessimistic
+(setup at ``s_axi_araddr[4]``) and 0.12 ps optimistic (hold at ``s_axi_araddr[8]``).
+
+ECO 1's round after the run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+To judge ECO 1 on this top within the session, the round was made again by hand in the
+run's folder beside the run's remaining steps, with at most 34.6 GB in use: ``make eco-synth eco-top`` (05:58 to 06:23,
+1,494 s), then ``signoff run signoff/nzc_eco.toml -j 8 --record``, then ``make
+eco-checks``, ``signoff run signoff/nzc_eco.toml --release`` and the ECO's hand-off side
+by side. This is not part of the release run. The round made one attempt::
+
+   [INFO FLW-1013] eco_format: 39 nets touched, 96 others rerouted, 0 lost
+   [INFO FLW-1016] eco_format: 50 cells added, 64 fill cells removed
+   eco guard: setup slow:    20.05 ->     2.75 ps kept
+   eco guard: hold  slow:    22.46 ->    22.46 ps kept
+   eco guard: hold  fast:     9.76 ->     9.76 ps kept
+   eco guard: PASS
+
+``signoff`` passed at ``nzc_eco`` (29 checks, 1,446 s) with ``[frozen]`` and the goals
+met: 50 cells added, none moved, removed or resized, 187 nets rerouted against 300,
+setup +2.75 ps at SS, hold +11.37 ps at FF and +25.25 ps at SS, ``clk`` port skew
+38.46 ps, register clock-pin slew 25.88 ps at TT, IR drop 2.073%, 156.68 mW, 28,073
+placed cells. The routed top after the round, with the spare clusters in red, is
+``nzc_eco_routed_1_3_run5.png``.
+
+``make eco-checks`` passed every step (1,183 s): the fill check (50 cells added, 64 fill
+cells removed under them, no start cell changed), the 224 spares in place, the
+four-state run, scan shift through 38 chains of 22,814 flops, the functional proof,
+flat timing met in all four sessions (setup +2.75 ps at SS, hold +11.37 ps at FF, ``clk``
+port skew +36.91 ps at SS), clock slew 41.88 ps at TT over 5,468 tree pins, and the Vt
+report (98.1/1.2/0.8% RVT/LVT/SLVT over 27,849 cells, 521.19 uW at TT of which the
+SRAMs' 515.60 uW are an estimate from their typical-only view).
+
+``signoff run signoff/nzc_eco.toml --release`` gave SIGNOFF PASS with 30 checks (2,668
+s, exit 0), and the ECO's hand-off (2,220 s, exit 0) read back with 0 failures at both
+levels, the patched documents in its folder, and every channel port between 0.28 ps
+pessimistic (setup at ``s_axi_araddr[4]``) and 0.12 ps optimistic (hold at
+``s_axi_araddr[8]``), as for the top before the round. Every level of commit 5a1c365
+has now passed ``signoff`` and its release run, and ECO 1's own checks passed, but in
+two invocations, so release 1.3 is not given. A sixth run of main, with the round ahead
+of the top's sign-off, is to give it.
 
 Third and fourth runs, of commit b688c1f
 ----------------------------------------

@@ -1,34 +1,34 @@
 name,figure,value
 nzc,bench_latency_cycles,16
 nzc,bench_throughput_pct,100
-nzc,cell_area_um2,3918.21
+nzc,cell_area_um2,3965.31
 nzc,core_area_um2,96932.7
 nzc,die_area_um2,98259.3
 nzc,excepted_endpoints,84
 nzc,exceptions,12
-nzc,hold_slack_ns,0.003997
+nzc,hold_slack_ns,0.011198
 nzc,max_delays_ns,1
 nzc,period_ns,1
-nzc,power_mw,156.536
-nzc,setup_slack_ns,0.020141
+nzc,power_mw,156.658
+nzc,setup_slack_ns,0.020045
 nzc,synth_cells,21433
-nzc,timed_endpoints,19064
-nzc,wire_length_um,328618
+nzc,timed_endpoints,19120
+nzc,wire_length_um,328916
 nzc_eco,bench_latency_cycles,16
 nzc_eco,bench_throughput_pct,100
-nzc_eco,cell_area_um2,3925.94
+nzc_eco,cell_area_um2,3973.22
 nzc_eco,core_area_um2,96932.7
 nzc_eco,die_area_um2,98259.3
 nzc_eco,excepted_endpoints,84
 nzc_eco,exceptions,12
-nzc_eco,hold_slack_ns,0.003639
+nzc_eco,hold_slack_ns,0.011368
 nzc_eco,max_delays_ns,1
 nzc_eco,period_ns,1
-nzc_eco,power_mw,156.557
-nzc_eco,setup_slack_ns,0.016741
+nzc_eco,power_mw,156.68
+nzc_eco,setup_slack_ns,0.002752
 nzc_eco,synth_cells,21350
-nzc_eco,timed_endpoints,19108
-nzc_eco,wire_length_um,329630
+nzc_eco,timed_endpoints,19164
+nzc_eco,wire_length_um,329885
 nzc_tile,bench_latency_cycles,7
 nzc_tile,bench_throughput_pct,100
 nzc_tile,cell_area_um2,3458.54

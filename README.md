@@ -62,49 +62,48 @@ view):
 
 ## Release 1.3 on main: not signed off
 
-Main holds the changes for release 1.3, and none of its release runs has given a release
-yet (`runs/release_1_3.rst`). Each was one `make signoff` of one commit from an empty
-build folder. The second, of commit 70be3ef, passed `signoff` at `nzc_tile` (26 checks,
-27 under `--release`) and at `nzc` (28), and every own check of both levels: flat timing
-met in all four sessions (`clk` port skew +37.8 ps at SS against 50), every clock-tree
-pin within 41.9 ps at TT, scan shift through 22,803 flops, spare cells, Vt reports. It
-failed in ECO 1's round; the first run, of commit b26822a, failed there too and in flat
-timing's port skew. Nothing below is signed off as a release, and the tables above stay
+Main holds the changes for release 1.3, and none of its five release runs has given a
+release yet (`runs/release_1_3.rst`). Each was one `make signoff` of one commit from an
+empty build folder. Nothing below is signed off as a release, and the tables above stay
 release 1.2's.
 
-Three faults of ECO 1's round on the new top were fixed after the second run's commit
-(`runs/top_route_12.rst`, build D): a pin without access point in the router, the core
-reset's late synchroniser (setup -45.8 ps), and two wide clock nets left open by the
-round's router. The third run, of commit b688c1f with those fixes, passed `signoff` at
-`nzc_tile` and `nzc` (27 and 29 under `--release`), every own check of both levels and
-the round's guard (setup +2.75 ps at SS), with the tile and top bit for bit as before,
-and was stopped by a restart of the machine during the sign-off of `nzc_eco`. The fourth
-run of the same commit was stopped the same way during the sign-off of `nzc`. `make
-signoff` now runs its steps after both levels are built in four chains side by side, and
-a fifth run, of commit 5a1c365, is the next step.
+The fifth run, of commit 5a1c365, passed `signoff` at `nzc_tile` (26 checks, 27 under
+`--release`) and at `nzc` (28 and 29), and every own check of both levels: flat timing
+met in all four sessions (`clk` port skew +37.8 ps at SS against 50), every clock-tree
+pin within 41.9 ps at TT, scan shift through 22,803 flops, functional proofs, spare
+cells, Vt reports, and the top's views within 0.28 ps of flat timing at every channel
+port. It failed because the kernel ended ECO 1's round for lack of memory, as the run
+had put the round beside the top's sign-off; commit e943fe9 orders them. The round,
+made again by hand in the same folder, passed its guard (setup +20.05 to +2.75 ps at SS)
+and `signoff` passed at `nzc_eco` on its top (29 checks): 50 cells added, 187 nets
+rerouted, hold +11.37 ps at FF, 156.7 mW, 28,073 placed cells. The third and fourth
+runs, of commit b688c1f, were stopped by restarts of the machine, and the first two
+failed in ECO 1's round before its fixes. Every run rebuilt the tile and the top bit for
+bit. A sixth run of main is the next step.
 
 What the release runs showed besides:
 - The tile came out bit for bit as release 1.1's in every run (the same SHA-256 of both
   final netlists), with its figures.
 - The top carries 224 RVT spare cells in 14 clusters (0.81% of its 27,799 other own
   cells), held to their places, masters, ties and supplies (`make spare-cells`, and the
-  five planted faults reported). `nzc` signed off with them in the second run: setup
+  five planted faults reported). `nzc` signed off with them in the fifth run: setup
   +20.05 ps at SS, hold +11.20 ps at FF, `clk` port skew 38.5 ps, IR drop 2.07%,
   156.7 mW, 28,023 placed cells, 98.1/1.2/0.7% RVT/LVT/SLVT.
-- In the first run the top's views read back with every channel port between 0.23 ps
-  pessimistic and 0.10 ps optimistic against flat timing at SS and FF in both modes
+- The top's views read back with every channel port between 0.28 ps pessimistic and
+  0.12 ps optimistic against flat timing at SS and FF in both modes in the fifth run
   (release 1.2's views read up to 70.7 ps optimistic); the hand-off check fails above
-  2 ps (`runs/views_ports_01.rst`). In the second run
-  the same check read every port between 0.28 ps pessimistic and 0.12 ps optimistic.
+  2 ps (`runs/views_ports_01.rst`).
 - The top's own setup at every tile input in the functional mode reads 1.3 ps or more
   pessimistic against flat timing (release 1.2: up to 18.7 ps optimistic), from the tile
   views' derated tables (`runs/tile_views_01.rst`).
 - ECO 1's SLVERR commit is stated as a known defect and covered by a model test and the
   bench case `eco_slverr_commit`; mutant draws of seeds 2 to 12 were made on the final
-  bench, and two survivors got cases; the patched documents go into the ECO's hand-off
-  folder (`runs/eco_01_followup.rst`).
+  bench, and their survivors got cases where the interface allows one (the benches'
+  SRAM model and the tile's commit case); the patched documents go into the ECO's
+  hand-off folder (`runs/eco_01_followup.rst`).
 - CI runs its checks side by side (`runs/ci_01.rst`): a clean-clone run of `.ci/run` with
-  an empty HOME passed 15 checks in 818 s at commit 78dcd3e.
+  an empty HOME passed 15 checks in 818 s at commit 78dcd3e, and in 1,146 s at commit
+  6c89294 beside the fifth release run at the lowest priority.
 
 ## Status
 
@@ -130,25 +129,18 @@ Closed in release 1.2:
 - ECO 1 with its own sign-off, goals and own checks, the fill check among them.
 
 Open:
-- Release 1.3 is not signed off (`runs/release_1_3.rst`, `signoff/pending`). Its
-  second release run, of commit 70be3ef, failed in ECO 1's round (its guard: setup at
-  SS +20.05 to -15.63 ps, on the core reset's path into the ECO's `shadow_fmt`), so
-  `nzc_eco` was not signed off. Main carries three fixes of the round since (router
-  stopping at a pin without access, the core reset's late synchroniser, wide clock nets
-  left open by the round's router), checked on a working build of the same top: guard
-  +2.75 ps at SS, 187 nets rerouted, and in `nzc_eco`'s full sign-off every check but
-  the two that need the tile's own run in the same folder, which passed once that was
-  run. The first run's port-skew miss is closed by the clock tree of build C with its
-  long clock nets at two and three times the width (flat `clk` port skew +37.8 ps at SS
-  in the second run).
+- Release 1.3 is not signed off (`runs/release_1_3.rst`, `signoff/pending`): no single
+  `make signoff` has yet signed off all three levels. In the fifth run every step passed
+  but ECO 1's round, which the kernel ended for lack of memory; made again by hand in
+  the same folder, the round passed its guard and `nzc_eco` passed `signoff`.
   - The long clock nets' widths, 72 nm on M4 and M5 and 96 nm on M6 and M7, are odd
     multiples of the minimum, as the deck asks, but not in the technology LEF's width
     tables (24, 120 and 216 nm on M4); the router does not hold rules to those tables.
   - ECO 1's setup margin on the new top is thin: +2.75 ps at SS after the round, on a
     released address-decode path into a coefficient clock gate.
   - ECO 1's round takes the non-default rules off, so a wide clock net that its router
-    takes up is rerouted at the default width there (clock slew on build D's ECO top
-    41.9 ps at TT, as before the round).
+    takes up is rerouted at the default width there (clock slew on the fifth run's ECO
+    top 41.88 ps at TT, 41.88 ps before the round).
 - With 20 fF on the outputs, `scan_out[26]` hold reads 2.17 ps optimistic at SS against
   flat timing (release 1.2's databases); the views are calibrated in the view session
   against flat timing, so the hand-off check at the SDC's drivers confirms the
