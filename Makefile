@@ -63,7 +63,12 @@ SIGNOFF_STEPS := xcheck scan-sim-tile scan-sim-top func-proof-tile func-proof-to
 SIGNOFF_SPEF_STEPS := flat-timing clock-slew
 ECO_SPEF_STEPS := eco-flat-timing eco-clock-slew
 SIGNOFF_STATUS := $(BUILD)/signoff/status
-SIGNOFF_RESULTS := nzc_tile nzc $(SIGNOFF_STEPS) eco-round nzc_eco $(ECO_SIGNOFF_STEPS)
+# A release run gives --release, which compares each level with runs/signoff.csv of the
+# commit, so that figures are recorded in a run of their own, and hands off both tops.
+SIGNOFF_MODE ?= --record
+SIGNOFF_HANDOFF ?=
+SIGNOFF_HANDOFF_RESULTS := $(if $(SIGNOFF_HANDOFF),handoff handoff-eco)
+SIGNOFF_RESULTS := nzc_tile nzc $(SIGNOFF_STEPS) eco-round nzc_eco $(ECO_SIGNOFF_STEPS) $(SIGNOFF_HANDOFF_RESULTS)
 
 # one step of make signoff: its exit status goes to a file, and the chain goes on
 define signoff_step
@@ -72,11 +77,12 @@ if $(2); then echo 0 > $(SIGNOFF_STATUS)/$(1); \
 else echo 1 > $(SIGNOFF_STATUS)/$(1); echo "make signoff: $(1) failed"; fi
 endef
 SUB_MAKE = $(MAKE) --no-print-directory -j1
+comma := ,
 # the sign-off command runs outside the chains' job server, as it did from a serial make
 SIGNOFF_RUN = env -u MAKEFLAGS -u MFLAGS signoff run
 
-.PHONY: signoff-tile-run signoff-chain-top signoff-chain-own signoff-eco-round signoff-chain-eco \
-        signoff-chain-eco-own signoff-chain-eco-spef
+.PHONY: release signoff-tile-run signoff-chain-top signoff-chain-own signoff-eco-round signoff-chain-eco \
+        signoff-chain-eco-own signoff-chain-eco-spef signoff-chain-handoff signoff-chain-handoff-eco
 
 # Release 1.2 adds the output-format ECO on the released top as a third level: its round,
 # its sign-off and the own checks on its top. After the top is built, the sign-off of nzc
@@ -89,8 +95,8 @@ SIGNOFF_RUN = env -u MAKEFLAGS -u MFLAGS signoff run
 # the kernel ended the round for lack of memory.
 signoff: tile-eco top-eco
 	rm -rf $(SIGNOFF_STATUS)
-	$(MAKE) --no-print-directory -j 6 signoff-chain-top signoff-chain-own signoff-chain-eco \
-	  signoff-chain-eco-own signoff-chain-eco-spef
+	$(MAKE) --no-print-directory -j 8 signoff-chain-top signoff-chain-own signoff-chain-eco \
+	  signoff-chain-eco-own signoff-chain-eco-spef $(if $(SIGNOFF_HANDOFF),signoff-chain-handoff signoff-chain-handoff-eco)
 	status=0; \
 	for name in $(SIGNOFF_RESULTS); do \
 	  result=$$(cat $(SIGNOFF_STATUS)/$$name 2>/dev/null || echo none); \
@@ -103,10 +109,10 @@ signoff: tile-eco top-eco
 	exit $$status
 
 signoff-tile-run:
-	$(call signoff_step,nzc_tile,$(SIGNOFF_RUN) signoff/nzc_tile.toml -j 8 --record --out $(BUILD)/signoff/nzc_tile)
+	$(call signoff_step,nzc_tile,$(SIGNOFF_RUN) signoff/nzc_tile.toml -j 8 $(SIGNOFF_MODE) --out $(BUILD)/signoff/nzc_tile)
 
 signoff-chain-top: signoff-tile-run signoff-eco-round
-	$(call signoff_step,nzc,$(SIGNOFF_RUN) signoff/nzc.toml -j 8 --record --out $(BUILD)/signoff/nzc)
+	$(call signoff_step,nzc,$(SIGNOFF_RUN) signoff/nzc.toml -j 8 $(SIGNOFF_MODE) --out $(BUILD)/signoff/nzc)
 	for step in $(SIGNOFF_SPEF_STEPS); do $(call signoff_step,$$step,$(SUB_MAKE) $$step); done
 
 signoff-chain-own:
@@ -122,13 +128,25 @@ else echo "make signoff: the ECO round failed, so $(2) did not run"; fi
 endef
 
 signoff-chain-eco: signoff-eco-round
-	$(call after_eco_round,$(call signoff_step,nzc_eco,$(SIGNOFF_RUN) signoff/nzc_eco.toml -j 8 --record --out $(BUILD)/signoff/nzc_eco),the sign-off of nzc_eco)
+	$(call after_eco_round,$(call signoff_step,nzc_eco,$(SIGNOFF_RUN) signoff/nzc_eco.toml -j 8 $(SIGNOFF_MODE) --out $(BUILD)/signoff/nzc_eco),the sign-off of nzc_eco)
 
 signoff-chain-eco-own: signoff-eco-round
 	$(call after_eco_round,for step in $(filter-out $(ECO_SPEF_STEPS),$(ECO_SIGNOFF_STEPS)); do $(call signoff_step,$$step,$(SUB_MAKE) $$step); done,the own checks on its top)
 
 signoff-chain-eco-spef: signoff-chain-eco signoff-tile-run
 	$(call after_eco_round,for step in $(ECO_SPEF_STEPS); do $(call signoff_step,$$step,$(SUB_MAKE) $$step); done,flat timing and the clock-slew check on its top)
+
+# the hand-off of each top, beside the sign-off, as it reads only the built databases
+signoff-chain-handoff:
+	$(call signoff_step,handoff,$(SUB_MAKE) handoff-views)
+
+signoff-chain-handoff-eco: signoff-eco-round
+	$(call after_eco_round,$(call signoff_step,handoff-eco,$(SUB_MAKE) handoff-views HANDOFF=$(HANDOFF_ECO) \
+	  HANDOFF_TOP_RESULTS=$(ECO_TOP_RESULTS) HANDOFF_TOP_LABEL='nzc_eco$(comma) the top after ECO 1'),the hand-off of its top)
+
+# one make signoff of a clean clone from an empty build folder, with the release bars
+release:
+	$(MAKE) --no-print-directory signoff SIGNOFF_MODE=--release SIGNOFF_HANDOFF=1
 
 clean:
 	rm -rf $(BUILD)/*

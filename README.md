@@ -79,7 +79,7 @@ and `signoff` passed at `nzc_eco` on its top (29 checks): 50 cells added, 187 ne
 rerouted, hold +11.37 ps at FF, 156.7 mW, 28,073 placed cells. The third and fourth
 runs, of commit b688c1f, were stopped by restarts of the machine, and the first two
 failed in ECO 1's round before its fixes. Every run rebuilt the tile and the top bit for
-bit. A sixth run of main is the next step.
+bit. A sixth run of main, by `make release`, is the next step.
 
 What the release runs showed besides:
 - The tile came out bit for bit as release 1.1's in every run (the same SHA-256 of both
@@ -184,6 +184,7 @@ OpenSTA (`sta`), Verilator, Icarus Verilog, and Python 3 with NumPy and pytest.
 | `make tile-place`, `make top-place` | each level through placement |
 | `make tile-eco`, `make top-eco` | each level to GDS with its leakage recovery |
 | `make signoff` | every level to GDS, then `signoff` at each level and the project's own checks, and the ECO round, `signoff` of `nzc_eco` and the own checks on its top, in four chains side by side; every step runs, and it fails if any failed or left no result |
+| `make release` | `make signoff` with `signoff run --release` at each level, which compares the figures with `runs/signoff.csv` of the commit, and the hand-off of both tops beside the sign-off; run in a fresh clone with an empty build folder |
 | `make handoff` | hand-off views of both levels with a manifest and each level's SDC per mode, read back in a fresh session: release 1.1's top in `build/handoff`, the ECO's top and the patched documents in `build/handoff_eco` |
 | `make flat-timing`, `make eco-flat-timing` | the top with all eight tiles, flat, at SS and FF in both modes, and the top's own slack at the tile pins against it |
 | `make clock-slew` | slew at every pin of the top's clock trees at TT against 60 ps, on sign-off's SPEF |
