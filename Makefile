@@ -127,7 +127,9 @@ if test "$$(cat $(SIGNOFF_STATUS)/eco-round)" = 0; then $(1); \
 else echo "make signoff: the ECO round failed, so $(2) did not run"; fi
 endef
 
-signoff-chain-eco: signoff-eco-round
+# nzc_eco's levels and power checks read the tile's own run, which empties its folder at
+# the start, so the ECO's sign-off waits for it
+signoff-chain-eco: signoff-eco-round signoff-tile-run
 	$(call after_eco_round,$(call signoff_step,nzc_eco,$(SIGNOFF_RUN) signoff/nzc_eco.toml -j 8 $(SIGNOFF_MODE) --out $(BUILD)/signoff/nzc_eco),the sign-off of nzc_eco)
 
 signoff-chain-eco-own: signoff-eco-round

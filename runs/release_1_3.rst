@@ -108,6 +108,28 @@ has now passed ``signoff`` and its release run, and ECO 1's own checks passed, b
 two invocations, so release 1.3 is not given. A sixth run of main, with the round ahead
 of the top's sign-off, is to give it.
 
+``make release`` in the same folder
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make release`` (commit 2ced095's Makefile copied into the run's clone) was then run in
+the same folder, where every stage and the ECO round were up to date, to try its chains
+with the real tools. It started at 07:46. The round's step had nothing to do, so the
+sign-off of ``nzc_eco`` started beside the tile's own release run, which empties its
+folder first, and ``nzc_eco`` failed two checks that read that run::
+
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail nzc_tile: no run of its own has judged this GDS; see 'signoff help levels'
+   FAIL  record       16 of 17 items passed, 0 s
+           fail power_mw: 54.792, recorded as 156.68 (within 3.13)
+
+The 101.89 mW missing from the power figure are the eight tiles' 12.736 mW each, which
+the check takes from the tile's own run. In a run from an empty folder the round takes
+about 25 minutes and the tile's run about 10, so the order would have held by chance.
+Commit @FIXCOMMIT@ makes the ECO's sign-off wait for the tile's run. The tile's release run
+passed (27 checks), and every own check that had ended by 08:35 passed. The release run
+of ``nzc``, both hand-offs and the checks that read the parasitics were still running when
+this record was written, and their results are not given here.
+
 Third and fourth runs, of commit b688c1f
 ----------------------------------------
 
