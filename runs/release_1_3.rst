@@ -125,7 +125,7 @@ folder first, and ``nzc_eco`` failed two checks that read that run::
 The 101.89 mW missing from the power figure are the eight tiles' 12.736 mW each, which
 the check takes from the tile's own run. In a run from an empty folder the round takes
 about 25 minutes and the tile's run about 10, so the order would have held by chance.
-Commit @FIXCOMMIT@ makes the ECO's sign-off wait for the tile's run. The tile's release run
+Commit fe20d5d makes the ECO's sign-off wait for the tile's run. The tile's release run
 passed (27 checks), and every own check that had ended by 08:35 passed. The release run
 of ``nzc``, both hand-offs and the checks that read the parasitics were still running when
 this record was written, and their results are not given here.
