@@ -127,8 +127,8 @@ the check takes from the tile's own run. In a run from an empty folder the round
 about 25 minutes and the tile's run about 10, so the order would have held by chance.
 Commit fe20d5d makes the ECO's sign-off wait for the tile's run. The tile's release run
 passed (27 checks), and every own check that had ended by 08:35 passed. The release run
-of ``nzc``, both hand-offs and the checks that read the parasitics were still running when
-this record was written, and their results are not given here.
+of ``nzc``, both hand-offs and the checks that read the parasitics were stopped by hand at
+08:36, before they ended, to leave the machine to CI, so they have no result here.
 
 Third and fourth runs, of commit b688c1f
 ----------------------------------------
