@@ -413,7 +413,8 @@ release 1.3 closes are rows R5-1 to R5-4.
      - views and ports 1 (release 1.2's views failing, new views within -0.23 to
        +0.13 ps); first release 1.3 run: every port within -0.23 to +0.10 ps, 0
        failures; second run: every
-       port within -0.28 to +0.12 ps, 0 failures
+       port within -0.28 to +0.12 ps, 0 failures; release 1.3 (sixth run): both tops'
+       hand-offs 0 failures, every port within -0.28 to +0.12 ps
    * - R5-2
      - serious
      - the tile views' setup constraints carried no derate, so the top's own setup at
@@ -425,7 +426,8 @@ release 1.3 closes are rows R5-1 to R5-4.
      - tile views 1; first release 1.3 run: the functional input setup -1.35 ps at SS
        and -1.34 ps at FF (pessimistic at every pin); second run: -1.37 and -1.30 ps;
        the ``scan_in`` and ``scan_out`` rows of the port budgets' reference register
-       stay open (up to +35.3 ps in the first run, +10.16 ps in the second)
+       stay open (up to +35.3 ps in the first run, +10.16 ps in the second); release 1.3
+       (sixth run): -1.37 ps at SS, and ``scan_in`` +10.16 ps at FF, as in the second
    * - R5-3
      - serious
      - the top had no spare cells, so a logic fix after tape-out could only be a
@@ -436,8 +438,10 @@ release 1.3 closes are rows R5-1 to R5-4.
        dont_touch; the specification says how each check treats them (S-1 to S-20).
      - top spares 1, top route 11; both release 1.3 runs: ``make spare-cells`` and its
        five planted faults, ``nzc`` SIGNOFF PASS with the spares, scan shift through
-       22,803 flops; ECO 1's round failed in both runs, so no metal-only ECO has been
-       signed off on the spares yet
+       22,803 flops; ECO 1's round failed in both runs; release 1.3 (sixth run):
+       ``nzc`` and ``nzc_eco`` SIGNOFF PASS with the spares, ``make spare-cells`` on
+       both tops; ECO 1 added its 50 cells beside the spares, so no spare has yet been
+       used by a metal-only ECO
    * - R5-4
      - serious
      - a COMMIT answered with SLVERR (the core reset fell while its response waited) can
@@ -447,9 +451,9 @@ release 1.3 closes are rows R5-1 to R5-4.
        of ECO 1's logic, left for a later ECO on the spare cells.
      - the patched model's test over 19 offsets and the bench case
        ``eco_slverr_commit`` (ECO 1 follow-up, seen failing on three broken copies);
-       CI's ``make function-eco`` runs the patched bench with that case; neither
-       release 1.3 run reached the sign-off of ``nzc_eco``, whose bench check passed on
-       the working round of top route 12, build D
+       CI's ``make function-eco`` runs the patched bench with that case; release
+       1.3 (sixth run): ``nzc_eco`` SIGNOFF PASS under ``--release``, its bench check
+       with that case among them
 
 The remaining remarks on the spare-cell plan are answered as follows. The spare flops'
 clock power has not been measured, and sign-off's power check on the routed top gives

@@ -52,6 +52,7 @@ release 1.3 run 3  all       sign-off    +20.1     0         +11.2 FF     0     
 release 1.3 run 4  both      sign-off    -         -         -            -         -      -         ``release_1_3.rst``
 release 1.3 run 5  all       sign-off    +20.1     0         +11.2 FF     0         0      3,965     ``release_1_3.rst``
 run 5 ECO round    nzc_eco   sign-off    +2.8      0         +11.4 FF     0         0      3,973     ``release_1_3.rst``
+release 1.3        all       sign-off    +2.8      0         +11.2 FF     0         0      3,973     ``release_1_3.rst``
 =================  ========  ==========  ========  ========  ===========  ========  =====  ========  ==========================
 
 The tile placement ran on commit 31494e3, the top placement on the top RTL of commit
@@ -113,3 +114,7 @@ folder. It passed sign-off at ``nzc_tile`` and ``nzc`` and every own check of bo
 and failed because the kernel ended ECO 1's round for lack of memory; its row is the
 top's. The round was then made again by hand in the same folder, and the row below it is
 the sign-off of ``nzc_eco`` on that round, which is not part of the release run.
+Release 1.3 is the sixth release 1.3 run, ``make release`` of commit dcfd058 from an
+empty build folder: SIGNOFF PASS under ``--release`` at ``nzc_tile``, ``nzc`` and
+``nzc_eco``, every own check and both hand-offs; its row gives the worst of the two
+tops (setup from ``nzc_eco``, hold from ``nzc``, area from ``nzc_eco``).
