@@ -61,10 +61,11 @@
       "+test=bursts +sram_write_order",
       "+test=saturate +sram_write_order",
       "+test=core_reset +sram_write_order",
-      "+test=axi_reset +sram_write_order",
+      "+test=axi_reset,axi_reset_handshake +sram_write_order",
       "+test=both_resets +sram_write_order",
       "+test=axi_protocol +sram_write_order",
-      "+test=rounding +sram_write_order"
+      "+test=rounding +sram_write_order",
+      "+test=format_traffic,format_commit,format_registers,format_core_reset,format_axi_reset,format_both_resets,format_ctrl_reset_sweep,format_commit_reset_sweep,commit_core_reset,commit_count +sram_write_order"
     ]
   },
   "spec": "doc/specification.rst",

@@ -409,6 +409,11 @@ only their hold is.
      - as in the functional mode
      -
 
+The shift SDC of both levels holds the SE pin of every scan flop (the SDFH cells) at 1
+by case analysis. It leaves ``scan_en`` free, because OpenSTA passes no clock edge
+through a clock gate whose SE is held at 1, and times it at its 3.0 ns budget to the SE
+pins of the clock gates and, at the top, to the tiles' ``scan_en`` pins.
+
 Slack
 ~~~~~
 
@@ -444,14 +449,47 @@ or none.
      - north edge, (81.837, 366.120), M3
 
 The specification defines the effect of each reset alone, so no order of assertion or
-release is required. While the core is in reset the AXI side
-accepts no new transfer and answers a pending one with SLVERR, and a write already
-passed to the core side completes when the AXI side is reset alone (specification,
-sections *Register access* and *Clocks, resets and modes*). The first access after
-``rst_n`` is accepted once the core is out of reset, at the second ``clk`` edge after
-``rst_n`` is sampled high. After ``axi_rst_n`` the first handshake can complete at the
-fourth ``axi_clk`` edge after it is sampled high. The 32-cycle core reset clears every
-datapath register, so ``out_data`` is defined in every cycle after it.
+release is required. While the core is in reset the AXI side accepts no new transfer,
+and it answers a pending one with SLVERR unless the core side has already acknowledged
+it. A write already passed to the core side completes when the AXI side is reset
+alone. An AXI master reset by ``axi_rst_n`` drops its valids at once, and the AXI side
+then takes no transfer whose handshake has not completed (specification, sections
+*Register access* and *Clocks, resets and modes*).
+
+Edges after a reset pin is sampled are counted here with the sampling edge as the
+first. The core is out of reset from the second ``clk`` edge after ``rst_n`` is sampled
+high, and the AXI side raises its readies for the first access at the first
+``axi_clk`` edge after that. After ``axi_rst_n`` the first handshake can complete at
+the fourth ``axi_clk`` edge after it is sampled high. The 32-cycle core reset clears
+every datapath register, so ``out_data`` is defined in every cycle after it.
+
+Their overlap matters for the output format alone. FMT is cleared only when both
+synchronized resets are asserted at one ``clk`` edge, so the chip's power-up reset must
+hold both pins low together, and a reset meant for one domain must keep the other pin
+high around it. The specification gives both margins (section *Clocks, resets and
+modes*). A power-up reset without the overlap leaves FMT undefined.
+
+Output format
+-------------
+
+The block delivers ``out_data`` in two's complement or, with CTRL[1] (FMT) set, in
+offset binary, with bit 15 of every lane inverted. A new FMT takes effect with a COMMIT,
+from the first output word computed with the new coefficients, and STATUS[1] reads the
+active FMT (specification, sections *Output*, *Registers* and *Commit*). A DAC core that
+takes two's complement leaves FMT at 0.
+
+FMT is 0 after power-up, so the block delivers two's complement until the first COMMIT
+with FMT = 1. A revision-2 DAC core, which takes offset binary, must therefore hold
+its output from power-up until that COMMIT has taken effect. The first word in offset
+binary reaches ``out_data`` one cycle of ``axi_clk`` after the earliest write response
+handshake that the COMMIT can have, so the hold can be released one cycle of
+``axi_clk`` after the COMMIT's write response is accepted. A reset of either domain
+alone keeps FMT, so with FMT = 1 the zeros of the cleared datapath leave as 0x8000 and
+the core need not hold its output again. After both resets together FMT is 0 again,
+and the core holds its output until the next COMMIT with FMT = 1.
+
+A COMMIT answered OKAY has made its FMT active, and one that a core reset answers with
+SLVERR leaves FMT as it was (specification, section *Clocks, resets and modes*).
 
 Scan
 ----
@@ -839,5 +877,4 @@ check, and so did the top, also under the release bars.
   clock flow left the clock gate of the AXI read data (``u_axi_slave.u_read_gate``)
   driving four halved nets at 316.5 ps on that placement, and the clock stage now puts a
   buffer beside such a gate, after which the ``axi_clk`` port registers read within
-  32.1 ps of their mean at SS. The ECO's level has not been signed off on a top with
-  spares.
+  32.1 ps of their mean at SS.

@@ -16,7 +16,8 @@ port               dir  width  clock      function
                                           32 cycles of ``clk``
 ``in_data``        in   128    clk        four complex samples, I low and Q high per sample
 ``in_valid``       in   1      clk        ``in_data`` holds a word
-``out_data``       out  128    clk        eight real samples, lane p from tile p
+``out_data``       out  128    clk        eight real samples, lane p from tile p, two's
+                                          complement, or offset binary with FMT = 1
 ``out_valid``      out  1      clk        ``out_data`` is the output of a valid input word
 ``axi_clk``        in   1      -          AXI clock, ``clk`` divided by two, rising together
 ``axi_rst_n``      in   1      -          AXI reset, active low, asynchronous, at least
@@ -72,6 +73,8 @@ coefficients.
 Requests that meet
 ------------------
 
+Edges after a reset pin is sampled are counted with the sampling edge as the first.
+
 =========================================  =====================================================
 case                                       outcome
 =========================================  =====================================================
@@ -84,13 +87,30 @@ shadow write and tile commit in one cycle  not joined (tile rule); the top never
 change of D in mid-traffic                 the read from the next cycle uses the new D; a word
                                            can be read twice or skipped; its valid bit travels
                                            with it
-transfer pending when ``rst_n`` falls      answered SLVERR (read data 0) once the core is in
-                                           reset, and dropped
+COMMIT that changes FMT                    ``out_data`` changes format with output word W, the
+                                           first word computed with the new coefficients, at
+                                           every delay
+transfer pending when ``rst_n`` falls      an access that the core side has acknowledged gets
+                                           its own response; any other is answered SLVERR
+                                           (read data 0) once the core is in reset, and leaves
+                                           FMT as it was
+valids low in WACC or RACC                 no transfer takes place, and the slave returns to
+                                           IDLE; a master reset by ``axi_rst_n`` drops its
+                                           valids at once, so a write whose handshake has not
+                                           completed writes nothing
 transfer pending when ``axi_rst_n`` falls  valid and ready outputs low from the third axi_clk
-                                           edge; a write already at the core side completes
-access in the first cycle after            ``rst_n``: accepted once the core is out of reset
-a reset ends                               (second clk edge after ``rst_n`` is sampled high);
-                                           ``axi_rst_n``: the first handshake can complete at
-                                           the fourth axi_clk edge after ``axi_rst_n`` is
-                                           sampled high
+                                           edge after ``axi_rst_n`` is sampled low; a write
+                                           already at the core side completes, and its
+                                           response is lost
+reset of one domain alone                  FMT is kept, so with FMT = 1 the zeros of a cleared
+                                           datapath leave as 0x8000; the other reset pin must
+                                           stay high around it as the specification gives
+both resets together                       FMT clears, and ``out_data`` is two's complement
+                                           until a COMMIT with FMT = 1
+access in the first cycle after            ``rst_n``: the core is out of reset from the second
+a reset ends                               clk edge after ``rst_n`` is sampled high, and the
+                                           slave raises its readies at the first axi_clk edge
+                                           after that; ``axi_rst_n``: the first handshake can
+                                           complete at the fourth axi_clk edge after
+                                           ``axi_rst_n`` is sampled high
 =========================================  =====================================================

@@ -55,7 +55,8 @@ Cycle numbering
 Cycle t of ``clk`` is the interval that begins with rising edge t. A register that
 samples its input at the edge that ends cycle t shows the value in cycle t + 1. The
 rising edges of ``axi_clk`` coincide with the rising edges of ``clk`` that begin even
-cycles, so AXI cycle n covers core cycles 2n and 2n + 1.
+cycles, so AXI cycle n covers core cycles 2n and 2n + 1. Edges counted after a pin is
+sampled include the sampling edge as the first.
 
 Latency is counted in cycles from the cycle in which a word is presented on
 ``in_data`` to the cycle in which the first output word whose value depends on it is
@@ -69,7 +70,8 @@ signal                        content
 ============================  ================================================================
 ``in_data[32j+15:32j]``       I of sample j of the word, signed, j = 0 is the oldest
 ``in_data[32j+31:32j+16]``    Q of sample j
-``out_data[16p+15:16p]``      real output sample 8k + p of output word k, signed, from tile p
+``out_data[16p+15:16p]``      real output sample 8k + p of output word k, from tile p, two's
+                              complement, or offset binary with FMT = 1
 ``feed_data[16i+15:16i]``     on the tile: sample x[8k + p - 7 + i], lane 7 is the newest
 ``lane_data[15:0]``           on the tile: output sample y[8k + p]
 ============================  ================================================================
@@ -84,7 +86,9 @@ Delay buffer
 cycle out of reset, the word in the input register is written at the write pointer
 ``wptr`` and its valid bit into the valid array at the same address, and ``wptr``
 advances by one (modulo 256). In the first cycle after the core reset ends, ``wptr``
-is 0.
+is 0 and the input register holds the word presented in the cycle that begins with the
+edge at which ``rst_n`` is first sampled high, which is the first word to reach the
+filters at every D.
 
 In each cycle t the buffer reads the word at ``wptr(t) - D(t)`` (modulo 256), where
 D(t) is the active delay in that cycle. For D = 0 the word is taken from the bypass
@@ -201,6 +205,25 @@ read-register word k.
 ``out_data`` always carries the filter output of the zero-filled stream, the filter
 tails after a burst included. It is not masked by ``out_valid``.
 
+The output format register (``out_format``) sets the format of every sample on
+``out_data``:
+
+==========  ======================================================================
+format      ``out_data[16p+15:16p]``
+==========  ======================================================================
+0           two's complement
+1           offset binary: bit 16p + 15 of every lane inverted, every other bit as
+            for format 0
+==========  ======================================================================
+
+``out_valid`` is the same in both formats. The inversion is made between the output
+register (``out_word``) and the ``out_data`` pins, so the latency does not change. It
+is not placed ahead of the register because the lane paths into it have only about
++17 ps of setup slack at SS, while the output ports have about +300 ps (+306 ps in
+release 1.0, *Port budgets of the top*).
+``out_format`` loads the active FMT as given under *Commit* and *Clocks, resets and
+modes*.
+
 Latency
 ~~~~~~~
 
@@ -245,21 +268,27 @@ any      AXI domain in reset                                IDLE, every output a
 IDLE     core in reset, or ``ack`` high                     stay
 IDLE     ``AWVALID`` and ``WVALID``                          ``AWREADY`` and ``WREADY`` high, to WACC
 IDLE     ``ARVALID``                                         ``ARREADY`` high, to RACC
-WACC     (address and data handshake at this edge)          readies low, hold address, data and strobes,
-                                                            ``req`` high as a write, to WAIT
-RACC     (address handshake at this edge)                   ``ARREADY`` low, hold address, ``req`` high
+WACC     ``AWVALID`` and ``WVALID`` (address and data       readies low, hold address, data and strobes,
+         handshake at this edge)                            ``req`` high as a write, to WAIT
+WACC     otherwise (no transfer)                            readies low, to IDLE
+RACC     ``ARVALID`` (address handshake at this edge)       ``ARREADY`` low, hold address, ``req`` high
                                                             as a read, to WAIT
-WAIT     core in reset                                      ``req`` low, response SLVERR (read data 0),
-                                                            ``BVALID`` or ``RVALID`` high, to RESP
+RACC     otherwise (no transfer)                            ``ARREADY`` low, to IDLE
 WAIT     ``ack`` high                                       ``req`` low, response and read data from the
                                                             core side, ``BVALID`` or ``RVALID`` high,
                                                             to RESP
+WAIT     core in reset                                      ``req`` low, response SLVERR (read data 0),
+                                                            ``BVALID`` or ``RVALID`` high, to RESP
 RESP     ``BVALID`` and ``BREADY``, or ``RVALID`` and        valid low, to IDLE
          ``RREADY``
 =======  =================================================  ==========================================
 
 A write waits in IDLE until both ``AWVALID`` and ``WVALID`` are high. When a write and
-a read are both waiting in IDLE, the write is served first. ``BRESP``, ``RRESP`` and
+a read are both waiting in IDLE, the write is served first. A master in reset drops its
+valids at once (AMBA AXI and ACE Protocol Specification, section A3.1.2), while the AXI
+side enters reset two edges after ``axi_rst_n`` falls, so valids that are low in WACC or
+RACC mean that no transfer took place. An access that the core side has acknowledged
+gets its own response, even when the core reset has begun. ``BRESP``, ``RRESP`` and
 ``RDATA`` hold their last value until the next response, and are 0 after reset.
 
 The core side acts at each ``clk`` edge. With the core out of reset, ``req`` high and
@@ -280,11 +309,14 @@ read 0 and ignore writes.
 =========  ========  ======  ===========  ======================================================
 offset     name      access  reset        content
 =========  ========  ======  ===========  ======================================================
-0x000      ID        RO      0x4E5A0117   [31:16] 0x4E5A, [15:8] version 1, [7:0] TAPS
-0x004      CTRL      RW      0            [0] DIR, mixer direction (shadow), 0 is +fs/4
+0x000      ID        RO      0x4E5A0217   [31:16] 0x4E5A, [15:8] version 2, [7:0] TAPS
+0x004      CTRL      RW      0            [0] DIR, mixer direction (shadow), 0 is +fs/4;
+                                          [1] FMT, output format (shadow), 0 is two's
+                                          complement
 0x008      DELAY     RW      0            [7:0] D, programmed delay (shadow)
 0x00C      COMMIT    WO      0            writing 1 to bit 0 commits the shadow set; reads 0
-0x010      STATUS    RO      0            [0] active DIR, [15:8] active D, [31:16] commit count
+0x010      STATUS    RO      0            [0] active DIR, [1] active FMT, [15:8] active D,
+                                          [31:16] commit count
 0x100+4i   COEF[i]   RW      0            [15:0] c[i] = c[TAPS-1-i], signed Q1.15 (shadow),
                                           i < (TAPS + 1) / 2
 =========  ========  ======  ===========  ======================================================
@@ -292,7 +324,8 @@ offset     name      access  reset        content
 A write to ID or STATUS, and any access to an address not listed, gets SLVERR and has
 no effect (reads return 0). Every other access gets OKAY. Writing 0 to COMMIT bit 0
 (or with ``WSTRB[0]`` low) does nothing and is acknowledged at once. The commit count
-wraps at 2^16.
+wraps at 2^16. The reset values are those after power-up. A reset of one domain alone
+leaves FMT as it was (*Clocks, resets and modes*).
 
 A COEF write updates the register file's read-back copy and is sent to every tile's
 shadow bank over the coefficient write bus (``coef_wr_en``, ``coef_wr_addr``,
@@ -303,14 +336,31 @@ Commit
 ~~~~~~
 
 A commit performed at the edge that ends cycle c loads the active delay, direction
-and commit count from the shadow set at that edge. Let W be the word that the delay
-buffer reads in cycle c + 1, which is the first read with the new delay. Then:
+and commit count from the shadow set at that edge, and the active FMT at the edge that
+raises its acknowledgement, which ends cycle c + ``COMMIT_ACK_CYCLES``. Let W be the
+word that the delay buffer reads in cycle c + 1, which is the first read with the new
+delay. Then:
 
 * the delay acts from the read in cycle c + 1;
 * the mixer applies the new direction from mixer word W on;
 * ``coef_commit`` is high for one cycle on every tile's port in the cycle in which feed
   word W is on ``feed_data`` (cycle c + 8), so output words from W on are computed
-  with the new coefficients in every tile.
+  with the new coefficients in every tile;
+* ``out_format`` loads the active FMT at the edge that ends cycle c + 15, so output
+  word W, on ``out_data`` in cycle c + 16 whatever D is, is the first word in the new
+  format. Unless a core reset drops the commit in flight, no word leaves with one
+  commit's format and another's coefficients.
+
+The commit marker reaches ``coef_commit`` through eight registers on ``clk`` (the
+marker, the delay buffer's fetch and read registers, ``commit_stage[1]`` to ``[4]`` and
+the tile copies). ``out_format`` is timed by ``format_stage[1]`` to ``[8]``, which follow
+``commit_stage[4]`` and show the marker in cycles c + 8 to c + 15. No clock-domain
+crossing is involved. ``out_format`` reads the active FMT only while ``format_stage[8]``
+is high, so the active FMT must be loaded before the edge that ends cycle c + 15 and a
+later commit must not change it before then. It loads at the edge that ends cycle
+c + ``COMMIT_ACK_CYCLES``, and the acknowledgement delay below puts the next commit's FMT
+at cycle c + 2 ``COMMIT_ACK_CYCLES`` + 8 at the earliest, so ``COMMIT_ACK_CYCLES`` must
+lie between 4 and 14.
 
 The filter windows keep the samples that they hold. Output words just after W
 therefore combine the new coefficients with older samples that were read with the old
@@ -341,10 +391,11 @@ reset              minimum length      effect of this reset alone
                                        ``rst_n`` is sampled low until the second edge after it is
                                        sampled high; input words are not written, the read register
                                        holds zeros, the valid array, pointers, shadow and active
-                                       settings, commit count and the tiles' coefficient banks
-                                       clear, ``out_valid`` is low from the third edge; a pending
-                                       AXI transfer is answered with SLVERR and dropped, and no new
-                                       transfer is accepted
+                                       settings other than FMT, commit count and the tiles'
+                                       coefficient banks clear, ``out_valid`` is low from the
+                                       third edge; a pending AXI transfer that the core side
+                                       has not acknowledged is answered with SLVERR and leaves FMT
+                                       as it was, and no new transfer is accepted
 ``axi_rst_n``      16 cycles of        the AXI side is in reset from the second axi_clk edge after
                    axi_clk             ``axi_rst_n`` is sampled low; its valid and ready outputs are
                                        low from the third edge; a write in progress at the core side
@@ -356,6 +407,47 @@ tile registers it again at its edge. The 32-cycle minimum core reset is longer t
 every datapath register and filter window behind the read register (about 22 cycles),
 so every datapath register holds zeros when it ends and ``out_data`` is defined in
 every cycle after it.
+
+FMT is kept through a reset of either domain alone. Its shadow and active bits in
+``nzc_regs`` and ``out_format`` clear only at a ``clk`` edge at which both synchronized
+resets are asserted (``format_clear``), as at power-up. Until the first COMMIT with
+FMT = 1 after such an edge, ``out_data`` is two's complement. A core reset alone drops
+a commit in flight but keeps the active FMT, so ``out_format`` takes the active FMT at
+every edge of the reset. The words that leave early in such a reset can therefore
+carry the FMT of a COMMIT acknowledged just before it with the old coefficients, until
+the datapath holds zeros. ``format_stage`` has no reset, and the cleared
+``commit_stage[4]`` empties it well within the 32-cycle minimum reset. The zeros of the
+cleared datapath therefore leave as 0x8000 in offset binary. An AXI reset alone does
+not reach the register file.
+
+A transfer's response and its effect on FMT agree through a core reset. With the
+handshake at the edge that begins cycle c and ``rst_n`` first sampled low at the edge
+that ends cycle c - 2 or earlier, the access is not performed and is answered SLVERR. A
+CTRL write is performed at the edge that ends cycle c when ``rst_n`` is first sampled
+low at the edge that ends cycle c - 1 or later, and is then answered OKAY. A COMMIT is
+answered OKAY, with its FMT active, when ``rst_n`` is first sampled low at the edge that
+ends cycle c + 9 or later. From the edges that end cycles c - 1 to c + 8 it is answered
+SLVERR and FMT stays as it was, while its other settings clear with the reset.
+
+``format_clear`` is decoded on ``clk`` from ``core_rst_n`` and ``axi_reset_n``, the
+outputs of the two synchronizers. ``axi_reset_n`` is a register on ``axi_clk``, and
+because the two clocks are synchronous and timed together, its path into the ``clk``
+domain is an ordinary timed path like ``req``. It needs no synchronizer and is no new
+clock-domain crossing, and each reset pin still drives only the first stage of its own
+synchronizer. Sampling ``axi_rst_n`` itself on ``clk`` would take an asynchronous pin
+to logic other than a synchronizer's first stage, and a third synchronizer would be a
+crossing of its own.
+
+Counted from the pins, the core's synchronized reset is seen at the ``clk`` edges from
+2 to 3 ns after ``rst_n`` falls until 1 to 2 ns after it rises, and the AXI one from 3 to
+5 ns after ``axi_rst_n`` falls until 2 to 4 ns after it rises. The spread comes from
+sampling an asynchronous pin. Hence:
+
+* both pins low together for at least two cycles of ``axi_clk`` clear FMT, which the
+  power-up reset must provide;
+* a reset of one domain keeps FMT when the other pin is high from two cycles of
+  ``axi_clk`` before it falls until two cycles after it rises;
+* between the two, whether FMT clears is not defined.
 
 Full scan uses ``scan_en``, ``scan_in[]`` and ``scan_out[]``. Chains hold at most
 1,000 flip-flops and one clock each. Each tile has ``TILE_SCAN_CHAINS`` (4) chains,
@@ -378,10 +470,11 @@ The tile's lengths and chain 37 are those that ``make scan-sim-tile`` and ``make
 scan-sim-top`` shifted through in release 1.0 (*Runs*). Chains 32 to 36 also hold the
 28 spare flops (*Spare cells*), and the chain trace of top spares 1 (*Runs*) counted
 768 flops in each, against 762 or 763 without them. The lengths follow from the flop
-counts of the frozen RTL and the spare cells. ECO 1 adds 11 flops to these chains,
-so no top chain can exceed 779 flops after it. In release 1.2, without spares, they
-joined chains 33, 34 and 36 (764, 771 and 764 flops). The lengths of the released top
-with spares are in the release record.
+counts of the RTL and the spare cells. The counts of chains 32 to 36 above leave out
+the 11 flops of the output format (``shadow_fmt``, ``active_fmt``, ``format_stage[1]``
+to ``[8]`` and ``out_format``), which are split over the same chains with the rest and
+bring them to 770 or 771 flops each. The lengths of the released top with spares are in
+the release record.
 
 The test ports carry data only in shift, where ``scan_in`` and ``scan_out`` have a
 budget of 3.0 ns of the 10 ns shift period at both levels. In the functional mode
@@ -944,9 +1037,8 @@ connections: gate inputs on the cluster's tie nets, gate outputs open, tie nets
 dont_touch and reaching only the cluster, flops with D on a tie net, CLK from ``clk``,
 SE from ``scan_en`` and SI stitched. ``make spare-cells-fault`` plants a moved spare,
 a freed flop, a buffered tie net and a cut clock pin in a copy of the placed top, and
-the check must report each of them. Both run in CI and in ``make signoff``, and the
-check also runs on the top after ECO 1 (``make eco-spare-cells``). The other checks
-treat the spares as follows:
+the check must report each of them. Both run in CI and in ``make signoff``. The other
+checks treat the spares as follows:
 
 ========================================  ==============================================
 check                                     treatment of the spares
@@ -963,9 +1055,6 @@ clock slew (``scripts/clock_slew.tcl``)   spare clock pins are register clock pi
                                           the ``clk`` tree and are judged with them
 Vt report (``scripts/vt_report.py``)      left out of the shares (*Threshold
                                           voltages*), and their number is given
-ECO 1 (``flow/nzc/eco_format.tcl``)       spare flops are neither anchors nor chain
-                                          neighbours of the new flops, so the round
-                                          leaves every spare free for a later fix
 ECO fill check                            spares are start cells, which must keep
 (``scripts/eco_fill_check.py``)           master, place and orientation
 sign-off equiv, rtl and gatesim           no entry. The spare flops have no counterpart
@@ -986,8 +1075,8 @@ with spares. After the clock tree it ran the spare check, the Vt report, the sca
 the shift simulation, the test-port proof and sign-off's equiv, rtl, gatesim, structure
 and crossings. All of them passed with no entry added to the sign-off configuration.
 Routing, the rest of sign-off (electrical, power, clocks, IR drop among them),
-``make clock-slew``, flat timing and the ECO 1 round have not been run on a top with
-spares in that run (routed sign-off: see the release record).
+``make clock-slew`` and flat timing have not been run on a top with spares in that run
+(routed sign-off: see the release record).
 
 Metal-only fix
 ~~~~~~~~~~~~~~

@@ -1,8 +1,10 @@
 PYTHON ?= python3
 MODEL_SOURCES := model/nzc_model.py model/gen_vectors.py rtl/nzc_pkg.sv
 TOP_VECTOR_RUNS := workload delay_zero delay_edges commit_all bursts saturate core_reset axi_reset \
-	both_resets axi_protocol
-TILE_VECTOR_RUNS := workload impulse commit saturate reset
+	both_resets axi_protocol rounding axi_reset_handshake format_traffic format_commit format_registers \
+	format_core_reset format_axi_reset format_both_resets format_ctrl_reset_sweep \
+	format_commit_reset_sweep commit_core_reset commit_count
+TILE_VECTOR_RUNS := workload impulse commit saturate reset booth
 VECTOR_FILES := $(TOP_VECTOR_RUNS:%=tests/cases/nzc_%.hex) $(TILE_VECTOR_RUNS:%=tests/cases/nzc_tile_%.hex)
 
 .PHONY: model-test vectors

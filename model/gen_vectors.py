@@ -249,19 +249,23 @@ class TopBench:
         self.traffic = silence
         self.previous_rst_n = 0
         self.applied = None
+        self.zero_words = {}
+        self.reset_lines = {}
 
-    def set_axi_reset(self, value):
-        assert self.cycle % 2 == 0, "axi_rst_n changes only at axi_clk edges"
+    def set_axi_reset(self, value, lines=None):
+        # The pin may fall in any cycle, and the master, reset by it, drops its valids in the
+        # same cycle. While it is in reset its other lines carry the given values, or 0.
+        assert self.cycle % 2 == 0 or not value, "axi_rst_n rises only at axi_clk edges"
         self.axi_rst_n = value
+        self.reset_lines = dict(lines or {}) if not value else {}
 
     def step(self):
         cycle = self.cycle
-        if cycle % 2 == 0:
-            if self.axi_rst_n:
-                self.bus = self.master.drive(cycle, self.bus, self.last)
-            else:
-                self.master.abort()
-                self.bus = dict(QUIET_BUS)
+        if not self.axi_rst_n:
+            self.master.abort()
+            self.bus = dict(QUIET_BUS, **self.reset_lines)
+        elif cycle % 2 == 0:
+            self.bus = self.master.drive(cycle, self.bus, self.last)
         in_valid, in_data = self.traffic(self, cycle)
 
         # Whether a word presented in the cycle in which rst_n rises passes the D = 0 bypass
@@ -305,7 +309,8 @@ class TopBench:
     def read(self, addr, **options):
         return self.master.submit(Transfer("read", addr, **options))
 
-    def program(self, coef=None, delay=None, direction=None, commit=True, **options):
+    def program(self, coef=None, delay=None, direction=None, fmt=None, commit=True, **options):
+        # DIR and FMT share CTRL, so a CTRL write with one of them given writes the other as 0
         p = self.params
         okay = (p.okay, 0)
         if coef is not None:
@@ -313,8 +318,8 @@ class TopBench:
                 self.write(p.coef_addr(index), value & 0xFFFF, expect=okay, **options)
         if delay is not None:
             self.write(p.addr_delay, delay, expect=okay, **options)
-        if direction is not None:
-            self.write(p.addr_ctrl, direction, expect=okay, **options)
+        if direction is not None or fmt is not None:
+            self.write(p.addr_ctrl, (direction or 0) | (fmt or 0) << 1, expect=okay, **options)
         if commit:
             return self.write(p.addr_commit, 1, expect=okay, **options)
         return None
@@ -353,8 +358,18 @@ class TopBench:
             self.read(addr, expect=(self.params.okay, value))
         self.settle()
 
+    def expect_zero(self, first, last, fmt):
+        # out_data must be zero in every lane, 0x8000 in offset binary, in cycles first to last
+        assert first <= last
+        for cycle in range(first, last + 1):
+            self.zero_words[cycle] = fmt
+
     def text(self):
-        return case_text(self.lines, 96)
+        # zero-word requests in bits 370 and 369
+        lines = list(self.lines)
+        for cycle, fmt in self.zero_words.items():
+            lines[cycle] = f"{int(lines[cycle], 16) | 1 << 370 | fmt << 369:096x}\n"
+        return case_text(lines, 96)
 
 
 def silence(bench, cycle):
@@ -721,6 +736,65 @@ def top_axi_reset(params):
     return bench
 
 
+def top_axi_reset_handshake(params):
+    bench = TopBench(params, 112)
+    p = params
+    okay = p.okay
+    rng = bench.rng
+    bench.power_on()
+    bench.traffic = random_traffic(0.8)
+    coef = random_coefficients(rng, p.unique_taps, 8000)
+    bench.program(coef=coef, delay=0x11, direction=1, fmt=1)
+    bench.settle(30)
+    entry = p.coef_addr(5)
+    expected = {p.addr_delay: 0x11, p.addr_ctrl: 3, entry: coef[5] & 0xFFFF,
+                p.addr_status: 3 | 0x11 << 8 | 1 << 16}
+
+    # The slave raises its readies at the edge that begins cycle start + 2, and axi_rst_n
+    # falls in that cycle or the next, before the handshake edge. The master, reset by the
+    # pin, drops its valids at once and puts other data on WDATA, so a write taken anyway
+    # would change the register. The COMMIT keeps bit 0 set for the same reason, and its
+    # shadow FMT differs from the active one.
+    accesses = [("write", p.addr_delay, 0xA7, 0xFFFFFF58), ("write", p.addr_ctrl, 0, 0xFFFFFF58),
+                ("write", entry, ~coef[5] & 0xFFFF, 0xFFFFFF58), ("write", p.addr_commit, 1, 0xFFFFFFFF),
+                ("read", p.addr_delay, 0, 0)]
+    for kind, addr, data, reset_data in accesses:
+        if addr == p.addr_commit:
+            bench.write(p.addr_ctrl, 1, expect=(okay, 0))
+            expected[p.addr_ctrl] = 1
+            bench.settle()
+        for late in (0, 1):
+            bench.align()
+            start = bench.cycle + 2
+            if kind == "write":
+                transfer = bench.write(addr, data, start=start)
+            else:
+                transfer = bench.read(addr, start=start)
+            bench.run_until(lambda: bench.cycle == start + 2)
+            lines = dict(awaddr=bench.bus["awaddr"], wstrb=bench.bus["wstrb"], araddr=bench.bus["araddr"],
+                         wdata=reset_data)
+            if not late:
+                bench.set_axi_reset(0, lines)
+            accepted = bench.step()
+            if late:
+                bench.set_axi_reset(0, lines)
+            if kind == "write":
+                assert accepted["awready"] and accepted["wready"]
+            else:
+                assert accepted["arready"]
+            bench.run(33)
+            bench.set_axi_reset(1)
+            assert transfer.lost and transfer.handshake is None
+            probe = p.addr_status if addr == p.addr_commit else addr
+            first = bench.read(probe, start=bench.cycle, expect=(okay, expected[probe]))
+            bench.read_all(expected)
+            assert first.handshake == first.started + 8
+            bench.run(10)
+    bench.traffic = silence
+    bench.run(40)
+    return bench
+
+
 def top_both_resets(params):
     bench = TopBench(params, 109)
     p = params
@@ -886,6 +960,518 @@ def top_axi_protocol(params):
         bench.read_all(merged)
     bench.traffic = silence
     bench.run(60)
+    return bench
+
+
+# output format runs
+
+# ID of release 1.2, with TAPS in bits 7:0
+RELEASE_1_2_ID = 0x4E5A0200
+
+
+def sparse_coefficients(rng, params, count=3, limit=12000):
+    coef = [0] * params.unique_taps
+    for index in rng.choice(params.unique_taps, count, replace=False):
+        coef[int(index)] = int(rng.integers(-limit, limit))
+    return coef
+
+
+def reprogram(bench, old, new, delay, direction, fmt):
+    # only the entries that change are written, to keep the runs short
+    p = bench.params
+    for index, (before, after) in enumerate(zip(old, new)):
+        if before != after:
+            bench.write(p.coef_addr(index), after & 0xFFFF, expect=(p.okay, 0))
+    return bench.program(delay=delay, direction=direction, fmt=fmt)
+
+
+def quiet(bench, cycles, delay, fmt):
+    # Output u depends on the words presented in cycles u - 22 - D to u - 16 - D, so a
+    # silence from s to e gives zeros from s + 22 + D to e + 16 + D, checked here with one
+    # cycle of margin at both ends.
+    traffic = bench.traffic
+    bench.traffic = silence
+    first = bench.cycle
+    bench.run(cycles)
+    bench.traffic = traffic
+    bench.run(delay + 16)
+    bench.expect_zero(first + 23 + delay, first + cycles + 14 + delay, fmt)
+
+
+def top_format_traffic(params):
+    bench = TopBench(params, 311)
+    p = params
+    rng = bench.rng
+    bench.power_on()
+    bench.traffic = random_traffic(0.7)
+
+    # one coefficient set in both formats
+    current = random_coefficients(rng, p.unique_taps, 8000)
+    bench.program(coef=current, delay=37, direction=1, fmt=0)
+    bench.settle(60)
+    quiet(bench, 30, 37, 0)
+    bench.program(direction=1, fmt=1)
+    bench.settle(60)
+    quiet(bench, 30, 37, 1)
+
+    # delays, directions and formats in turn
+    for delay, direction, fmt in ((0, 0, 1), (0, 1, 0), (255, 0, 1), (1, 1, 0), (2, 0, 1)):
+        coef = sparse_coefficients(rng, p, 4)
+        reprogram(bench, current, coef, delay, direction, fmt)
+        current = coef
+        bench.settle(40)
+        quiet(bench, 24, delay, fmt)
+
+    # full scale in both formats, where offset binary gives 0x0000 and 0xFFFF
+    bench.program(coef=[0] * (p.unique_taps - 1) + [-32768], delay=2, direction=0, fmt=1)
+    bench.traffic = saturating_traffic
+    bench.settle(80)
+    bench.program(direction=1, fmt=0)
+    bench.settle(60)
+    bench.program(coef=[32767] * p.unique_taps, direction=1, fmt=1)
+    bench.settle(60)
+    quiet(bench, 24, 2, 1)
+    bench.traffic = silence
+    bench.run(20)
+    return bench
+
+
+def top_format_commit(params):
+    bench = TopBench(params, 312)
+    p = params
+    okay = (p.okay, 0)
+    rng = bench.rng
+    bench.power_on()
+    bench.traffic = steady
+    current = sparse_coefficients(rng, p)
+    bench.program(coef=current, delay=5, direction=0, fmt=0)
+    bench.settle(40)
+
+    # Commits change FMT and the coefficients together, every other one to all zeros. From
+    # W on a zero set gives zero words, so out_data must read zeros in the new format from
+    # c + 16 of that commit to c + 15 of the next, which pins both edges of the format.
+    zero = [0] * p.unique_taps
+    steps = [(zero, 0, 1, 1), (sparse_coefficients(rng, p), 255, 0, 0), (sparse_coefficients(rng, p), 1, 1, 1),
+             (zero, 37, 0, 0), (sparse_coefficients(rng, p), 2, 1, 1)]
+    commits = []
+    for coef, delay, direction, fmt in steps:
+        commits.append((reprogram(bench, current, coef, delay, direction, fmt), coef, fmt))
+        current = coef
+        bench.settle(40)
+
+    # FMT alone, then the coefficients alone
+    bench.program(delay=2, direction=1, fmt=0)
+    bench.settle(40)
+    coef = sparse_coefficients(rng, p)
+    commits.append((reprogram(bench, current, coef, 2, 1, 0), coef, 0))
+    bench.settle(40)
+
+    # back-to-back commits, FMT toggled by a CTRL write between some of them
+    for fmt in (1, 0):
+        bench.write(p.addr_ctrl, 1 | fmt << 1, expect=okay)
+        bench.write(p.addr_commit, 1, expect=okay)
+    bench.write(p.addr_commit, 1, expect=okay)
+    bench.write(p.addr_ctrl, 3, expect=okay)
+    bench.write(p.addr_commit, 1, expect=okay)
+    bench.settle(40)
+    quiet(bench, 24, 2, 1)
+    bench.traffic = silence
+    bench.run(20)
+
+    for (commit, coef, fmt), (following, _, _) in zip(commits, commits[1:]):
+        if not any(coef):
+            bench.expect_zero(commit.handshake + 16, following.handshake + 15, fmt)
+    return bench
+
+
+def top_format_registers(params):
+    bench = TopBench(params, 313)
+    p = params
+    okay, slverr = (p.okay, 0), (p.slverr, 0)
+    identity = RELEASE_1_2_ID | p.taps
+    rng = bench.rng
+    bench.power_on()
+    bench.traffic = random_traffic(0.6)
+    bench.read_all({p.addr_id: identity, p.addr_ctrl: 0, p.addr_status: 0})
+
+    # FMT in CTRL at once, in STATUS and on out_data only after the COMMIT
+    bench.program(coef=random_coefficients(rng, p.unique_taps, 8000), delay=4, direction=1, fmt=0)
+    bench.settle(10)
+    bench.write(p.addr_ctrl, 0xFFFFFFFE, expect=okay)
+    bench.read_all({p.addr_ctrl: 2, p.addr_status: 1 | 4 << 8 | 1 << 16})
+    quiet(bench, 24, 4, 0)
+    bench.write(p.addr_commit, 1, expect=okay)
+    bench.read_all({p.addr_ctrl: 2, p.addr_status: 2 | 4 << 8 | 2 << 16})
+    quiet(bench, 24, 4, 1)
+
+    # byte strobes and address bits 1:0
+    bench.write(p.addr_ctrl, 0x00000001, strobe=0b1110, expect=okay)
+    bench.read_all({p.addr_ctrl: 2})
+    bench.write(p.addr_ctrl + 3, 0x00000003, strobe=0b0001, expect=okay)
+    bench.read_all({p.addr_ctrl + 1: 3, p.addr_ctrl + 2: 3})
+    bench.write(p.addr_ctrl, 0x00000200, strobe=0b0010, expect=okay)
+    bench.read_all({p.addr_ctrl: 3})
+
+    # a COMMIT with bit 0 clear or WSTRB[0] low, and writes to ID and STATUS, load nothing
+    bench.write(p.addr_commit, 0xFFFFFFFE, expect=okay)
+    bench.write(p.addr_commit, 1, strobe=0b1110, expect=okay)
+    bench.write(p.addr_status, 0xFFFFFFFF, expect=slverr)
+    bench.write(p.addr_id, 0, expect=slverr)
+    bench.read_all({p.addr_id: identity, p.addr_status: 2 | 4 << 8 | 2 << 16})
+
+    # a CTRL write right after the COMMIT stays in the shadow set
+    bench.write(p.addr_commit, 1, expect=okay)
+    bench.write(p.addr_ctrl, 0, expect=okay)
+    bench.read_all({p.addr_ctrl: 0, p.addr_status: 3 | 4 << 8 | 3 << 16})
+    quiet(bench, 24, 4, 1)
+    bench.write(p.addr_commit, 1, expect=okay)
+    bench.read_all({p.addr_ctrl: 0, p.addr_status: 4 << 8 | 4 << 16})
+    quiet(bench, 24, 4, 0)
+    bench.traffic = silence
+    bench.run(20)
+    return bench
+
+
+def top_format_core_reset(params):
+    bench = TopBench(params, 314)
+    p = params
+    okay, slverr = p.okay, p.slverr
+    rng = bench.rng
+    bench.power_on()
+    bench.traffic = random_traffic(0.9)
+    bench.program(coef=random_coefficients(rng, p.unique_taps, 8000), delay=6, direction=1, fmt=1)
+    bench.settle(60)
+
+    # A minimum core reset in traffic clears the coefficients, so out_data stays at zero in
+    # offset binary from the end of the reset up to the next commit's word W.
+    bench.core_reset(32)
+    rise = bench.cycle
+    start = bench.first_accepting_cycle(rise)
+    first = bench.read(p.addr_ctrl, start=start, expect=(okay, 2))
+    bench.read_all({p.addr_status: 2, p.addr_delay: 0})
+    assert first.handshake == start + 4
+    bench.run(20)
+    current = sparse_coefficients(rng, p)
+    commit = reprogram(bench, [0] * p.unique_taps, current, 3, 0, 1)
+    bench.settle(40)
+    bench.expect_zero(rise, commit.handshake + 15, 1)
+
+    # A core reset behind a COMMIT that changes FMT clears the other settings of that commit.
+    # The reset starts offset + 1 cycles after the handshake, so from offset 8 on the COMMIT
+    # is acknowledged first and answered OKAY with its FMT. Before that it is answered
+    # SLVERR and the active FMT stays.
+    active = 1
+    for fmt, offset in ((0, 2), (1, 9), (0, 13), (1, 14)):
+        bench.program(fmt=fmt, direction=1, commit=False)
+        bench.settle()
+        commit = bench.write(p.addr_commit, 1)
+        bench.run_until(lambda: commit.handshake is not None)
+        bench.run(offset)
+        bench.core_reset(32)
+        rise = bench.cycle
+        acknowledged = offset >= 8
+        if acknowledged:
+            active = fmt
+        start = bench.first_accepting_cycle(rise)
+        first = bench.read(p.addr_status, start=start, expect=(okay, 2 * active))
+        bench.read_all({p.addr_ctrl: 2 * fmt})
+        assert first.handshake == start + 4
+        assert commit.response == (okay if acknowledged else slverr, 0)
+        commit = reprogram(bench, [0] * p.unique_taps, current, 3, 0, fmt)
+        bench.settle(40)
+        bench.expect_zero(rise, commit.handshake + 15, active)
+        active = fmt
+
+    # A core reset keeps a shadow FMT that differs from the active one. The last access
+    # before the reset reads CTRL after a write whose bit 1 differs from the shadow FMT, so
+    # that address and bit stay on the request lines through the reset.
+    for shadow, delay in ((0, 3), (1, 1)):
+        active = 1 - shadow
+        bench.write(p.addr_ctrl, 2 * shadow, expect=(okay, 0))
+        bench.write(p.addr_delay, delay, expect=(okay, 0))
+        bench.read_all({p.addr_status: 2 * active | 3 << 8 | 1 << 16, p.addr_ctrl: 2 * shadow})
+        bench.core_reset(32)
+        rise = bench.cycle
+        start = bench.first_accepting_cycle(rise)
+        first = bench.read(p.addr_ctrl, start=start, expect=(okay, 2 * shadow))
+        bench.read_all({p.addr_status: 2 * active})
+        assert first.handshake == start + 4
+        commit = reprogram(bench, [0] * p.unique_taps, current, 3, 0, shadow)
+        bench.settle(40)
+        bench.expect_zero(rise, commit.handshake + 15, active)
+
+    # A set written but never committed stays out of the filters, also in the first cycles
+    # of a core reset, in which the tiles clear both banks. The active set is zero here, so
+    # every word must be zero whichever stage the clear reaches first.
+    bench.core_reset(32)
+    rise = bench.cycle
+    for _ in range(2):
+        bench.run(4)
+        bench.program(coef=random_coefficients(rng, p.unique_taps, 30000), commit=False)
+        bench.settle(30)
+        bench.core_reset(32)
+    bench.settle(40)
+    bench.expect_zero(rise, bench.cycle, 1)
+    bench.traffic = silence
+    bench.run(30)
+    return bench
+
+
+def top_format_axi_reset(params):
+    bench = TopBench(params, 315)
+    p = params
+    okay = p.okay
+    rng = bench.rng
+    bench.power_on()
+    bench.traffic = random_traffic(0.9)
+    bench.program(coef=random_coefficients(rng, p.unique_taps, 8000), delay=0, direction=0, fmt=1)
+    bench.settle(40)
+
+    # A minimum AXI reset in traffic, with a read response pending. The traffic stops two
+    # cycles into the reset, so the emptied datapath gives 0x8000 before it ends.
+    pending = bench.read(p.addr_status, ready_delay=1000)
+    bench.run_until(lambda: pending.seen_valid >= 2)
+    bench.align()
+    bench.set_axi_reset(0)
+    bench.run(2)
+    bench.traffic = silence
+    first_silent = bench.cycle
+    bench.run(30)
+    bench.set_axi_reset(1)
+    assert pending.lost
+    first = bench.read(p.addr_ctrl, start=bench.cycle, expect=(okay, 2))
+    bench.read_all({p.addr_status: 2 | 1 << 16})
+    assert first.handshake == first.started + 8
+    bench.run(4)
+    bench.expect_zero(first_silent + 23, bench.cycle + 14, 1)
+    bench.traffic = random_traffic(0.9)
+    bench.run(40)
+
+    # a COMMIT that changes FMT completes at the core side while the AXI side is in reset
+    bench.program(fmt=0, direction=1, commit=False)
+    bench.settle()
+    commit = bench.write(p.addr_commit, 1)
+    bench.run_until(lambda: commit.handshake is not None)
+    bench.run(4)
+    bench.axi_reset(16)
+    assert commit.lost
+    first = bench.write(p.addr_ctrl, 2, start=bench.cycle, expect=(okay, 0))
+    bench.read_all({p.addr_ctrl: 2, p.addr_status: 1 | 2 << 16})
+    assert first.handshake == first.started + 8
+    quiet(bench, 24, 0, 0)
+    bench.program(direction=0, fmt=1)
+    bench.settle(40)
+    quiet(bench, 24, 0, 1)
+    bench.traffic = silence
+    bench.run(20)
+    return bench
+
+
+def top_format_both_resets(params):
+    bench = TopBench(params, 316)
+    p = params
+    okay = p.okay
+    rng = bench.rng
+    bench.power_on()
+    bench.traffic = random_traffic(0.9)
+    current = sparse_coefficients(rng, p)
+    bench.program(coef=current, delay=3, direction=1, fmt=1)
+    bench.settle(40)
+
+    # both resets together at their minimum lengths clear FMT, so the zeros leave as 0x0000
+    bench.both_resets(32, 16)
+    rise = bench.cycle
+    first = bench.read(p.addr_ctrl, start=rise, expect=(okay, 0))
+    bench.read_all({p.addr_status: 0})
+    assert first.handshake == rise + 8
+    commit = reprogram(bench, [0] * p.unique_taps, current, 3, 1, 1)
+    bench.settle(40)
+    bench.expect_zero(rise, commit.handshake + 15, 0)
+
+    # Resets two axi_clk cycles apart keep FMT, and resets that overlap by two axi_clk
+    # cycles clear it. Each case gives the cycles of its falling pins.
+    for core_fall, axi_fall, fmt in ((0, 36, 1), (36, 0, 1), (0, 28, 0), (28, 0, 0)):
+        bench.align()
+        begin = bench.cycle
+        for cycle in range(max(core_fall, axi_fall) + 32):
+            bench.rst_n = int(not core_fall <= cycle < core_fall + 32)
+            if cycle % 2 == 0:
+                bench.set_axi_reset(int(not axi_fall <= cycle < axi_fall + 32))
+            bench.step()
+        bench.rst_n = 1
+        bench.set_axi_reset(1)
+        core_rise = begin + core_fall + 32
+        if axi_fall >= core_fall:
+            start, wait = bench.cycle, 8
+        else:
+            start, wait = bench.first_accepting_cycle(core_rise), 4
+        first = bench.read(p.addr_ctrl, start=start, expect=(okay, 2 * fmt))
+        bench.read_all({p.addr_status: 2 * fmt})
+        assert first.handshake == start + wait
+        commit = reprogram(bench, [0] * p.unique_taps, current, 3, 1, 1)
+        bench.settle(40)
+
+        # the clear can come at the last edge of the core reset, up to 2 ns after rst_n rises
+        bench.expect_zero(core_rise + 2, commit.handshake + 15, fmt)
+    bench.traffic = silence
+    bench.run(30)
+    return bench
+
+
+def top_commit_core_reset(params):
+    bench = TopBench(params, 317)
+    p = params
+    okay, slverr = p.okay, p.slverr
+    rng = bench.rng
+    bench.power_on()
+    bench.traffic = random_traffic(0.9)
+
+    # A COMMIT that changes FMT, with rst_n low for 32 cycles from each cycle of the transfer:
+    # from the cycle in which AWVALID rises (handshake - 4) to the B handshake (handshake + 14).
+    # With rst_n first low in handshake + 9 or later the COMMIT is acknowledged before the
+    # reset acts and is answered OKAY with its FMT. Earlier it is answered SLVERR and the
+    # active FMT stays, whether or not the other settings were loaded.
+    active = fmt = 0
+    current = [0] * p.unique_taps
+    zero_from = None
+    for offset in range(-4, 15):
+        coef = sparse_coefficients(rng, p)
+        delay = int(rng.choice([0, 1, 4, 37]))
+        direction = int(rng.integers(0, 2))
+        commit = reprogram(bench, current, coef, delay, direction, active)
+        current = coef
+        bench.settle(16)
+
+        # the cleared banks give zero words in the active format up to word W of this commit
+        if zero_from is not None:
+            bench.expect_zero(zero_from, commit.handshake + 15, fmt)
+
+        new = 1 - active
+        bench.write(p.addr_ctrl, direction | new << 1, expect=(okay, 0))
+        bench.settle()
+        bench.align()
+        start = bench.cycle
+        commit = bench.write(p.addr_commit, 1, start=start)
+        bench.run(4 + offset)
+        bench.core_reset(32)
+        rise = bench.cycle
+        assert commit.handshake == start + 4
+
+        acknowledged = offset >= 9
+        answered = okay if acknowledged else slverr
+        if acknowledged:
+            active = new
+        bench.read(p.addr_status, start=bench.first_accepting_cycle(rise), expect=(okay, 2 * active))
+        bench.read_all({p.addr_ctrl: 2 * new})
+        assert commit.response == (answered, 0)
+        current = [0] * p.unique_taps
+        zero_from, fmt = rise, active
+    commit = reprogram(bench, current, sparse_coefficients(rng, p), 2, 0, active)
+    bench.settle(30)
+    bench.expect_zero(zero_from, commit.handshake + 15, fmt)
+    bench.traffic = silence
+    bench.run(30)
+    return bench
+
+
+def format_reset_sweep(params, seed, kind, points):
+    bench = TopBench(params, seed)
+    p = params
+    okay, slverr = p.okay, p.slverr
+    bench.power_on()
+    bench.traffic = random_traffic(0.8)
+    bench.run(16)
+
+    # The coefficients stay 0 throughout, so every output word is a zero word and shows the
+    # format alone. Each change of format is listed by its first cycle.
+    changes = [(bench.cycle, 0)]
+    shadow = active = 0
+
+    # Each point gives the FMT before the access and the cycle of the first low rst_n, counted
+    # from the cycle c that begins with the handshake. The access is performed from offset -1
+    # on. A CTRL write is then answered OKAY, and a COMMIT only from offset 9 on, when its
+    # acknowledgement comes before the reset.
+    for old, offset in points:
+        new = 1 - old
+        if active != old:
+            setup = bench.program(direction=1, fmt=old)
+            bench.settle()
+            changes.append((setup.handshake + 16, old))
+            shadow = active = old
+        written = old if kind == "ctrl" else new
+        if shadow != written:
+            bench.write(p.addr_ctrl, 1 | written << 1, expect=(okay, 0))
+            bench.settle()
+
+        bench.align()
+        start = bench.cycle
+        if kind == "ctrl":
+            transfer = bench.write(p.addr_ctrl, 1 | new << 1, start=start)
+        else:
+            transfer = bench.write(p.addr_commit, 1, start=start)
+        bench.run(4 + offset)
+        fall = bench.cycle
+        bench.core_reset(32)
+        rise = bench.cycle
+        handshake = start + 4
+        assert transfer.handshake == handshake
+
+        if kind == "ctrl":
+            answered = okay if offset >= -1 else slverr
+            shadow = new if offset >= -1 else old
+        else:
+            answered = okay if offset >= 9 else slverr
+            shadow = new
+            if offset >= 9:
+                active = new
+                changes.append((min(handshake + 16, fall + 3), new))
+        first = bench.read(p.addr_status, start=bench.first_accepting_cycle(rise), expect=(okay, 2 * active))
+        bench.read_all({p.addr_ctrl: 2 * shadow})
+        assert transfer.response == (answered, 0)
+        assert first.handshake == first.started + 4
+    bench.traffic = silence
+    bench.run(30)
+
+    # zero words in every cycle after the first reset, one cycle clear of each change
+    changes.append((bench.cycle + 1, None))
+    for (first, fmt), (following, _) in zip(changes, changes[1:]):
+        bench.expect_zero(max(first + 1, 40), following - 2, fmt)
+    return bench
+
+
+def top_format_ctrl_reset_sweep(params):
+    points = [(old, offset) for old in (0, 1) for offset in range(-4, 6)]
+    return format_reset_sweep(params, 319, "ctrl", points)
+
+
+def top_format_commit_reset_sweep(params):
+    # Every COMMIT answered OKAY swaps the active FMT, which sets the order of the points, so
+    # that no other COMMIT is needed between them. Offsets from c - 4, in which AWVALID rises,
+    # to one past the B handshake are taken from both FMT values.
+    early = range(-4, 9)
+    points = [(0, offset) for offset in early] + [(0, 9)] + [(1, offset) for offset in early] + [(1, 9)]
+    points += [(old, offset) for offset in range(10, 16) for old in (0, 1)]
+    return format_reset_sweep(params, 320, "commit", points)
+
+
+def top_commit_count(params):
+    bench = TopBench(params, 318)
+    p = params
+    okay = (p.okay, 0)
+    bench.power_on()
+    bench.traffic = random_traffic(0.5)
+    bench.program(delay=2, direction=1, fmt=1)
+    bench.settle(10)
+
+    # back-to-back COMMITs to counts 127 and 128, so that STATUS shows bits 0 to 6 of the
+    # commit count set and then clear with bit 7 set
+    for _ in range(126):
+        bench.write(p.addr_commit, 1, expect=okay)
+    bench.read_all({p.addr_status: 3 | 2 << 8 | 127 << 16})
+    bench.write(p.addr_commit, 1, expect=okay)
+    bench.read_all({p.addr_status: 3 | 2 << 8 | 128 << 16})
+    bench.traffic = silence
+    bench.run(20)
     return bench
 
 
@@ -1100,6 +1686,17 @@ TOP_RUNS = {
     "both_resets": top_both_resets,
     "axi_protocol": top_axi_protocol,
     "rounding": top_rounding,
+    "axi_reset_handshake": top_axi_reset_handshake,
+    "format_traffic": top_format_traffic,
+    "format_commit": top_format_commit,
+    "format_registers": top_format_registers,
+    "format_core_reset": top_format_core_reset,
+    "format_axi_reset": top_format_axi_reset,
+    "format_both_resets": top_format_both_resets,
+    "format_ctrl_reset_sweep": top_format_ctrl_reset_sweep,
+    "format_commit_reset_sweep": top_format_commit_reset_sweep,
+    "commit_core_reset": top_commit_core_reset,
+    "commit_count": top_commit_count,
 }
 
 TILE_RUNS = {

@@ -23,6 +23,10 @@ OPERATORS = {
 IDLE, WACC, RACC, WAIT, RESP = range(5)
 DEPTH = 256
 
+# stages from the commit edge to the output format register, and the sign bits that it inverts
+FORMAT_STAGES = 15
+OFFSET_BINARY = sum(0x8000 << 16 * lane for lane in range(8))
+
 
 # package parser
 
@@ -255,7 +259,13 @@ class Tile:
 class Registers:
     def __init__(self, params):
         self.params = params
+        self.clear_format()
         self.reset()
+
+    # FMT is cleared only with both resets, never by reset()
+    def clear_format(self):
+        self.shadow_fmt = 0
+        self.active_fmt = 0
 
     def reset(self):
         self.shadow_dir = 0
@@ -272,14 +282,14 @@ class Registers:
         return None
 
     def status(self):
-        return self.active_dir | (self.active_delay << 8) | (self.commit_count << 16)
+        return self.active_dir | (self.active_fmt << 1) | (self.active_delay << 8) | (self.commit_count << 16)
 
     def read(self, addr):
         p = self.params
         offset = addr & 0xFFC
         values = {
             p.addr_id: p.id_value,
-            p.addr_ctrl: self.shadow_dir,
+            p.addr_ctrl: self.shadow_dir | (self.shadow_fmt << 1),
             p.addr_delay: self.shadow_delay,
             p.addr_commit: 0,
             p.addr_status: self.status(),
@@ -299,6 +309,7 @@ class Registers:
         if offset == p.addr_ctrl:
             if low:
                 self.shadow_dir = data & 1
+                self.shadow_fmt = data >> 1 & 1
             return p.okay, False, None
         if offset == p.addr_delay:
             if low:
@@ -320,6 +331,10 @@ class Registers:
         self.active_dir = self.shadow_dir
         self.active_delay = self.shadow_delay
         self.commit_count = (self.commit_count + 1) & 0xFFFF
+
+    # FMT follows at the edge that acknowledges the COMMIT
+    def load_format(self):
+        self.active_fmt = self.shadow_fmt
 
 
 # AXI side
@@ -368,18 +383,24 @@ class AxiSlave:
                 self.state = RACC
         elif self.state == WACC:
             self.awready = self.wready = 0
-            self.req, self.req_write = 1, 1
-            self.req_addr, self.req_data, self.req_strobe = bus["awaddr"], bus["wdata"], bus["wstrb"]
-            self.state = WAIT
+            if bus["awvalid"] and bus["wvalid"]:
+                self.req, self.req_write = 1, 1
+                self.req_addr, self.req_data, self.req_strobe = bus["awaddr"], bus["wdata"], bus["wstrb"]
+                self.state = WAIT
+            else:
+                self.state = IDLE
         elif self.state == RACC:
             self.arready = 0
-            self.req, self.req_write = 1, 0
-            self.req_addr = bus["araddr"]
-            self.state = WAIT
+            if bus["arvalid"]:
+                self.req, self.req_write = 1, 0
+                self.req_addr = bus["araddr"]
+                self.state = WAIT
+            else:
+                self.state = IDLE
         elif self.state == WAIT:
-            if core_reset or ack:
+            if ack or core_reset:
                 self.req = 0
-                response, data = (slverr, 0) if core_reset else (core_resp, core_rdata)
+                response, data = (core_resp, core_rdata) if ack else (slverr, 0)
                 if self.req_write:
                     self.bresp, self.bvalid = response, 1
                 else:
@@ -441,13 +462,23 @@ class Nzc:
         self.out_known = False
         self.out_valid_known = False
 
+        # output format, unknown until both resets have cleared FMT
+        self.format_line = [0] * FORMAT_STAGES
+        self.out_format = 0
+        self.format_known = False
+
     @property
     def core_reset(self):
         return None if self.sync[1] is None else not self.sync[1]
 
+    @property
+    def axi_reset(self):
+        return None if self.axi.sync[1] is None else not self.axi.sync[1]
+
     def outputs(self):
-        known = self.settled and self.out_known and self.out_valid_known
-        result = dict(out_data=join_word(self.out_data), out_valid=self.out_valid, out_known=known,
+        known = self.settled and self.out_known and self.out_valid_known and self.format_known
+        out_data = join_word(self.out_data) ^ (OFFSET_BINARY if self.out_format else 0)
+        result = dict(out_data=out_data, out_valid=self.out_valid, out_known=known,
                       axi_known=self.axi.known)
         result.update(self.axi.outputs())
         return result
@@ -456,6 +487,7 @@ class Nzc:
              wstrb=0, bready=0, arvalid=0, araddr=0, rready=0):
         p = self.params
         reset = self.core_reset
+        format_clear = reset is True and self.axi_reset is True
 
         # outputs are compared from the first cycle out of the first reset
         if reset is False and self.core_known:
@@ -477,6 +509,12 @@ class Nzc:
             self.out_valid, self.out_valid_known = valid_out, valid_known
         feed_words_now, feed_valid, feed_known = self.feed
         self.valid_line = [(feed_valid, feed_known)] + self.valid_line[:-1]
+
+        # output format, from the active FMT in every cycle of a core reset
+        if format_clear:
+            self.out_format = 0
+        elif reset or self.format_line[-1]:
+            self.out_format = self.regs.active_fmt
 
         # feeders and mixer
         mixer_word, mixer_valid, mixer_known = self.mixer
@@ -543,6 +581,9 @@ class Nzc:
         if reset is None:
             pass
         elif reset:
+            if format_clear:
+                self.regs.clear_format()
+                self.format_known = True
             self.regs.reset()
             self.ack = 0
             self.commit_due = None
@@ -550,6 +591,7 @@ class Nzc:
             self.core_known = True
         elif self.commit_due is not None:
             if self.cycle + 1 == self.commit_due:
+                self.regs.load_format()
                 self.ack = 1
                 self.commit_due = None
         elif request and not self.ack:
@@ -561,6 +603,8 @@ class Nzc:
                 self.core_resp, self.core_rdata = response, 0
                 if coef_write is not None:
                     bus_write = (1, coef_write[0], coef_write[1] & 0xFFFF)
+                # A core reset before the acknowledgement answers the COMMIT with SLVERR and
+                # clears the settings loaded here, while FMT keeps its value.
                 if commit:
                     self.regs.commit()
                     commit_now = 1
@@ -568,6 +612,8 @@ class Nzc:
                 else:
                     self.ack = 1
             else:
+                if not self.format_known and self.axi.req_addr & 0xFFC in (p.addr_ctrl, p.addr_status):
+                    raise RuntimeError("CTRL or STATUS is read before both resets have cleared FMT")
                 self.core_resp, self.core_rdata = self.regs.read(self.axi.req_addr)
                 self.ack = 1
         elif not request and self.ack:
@@ -577,6 +623,7 @@ class Nzc:
         self.tile_reset = reset
         self.coef_bus = [bus_write, self.coef_bus[0]]
         self.commit_line = [commit_now] + self.commit_line[:-1]
+        self.format_line = [0] * FORMAT_STAGES if reset else [commit_now] + self.format_line[:-1]
 
         # AXI side, at the axi_clk edge that ends every odd cycle
         if self.cycle % 2 == 1:

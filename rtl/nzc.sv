@@ -55,6 +55,12 @@ module nzc
     .rst_sync_n (axi_reset_n)
   );
 
+  // Both synchronized resets at one edge, as at power-up, are the only clear of the output
+  // format. axi_reset_n is a register on axi_clk, which is timed with clk, so no synchronizer.
+  logic format_clear;
+
+  assign format_clear = !core_rst_n && !axi_reset_n;
+
   // register access
   logic        req;
   logic        req_write;
@@ -99,6 +105,7 @@ module nzc
 
   logic [7:0]  active_delay;
   logic        active_dir;
+  logic        active_fmt;
   logic        commit_marker;
   logic        coef_wr_en;
   logic [3:0]  coef_wr_addr;
@@ -107,6 +114,7 @@ module nzc
   nzc_regs u_regs (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .format_clear  (format_clear),
     .scan_en       (scan_en),
     .req           (req),
     .req_write     (req_write),
@@ -118,6 +126,7 @@ module nzc
     .ack_rdata     (ack_rdata),
     .active_delay  (active_delay),
     .active_dir    (active_dir),
+    .active_fmt    (active_fmt),
     .commit_marker (commit_marker),
     .coef_wr_en    (coef_wr_en),
     .coef_wr_addr  (coef_wr_addr),
@@ -320,10 +329,11 @@ module nzc
   assign scan_out[SCAN_CHAINS-1:LANES*TILE_SCAN_CHAINS] = '0;
 
   // output register and valid pipeline
-  logic [12:1] valid_stage;
+  logic [12:1]          valid_stage;
+  logic [WORD_BITS-1:0] out_word;
 
   always_ff @(posedge clk) begin
-    out_data <= lane_data;
+    out_word <= lane_data;
   end
 
   always_ff @(posedge clk) begin
@@ -335,5 +345,29 @@ module nzc
       out_valid <= valid_stage[12];
     end
   end
+
+  // output format, switched for the first output word of the new coefficients
+  logic [8:1] format_stage;
+  logic       out_format;
+
+  // The chain has no reset of its own. commit_stage[4] is low in a core reset, so the
+  // 32-cycle minimum reset empties it.
+  always_ff @(posedge clk) begin
+    format_stage <= {format_stage[7:1], commit_stage[4]};
+  end
+
+  // A core reset drops a commit in flight but not the active FMT, so the output takes the
+  // active FMT in every cycle of a core reset to stay in step with it.
+  always_ff @(posedge clk) begin
+    if (format_clear) begin
+      out_format <= 1'b0;
+    end else if (!core_rst_n || format_stage[8]) begin
+      out_format <= active_fmt;
+    end
+  end
+
+  // The sign bits are inverted behind the output register, because the lane paths into it
+  // have about 17 ps of slack and the output ports about 300 ps.
+  assign out_data = out_word ^ {LANES{out_format, 15'd0}};
 
 endmodule

@@ -42,12 +42,14 @@ module nzc_axi_slave
 
   state_t state;
 
-  // response from the core side, or SLVERR once the core is in reset
+  // An access that the core side has performed is answered with its own response, even
+  // when the core reset has begun, so that a write to FMT, which the reset keeps, never
+  // gets SLVERR. Any other transfer is answered SLVERR once the core is in reset.
   logic       response_ready;
   logic [1:0] response;
 
-  assign response_ready = (state == WAIT) && (!core_rst_n || ack);
-  assign response = core_rst_n ? ack_resp : RESP_SLVERR;
+  assign response_ready = (state == WAIT) && (ack || !core_rst_n);
+  assign response = ack ? ack_resp : RESP_SLVERR;
 
   // transfer state machine
   always_ff @(posedge axi_clk) begin
@@ -73,16 +75,26 @@ module nzc_axi_slave
             end
           end
         end
+        // A master in reset drops its valids between the two edges, and then no transfer
+        // takes place.
         WACC: begin
           s_axi_awready <= 1'b0;
           s_axi_wready <= 1'b0;
-          req <= 1'b1;
-          state <= WAIT;
+          if (s_axi_awvalid && s_axi_wvalid) begin
+            req <= 1'b1;
+            state <= WAIT;
+          end else begin
+            state <= IDLE;
+          end
         end
         RACC: begin
           s_axi_arready <= 1'b0;
-          req <= 1'b1;
-          state <= WAIT;
+          if (s_axi_arvalid) begin
+            req <= 1'b1;
+            state <= WAIT;
+          end else begin
+            state <= IDLE;
+          end
         end
         WAIT: begin
           if (response_ready) begin
@@ -107,7 +119,8 @@ module nzc_axi_slave
   logic payload_load;
   logic payload_clk;
 
-  assign payload_load = (state == WACC) || (state == RACC);
+  assign payload_load = ((state == WACC) && s_axi_awvalid && s_axi_wvalid)
+                        || ((state == RACC) && s_axi_arvalid);
 
   nzc_clock_gate u_payload_gate (
     .clk         (axi_clk),
@@ -116,7 +129,7 @@ module nzc_axi_slave
     .gated_clk   (payload_clk)
   );
 
-  // the gate opens only in WACC and RACC, and a read leaves the data unused
+  // the gate opens only for a handshake in WACC or RACC, and a read leaves the data unused
   always_ff @(posedge payload_clk) begin
     if (!rst_n) begin
       req_write <= 1'b0;
@@ -158,7 +171,7 @@ module nzc_axi_slave
       s_axi_rdata <= '0;
     end else begin
       s_axi_rresp <= response;
-      s_axi_rdata <= core_rst_n ? ack_rdata : '0;
+      s_axi_rdata <= ack ? ack_rdata : '0;
     end
   end
 

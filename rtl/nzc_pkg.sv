@@ -36,7 +36,7 @@ package nzc_pkg;
   localparam logic [11:0] ADDR_COEF = 12'h100;
 
   localparam logic [15:0] ID_MAGIC = 16'h4E5A;
-  localparam logic [7:0] ID_VERSION = 8'h01;
+  localparam logic [7:0] ID_VERSION = 8'h02;
 
   // cycles from the commit edge to the COMMIT acknowledgement
   localparam int COMMIT_ACK_CYCLES = 10;

@@ -3,6 +3,7 @@ module nzc_regs
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        format_clear,
   input  logic        scan_en,
   input  logic        req,
   input  logic        req_write,
@@ -14,6 +15,7 @@ module nzc_regs
   output logic [31:0] ack_rdata,
   output logic [7:0]  active_delay,
   output logic        active_dir,
+  output logic        active_fmt,
   output logic        commit_marker,
   output logic        coef_wr_en,
   output logic [3:0]  coef_wr_addr,
@@ -62,6 +64,7 @@ module nzc_regs
   // shadow settings
   logic       shadow_clk;
   logic       shadow_dir;
+  logic       shadow_fmt;
   logic [7:0] shadow_delay;
 
   nzc_clock_gate u_shadow_gate (
@@ -80,6 +83,15 @@ module nzc_regs
       shadow_dir <= req_wdata[0];
     end else begin
       shadow_delay <= req_wdata[7:0];
+    end
+  end
+
+  // FMT clears only when both domains are in reset, and holds through a reset of one
+  always_ff @(posedge shadow_clk) begin
+    if (format_clear) begin
+      shadow_fmt <= 1'b0;
+    end else if (rst_n && hit_ctrl) begin
+      shadow_fmt <= req_wdata[1];
     end
   end
 
@@ -148,6 +160,21 @@ module nzc_regs
     end
   end
 
+  // A core reset alone keeps FMT, so the active FMT loads with the COMMIT's
+  // acknowledgement, not at the commit edge. A COMMIT that the reset catches before its
+  // acknowledgement is answered SLVERR and leaves FMT as it was.
+  logic format_load;
+
+  assign format_load = rst_n && (commit_wait == WAIT_BITS'(1));
+
+  always_ff @(posedge clk) begin
+    if (format_clear) begin
+      active_fmt <= 1'b0;
+    end else if (format_load) begin
+      active_fmt <= shadow_fmt;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ack <= 1'b0;
@@ -166,11 +193,11 @@ module nzc_regs
     if (hit_id) begin
       read_value = {ID_MAGIC, ID_VERSION, 8'(TAPS)};
     end else if (hit_ctrl) begin
-      read_value[0] = shadow_dir;
+      read_value[1:0] = {shadow_fmt, shadow_dir};
     end else if (hit_delay) begin
       read_value[7:0] = shadow_delay;
     end else if (hit_status) begin
-      read_value = {commit_count, active_delay, 7'd0, active_dir};
+      read_value = {commit_count, active_delay, 6'd0, active_fmt, active_dir};
     end else if (hit_coef) begin
       read_value[15:0] = coef_copy[coef_index];
     end

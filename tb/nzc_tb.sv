@@ -9,6 +9,7 @@ module nzc_tb;
   localparam int SCAN_CHAINS = 38;
   localparam logic [LINE_BITS-1:0] END_LINE = {4'hF, {(LINE_BITS - 4){1'b0}}};
   localparam logic [11:0] COMMIT_ADDR = 12'h00C;
+  localparam logic [127:0] OFFSET_ZERO = {8{16'h8000}};
 
   // dut ports
   logic clk = 1'b0;
@@ -76,11 +77,22 @@ module nzc_tb;
   logic [LINE_BITS-1:0] vector;
   string test_name = "";
   string file_name = "";
+  string cases_dir = "tests/cases";
+  string case_names [$];
   real period_ns = 1.0;
   int delay_cycles = 0;
   int line_count = 0;
   int mismatches = 0;
   int compared = 0;
+  int zero_checks = 0;
+  int zero_mismatches = 0;
+  int total_lines = 0;
+  int run_cycles = 0;
+  int case_start = 0;
+  int case_mismatches = 0;
+  int case_compared = 0;
+  int case_zero_checks = 0;
+  int case_zero_mismatches = 0;
   int file_handle = 0;
   longint clk_edge = 0;
   longint axi_edge = 0;
@@ -110,6 +122,53 @@ module nzc_tb;
       if (mismatches <= MAX_REPORTS)
         $display("cycle %0d %s expected %0h got %0h", cycle, field, expected, got);
     end
+  endtask
+
+  // bit 370 asks for a zero word, in offset binary when bit 369 is set
+  task automatic check_zero_word(input int cycle, input logic [LINE_BITS-1:0] line);
+    logic [127:0] expected;
+    expected = line[369] ? OFFSET_ZERO : '0;
+    zero_checks++;
+    if (out_data !== expected) begin
+      mismatches++;
+      zero_mismatches++;
+      if (mismatches <= MAX_REPORTS)
+        $display("cycle %0d out_data zero word expected %0h got %0h", cycle, expected, out_data);
+    end
+  endtask
+
+  // +test takes one case or a comma-separated list, run one after another
+  task automatic split_names(input string names);
+    int first;
+    first = 0;
+    for (int index = 0; index <= names.len(); index++) begin
+      if (index == names.len() || names.getc(index) == ",") begin
+        if (index == first)
+          fail_now({"empty case name in +test=", names});
+        case_names.push_back(names.substr(first, index - 1));
+        first = index + 1;
+      end
+    end
+  endtask
+
+  task automatic load_case(input string name);
+    file_name = {cases_dir, "/nzc_", name, ".hex"};
+    file_handle = $fopen(file_name, "r");
+    if (file_handle == 0)
+      fail_now({"cannot open ", file_name});
+    $fclose(file_handle);
+    for (int index = 0; index < MAX_LINES; index++)
+      vectors[index] = '0;
+    $readmemh(file_name, vectors);
+    line_count = -1;
+    for (int index = 0; index < MAX_LINES; index++) begin
+      if (vectors[index] === END_LINE) begin
+        line_count = index;
+        break;
+      end
+    end
+    if (line_count <= 0)
+      fail_now({"no end line in ", file_name});
   endtask
 
   task automatic apply_line(input logic [LINE_BITS-1:0] line);
@@ -164,28 +223,18 @@ module nzc_tb;
       period_ns = 1.0;
     if (!$value$plusargs("delay=%d", delay_cycles))
       delay_cycles = 0;
+    if (!$value$plusargs("cases=%s", cases_dir))
+      cases_dir = "tests/cases";
     scan_noise = $test$plusargs("scan_noise");
     scan_release = $test$plusargs("scan_release");
-    file_name = {"tests/cases/nzc_", test_name, ".hex"};
+    split_names(test_name);
 
-    // load vectors
-    file_handle = $fopen(file_name, "r");
-    if (file_handle == 0)
-      fail_now({"cannot open ", file_name});
-    $fclose(file_handle);
-    for (int index = 0; index < MAX_LINES; index++)
-      vectors[index] = '0;
-    $readmemh(file_name, vectors);
-    line_count = -1;
-    for (int index = 0; index < MAX_LINES; index++) begin
-      if (vectors[index] === END_LINE) begin
-        line_count = index;
-        break;
-      end
+    // Every case starts on an axi_clk edge, so a case of odd length is followed by one
+    // idle cycle that repeats its last inputs.
+    foreach (case_names[index]) begin
+      load_case(case_names[index]);
+      total_lines += line_count + line_count % 2;
     end
-    if (line_count <= 0)
-      fail_now({"no end line in ", file_name});
-    $display("%s: %0d cycles at %0.3f ns", file_name, line_count, period_ns);
 
     // both clocks from absolute edge times, so that coincident edges fall in one time step
     fork
@@ -202,42 +251,63 @@ module nzc_tb;
       end
 
       begin
-        #(period_ns * (line_count + WATCHDOG_MARGIN));
+        #(period_ns * (total_lines + WATCHDOG_MARGIN));
         fail_now("watchdog, run exceeded the vector length");
       end
     join_none
 
     // drive at 1/4 period, compare at 3/4 period of each cycle
-    apply_line(vectors[0]);
-    drive_scan();
-    for (int cycle = 0; cycle < line_count; cycle++) begin
-      vector = vectors[cycle];
-      #(period_ns * (cycle + 0.75) - $realtime);
-      apply_line(vector);
-      drive_scan();
+    foreach (case_names[name_index]) begin
+      load_case(case_names[name_index]);
+      $display("%s: %0d cycles at %0.3f ns", file_name, line_count, period_ns);
+      case_mismatches = mismatches;
+      case_compared = compared;
+      case_zero_checks = zero_checks;
+      case_zero_mismatches = zero_mismatches;
+      if (name_index == 0) begin
+        apply_line(vectors[0]);
+        drive_scan();
+      end
 
-      #(period_ns * (cycle + 1.25) - $realtime);
-      if (vector[379]) begin
-        check_field(cycle, "out_valid", 128'(vector[179]), 128'(out_valid));
-        check_field(cycle, "out_data", vector[127:0], out_data);
+      for (int line = 0; line < line_count; line++) begin
+        int cycle;
+        cycle = case_start + line;
+        vector = vectors[line];
+        #(period_ns * (cycle + 0.75) - $realtime);
+        apply_line(vector);
+        drive_scan();
+
+        #(period_ns * (cycle + 1.25) - $realtime);
+        if (vector[379]) begin
+          check_field(cycle, "out_valid", 128'(vector[179]), 128'(out_valid));
+          check_field(cycle, "out_data", vector[127:0], out_data);
+        end
+        if (vector[370])
+          check_zero_word(cycle, vector);
+        if (vector[378]) begin
+          check_field(cycle, "s_axi_awready", 128'(vector[178]), 128'(s_axi_awready));
+          check_field(cycle, "s_axi_wready", 128'(vector[177]), 128'(s_axi_wready));
+          check_field(cycle, "s_axi_bvalid", 128'(vector[176]), 128'(s_axi_bvalid));
+          check_field(cycle, "s_axi_arready", 128'(vector[175]), 128'(s_axi_arready));
+          check_field(cycle, "s_axi_rvalid", 128'(vector[174]), 128'(s_axi_rvalid));
+          check_field(cycle, "s_axi_bresp", 128'(vector[171:170]), 128'(s_axi_bresp));
+          check_field(cycle, "s_axi_rresp", 128'(vector[169:168]), 128'(s_axi_rresp));
+          check_field(cycle, "s_axi_rdata", 128'(vector[167:136]), 128'(s_axi_rdata));
+        end
+        track_workload(cycle);
       end
-      if (vector[378]) begin
-        check_field(cycle, "s_axi_awready", 128'(vector[178]), 128'(s_axi_awready));
-        check_field(cycle, "s_axi_wready", 128'(vector[177]), 128'(s_axi_wready));
-        check_field(cycle, "s_axi_bvalid", 128'(vector[176]), 128'(s_axi_bvalid));
-        check_field(cycle, "s_axi_arready", 128'(vector[175]), 128'(s_axi_arready));
-        check_field(cycle, "s_axi_rvalid", 128'(vector[174]), 128'(s_axi_rvalid));
-        check_field(cycle, "s_axi_bresp", 128'(vector[171:170]), 128'(s_axi_bresp));
-        check_field(cycle, "s_axi_rresp", 128'(vector[169:168]), 128'(s_axi_rresp));
-        check_field(cycle, "s_axi_rdata", 128'(vector[167:136]), 128'(s_axi_rdata));
-      end
-      track_workload(cycle);
+
+      $display("CASE %s: %0d cycles, %0d words compared, %0d zero words checked, %0d mismatches, %0d of them in zero words",
+               case_names[name_index], line_count, compared - case_compared, zero_checks - case_zero_checks,
+               mismatches - case_mismatches, zero_mismatches - case_zero_mismatches);
+      run_cycles += line_count;
+      case_start += line_count + line_count % 2;
     end
 
     // figures and verdict
     if (scan_noise || scan_release)
       $display("SCAN PORTS scan_in %0s scan_en %0s: %0d cycles, %0d words compared, %0d mismatches",
-               scan_noise ? "random" : "0", scan_release ? "random" : "0", line_count, compared, mismatches);
+               scan_noise ? "random" : "0", scan_release ? "random" : "0", run_cycles, compared, mismatches);
     if (test_name == "workload") begin
       if (first_output_cycle < 0)
         fail_now("latency not measured, no out_valid after the first word past the commit");
@@ -245,7 +315,7 @@ module nzc_tb;
       $display("FIGURE throughput_pct %0d", 100 * burst_outputs / burst_length);
     end
     if (mismatches > 0)
-      fail_now($sformatf("%0d mismatches in %0d cycles", mismatches, line_count));
+      fail_now($sformatf("%0d mismatches in %0d cycles", mismatches, run_cycles));
     $display("BENCH PASS");
     $finish;
   end
