@@ -6,7 +6,7 @@ PYTHON ?= python3
 BUILD ?= build
 export FLOW_HOME ?= /opt/orfs/flow
 
-.PHONY: all ci function-tile function-top function-eco early-tile early-top floorplan-check xcheck signoff clean
+.PHONY: all ci function-tile function-top early-tile early-top floorplan-check xcheck signoff clean
 
 all: top-place
 
@@ -17,7 +17,6 @@ include mk/reports.mk
 include mk/scan.mk
 include mk/proof.mk
 include mk/handoff.mk
-include mk/eco.mk
 include mk/ci.mk
 
 # function checks of each level
@@ -26,10 +25,6 @@ function-tile:
 
 function-top:
 	signoff run signoff/nzc.toml --only lock,design,bench,mutants,coverage -j 4 --out $(BUILD)/ci/nzc.function
-
-# the output-format change on a patched copy of the sources, with its own bench cases
-function-eco: eco-model-test
-	signoff run signoff/nzc_eco.toml --only lock,design,bench,mutants,coverage -j 4 --out $(BUILD)/ci/nzc_eco.function
 
 # Constraints and taps before routing. CI runs the tile's check beside the top's flow, so
 # it takes two cores, and the top's check eight, one for each of its timing sessions.
@@ -54,21 +49,20 @@ ci:
 	$(MAKE) --no-print-directory ci-verdict || status=1; \
 	exit $$status
 
-# Every level to GDS, then the sign-off of each level and the project's own checks in four
+# Every level to GDS, then the sign-off of each level and the project's own checks in
 # chains side by side (below). Every step runs even after a failure, and the target fails
 # if any step failed or left no result.
 SIGNOFF_STEPS := xcheck scan-sim-tile scan-sim-top func-proof-tile func-proof-top \
-                 vt-report-tile vt-report-top flat-timing clock-slew spare-cells spare-cells-fault
+                 vt-report-tile vt-report-top flat-timing clock-slew spare-cells spare-cells-fault unclocked-pins
 # the own checks that read the parasitics that the sign-off of nzc and nzc_tile extracted
 SIGNOFF_SPEF_STEPS := flat-timing clock-slew
-ECO_SPEF_STEPS := eco-flat-timing eco-clock-slew
 SIGNOFF_STATUS := $(BUILD)/signoff/status
 # A release run gives --release, which compares each level with runs/signoff.csv of the
-# commit, so that figures are recorded in a run of their own, and hands off both tops.
+# commit, so that figures are recorded in a run of their own, and hands off the top.
 SIGNOFF_MODE ?= --record
 SIGNOFF_HANDOFF ?=
-SIGNOFF_HANDOFF_RESULTS := $(if $(SIGNOFF_HANDOFF),handoff handoff-eco)
-SIGNOFF_RESULTS := nzc_tile nzc $(SIGNOFF_STEPS) eco-round nzc_eco $(ECO_SIGNOFF_STEPS) $(SIGNOFF_HANDOFF_RESULTS)
+SIGNOFF_HANDOFF_RESULTS := $(if $(SIGNOFF_HANDOFF),handoff)
+SIGNOFF_RESULTS := nzc_tile nzc $(SIGNOFF_STEPS) $(SIGNOFF_HANDOFF_RESULTS)
 
 # one step of make signoff: its exit status goes to a file, and the chain goes on
 define signoff_step
@@ -77,26 +71,19 @@ if $(2); then echo 0 > $(SIGNOFF_STATUS)/$(1); \
 else echo 1 > $(SIGNOFF_STATUS)/$(1); echo "make signoff: $(1) failed"; fi
 endef
 SUB_MAKE = $(MAKE) --no-print-directory -j1
-comma := ,
 # the sign-off command runs outside the chains' job server, as it did from a serial make
 SIGNOFF_RUN = env -u MAKEFLAGS -u MFLAGS signoff run
 
-.PHONY: release signoff-tile-run signoff-chain-top signoff-chain-own signoff-eco-round signoff-chain-eco \
-        signoff-chain-eco-own signoff-chain-eco-spef signoff-chain-handoff signoff-chain-handoff-eco
+.PHONY: release signoff-tile-run signoff-chain-top signoff-chain-own signoff-chain-handoff
 
-# Release 1.2 adds the output-format ECO on the released top as a third level: its round,
-# its sign-off and the own checks on its top. After the top is built, the sign-off of nzc
-# and nzc_tile, the own checks, and the ECO round with what follows it do not read each
-# other's results, except the checks that read extracted parasitics, which wait for them.
-# Each flow and check keeps its own thread count, so the results are those of one chain.
-# The round's session holds about 16 GB, so the top's sign-off waits for the round, and
-# only the tile's sign-off and the light own checks run beside it. Release 1.3's fifth run
-# had the round beside the top's sign-off, a release run of the top and its hand-off, and
-# the kernel ended the round for lack of memory.
+# After the top is built, the sign-off of nzc and nzc_tile, the own checks and the
+# hand-off do not read each other's results, except the checks that read extracted
+# parasitics, which wait for them. The top's levels and power checks read the tile's own
+# run, which empties its folder at the start, so the top's sign-off waits for it. Each
+# flow and check keeps its own thread count, so the results are those of one chain.
 signoff: tile-eco top-eco
 	rm -rf $(SIGNOFF_STATUS)
-	$(MAKE) --no-print-directory -j 8 signoff-chain-top signoff-chain-own signoff-chain-eco \
-	  signoff-chain-eco-own signoff-chain-eco-spef $(if $(SIGNOFF_HANDOFF),signoff-chain-handoff signoff-chain-handoff-eco)
+	$(MAKE) --no-print-directory -j 8 signoff-chain-top signoff-chain-own $(if $(SIGNOFF_HANDOFF),signoff-chain-handoff)
 	status=0; \
 	for name in $(SIGNOFF_RESULTS); do \
 	  result=$$(cat $(SIGNOFF_STATUS)/$$name 2>/dev/null || echo none); \
@@ -111,40 +98,16 @@ signoff: tile-eco top-eco
 signoff-tile-run:
 	$(call signoff_step,nzc_tile,$(SIGNOFF_RUN) signoff/nzc_tile.toml -j 8 $(SIGNOFF_MODE) --out $(BUILD)/signoff/nzc_tile)
 
-signoff-chain-top: signoff-tile-run signoff-eco-round
+signoff-chain-top: signoff-tile-run
 	$(call signoff_step,nzc,$(SIGNOFF_RUN) signoff/nzc.toml -j 8 $(SIGNOFF_MODE) --out $(BUILD)/signoff/nzc)
 	for step in $(SIGNOFF_SPEF_STEPS); do $(call signoff_step,$$step,$(SUB_MAKE) $$step); done
 
 signoff-chain-own:
 	for step in $(filter-out $(SIGNOFF_SPEF_STEPS),$(SIGNOFF_STEPS)); do $(call signoff_step,$$step,$(SUB_MAKE) $$step); done
 
-signoff-eco-round:
-	$(call signoff_step,eco-round,$(SUB_MAKE) eco-synth eco-top)
-
-# a failed round leaves nothing to sign off or check, and each of its steps says so
-define after_eco_round
-if test "$$(cat $(SIGNOFF_STATUS)/eco-round)" = 0; then $(1); \
-else echo "make signoff: the ECO round failed, so $(2) did not run"; fi
-endef
-
-# nzc_eco's levels and power checks read the tile's own run, which empties its folder at
-# the start, so the ECO's sign-off waits for it
-signoff-chain-eco: signoff-eco-round signoff-tile-run
-	$(call after_eco_round,$(call signoff_step,nzc_eco,$(SIGNOFF_RUN) signoff/nzc_eco.toml -j 8 $(SIGNOFF_MODE) --out $(BUILD)/signoff/nzc_eco),the sign-off of nzc_eco)
-
-signoff-chain-eco-own: signoff-eco-round
-	$(call after_eco_round,for step in $(filter-out $(ECO_SPEF_STEPS),$(ECO_SIGNOFF_STEPS)); do $(call signoff_step,$$step,$(SUB_MAKE) $$step); done,the own checks on its top)
-
-signoff-chain-eco-spef: signoff-chain-eco signoff-tile-run
-	$(call after_eco_round,for step in $(ECO_SPEF_STEPS); do $(call signoff_step,$$step,$(SUB_MAKE) $$step); done,flat timing and the clock-slew check on its top)
-
-# the hand-off of each top, beside the sign-off, as it reads only the built databases
+# the hand-off of the top, beside the sign-off, as it reads only the built databases
 signoff-chain-handoff:
-	$(call signoff_step,handoff,$(SUB_MAKE) handoff-views)
-
-signoff-chain-handoff-eco: signoff-eco-round
-	$(call after_eco_round,$(call signoff_step,handoff-eco,$(SUB_MAKE) handoff-views HANDOFF=$(HANDOFF_ECO) \
-	  HANDOFF_TOP_RESULTS=$(ECO_TOP_RESULTS) HANDOFF_TOP_LABEL='nzc_eco$(comma) the top after ECO 1'),the hand-off of its top)
+	$(call signoff_step,handoff,$(SUB_MAKE) handoff)
 
 # one make signoff of a clean clone from an empty build folder, with the release bars
 release:

@@ -22,8 +22,12 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 
-# Shift mode holds every scan flop in shift and every clock gate open.
-set_case_analysis 1 [get_ports scan_en]
+# Shift mode holds every scan flop on SI. The constant goes on the flops' SE pins, not on
+# scan_en, because OpenSTA passes no rising edge through an ICG whose SE is held at 1 and
+# would leave every gated flop unclocked. scan_en itself is then timed to the gates' SE
+# pins. It is set ahead of the port budgets, which refer to the mean register clock.
+set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDFH*"]
+set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]

@@ -2,7 +2,7 @@ CI_JOBS ?= 4
 CI_LOGS := $(BUILD)/ci/logs
 CI_TIMES := $(CI_LOGS)/times.txt
 
-CI_CHECKS := model-test eco-guard-test handoff-docs-test xcheck function-top function-eco function-tile \
+CI_CHECKS := model-test handoff-docs-test unclocked-pins-test xcheck function-top function-tile \
              tile-place early-tile tile-floorplan-check top-place early-top top-floorplan-check \
              spare-cells spare-cells-fault
 
@@ -65,12 +65,7 @@ ci-early-top ci-top-floorplan-check: private CI_FLAGS = TILE_VIEW_ODB=$(TILE_PLA
 ci-spare-cells ci-spare-cells-fault: private CI_FLAGS = TILE_VIEW_ODB=$(TILE_PLACED_ODB) -o $(TOP_STAMPS)/place.done \
                                                        SPARE_ODB=$(TOP_PLACED_ODB)
 
-# The copy of model/ for eco-source can fail on a bytecode file that the model's tests
-# write and rename at that moment, so it waits for them.
-ci-function-eco: ci-model-test
-
-# Four jobs and this order hold CI to 15 threads: the tile's flow (6) with two function
-# runs (4 each) and one simulation, then the top's flow (8) with one function run and the
-# tile's checks (2 and 1), then the top's checks (8, 1 and the spare checks' 1 each).
-ci-function-tile: ci-function-eco
+# Four jobs and this order hold CI to 15 threads: the tile's flow (6) with both function
+# runs (4 each) and one simulation, then the top's flow (8) with the tile's function run
+# or checks (4, 2 and 1), then the top's checks (8, 1 and the spare checks' 1 each).
 ci-top-place: ci-function-top

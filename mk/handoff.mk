@@ -2,11 +2,9 @@
 # stage as a prerequisite. Every input is checked for before anything is written.
 
 HANDOFF ?= $(BUILD)/handoff
-# The top delivered: release 1.1's leakage-recovered top, or with HANDOFF_TOP_RESULTS set
-# to the ECO's results, the top of release 1.2 (make handoff writes both, each in its folder).
+# the top delivered, after its leakage recovery
 HANDOFF_TOP_RESULTS ?= $(TOP_ECO_RESULTS)
-HANDOFF_ECO ?= $(BUILD)/handoff_eco
-HANDOFF_TOP_LABEL ?= nzc, the top before ECO 1
+HANDOFF_TOP_LABEL ?= nzc
 HANDOFF_THREADS ?= 2
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_TILE_SOURCE = $(patsubst %/,%,$(dir $(TILE_VIEW_ODB)))
@@ -25,10 +23,9 @@ HANDOFF_INPUTS = $(HANDOFF_TOP_RESULTS)/6_final.odb $(HANDOFF_TOP_RESULTS)/6_fin
                  $(foreach corner,$(HANDOFF_CORNERS),$(TOP_VIEWS)/nzc_tile_$(corner).lib $(TOP_VIEWS)/nzc_tile_$(corner).spef) \
                  $(TILE_VIEW_ODB) $(HANDOFF_TILE_SOURCE)/6_final.v $(HANDOFF_TILE_SOURCE)/6_final.gds
 
-# Release 1.2's specification, interface and integration notes exist only in the patched
-# copy, so the ECO's hand-off carries them in doc/ beside its views.
+# the specification, interface and integration notes go in doc/ beside the views
 HANDOFF_DOCS := specification.rst interface.rst integration.rst integration_figures.rst
-HANDOFF_DOC_SOURCE ?= $(if $(filter $(abspath $(HANDOFF_ECO)),$(abspath $(HANDOFF))),$(ECO_SOURCE)/doc)
+HANDOFF_DOC_SOURCE ?= doc
 HANDOFF_INPUTS += $(if $(HANDOFF_DOC_SOURCE),$(addprefix $(HANDOFF_DOC_SOURCE)/,$(HANDOFF_DOCS)))
 
 # manifest row: level, view, corner or mode, file, database, made by
@@ -67,8 +64,6 @@ VIEW_PORT_CHECK = PLATFORM_DIR=$(ASAP7_DIR) VIEW_CHECK_DIR=$(abspath $(VIEW_PORT
 
 handoff:
 	$(MAKE) --no-print-directory handoff-views
-	$(MAKE) --no-print-directory handoff-views HANDOFF=$(HANDOFF_ECO) HANDOFF_TOP_RESULTS=$(ECO_TOP_RESULTS) \
-	  HANDOFF_TOP_LABEL='nzc_eco, the top after ECO 1'
 
 handoff-views:
 	@missing=0; for file in $(HANDOFF_INPUTS); do \

@@ -137,3 +137,34 @@ leakage-trial:
 	  --logs $(REPORTS)/logs --out $(REPORTS)/vt_nzc_tile_recovery.rst
 	$(PYTHON) scripts/vt_report.py nzc $(TOP_PLACED_ODB) $(REPORTS)/nzc_recovered.odb --lib $(SRAM_TYP_LIB) \
 	  --logs $(REPORTS)/logs --out $(REPORTS)/vt_nzc_recovery.rst
+
+# Every register clock pin of each level's delivered netlist sees a rising clock edge under
+# each mode's SDC, spare flops with a tied clock aside. The test runs the script on a scan
+# chain through a clock gate, with the shift constant on scan_en (must fail) and on the
+# flops' SE pins (must pass).
+UNCLOCKED_DIR ?= $(REPORTS)/unclocked
+UNCLOCKED_TOP_NETLIST ?= $(TOP_ECO_RESULTS)/6_final.v
+UNCLOCKED_TILE_NETLIST ?= $(TILE_VIEW_ODB:.odb=.v)
+UNCLOCKED_CASES := tests/cases/unclocked_pins
+UNCLOCKED_RUN = sta -no_init -exit scripts/unclocked_pins.tcl
+
+.PHONY: unclocked-pins unclocked-pins-test
+
+unclocked-pins:
+	@mkdir -p $(UNCLOCKED_DIR)
+	status=0; \
+	for mode in func shift; do \
+	  UNCLOCKED_NETLIST=$(UNCLOCKED_TILE_NETLIST) UNCLOCKED_TOP=nzc_tile UNCLOCKED_MACRO_LIBS= \
+	  UNCLOCKED_SDC=constraints/nzc_tile_$$mode.sdc $(UNCLOCKED_RUN) > $(UNCLOCKED_DIR)/nzc_tile_$$mode.log 2>&1 || status=1; \
+	  grep '^unclocked_pins:' $(UNCLOCKED_DIR)/nzc_tile_$$mode.log || tail -5 $(UNCLOCKED_DIR)/nzc_tile_$$mode.log; \
+	  UNCLOCKED_NETLIST=$(UNCLOCKED_TOP_NETLIST) UNCLOCKED_TOP=nzc UNCLOCKED_MACRO_LIBS=$(TOP_VIEWS)/nzc_tile_slow.lib \
+	  UNCLOCKED_SDC=constraints/nzc_$$mode.sdc $(UNCLOCKED_RUN) > $(UNCLOCKED_DIR)/nzc_$$mode.log 2>&1 || status=1; \
+	  grep '^unclocked_pins:' $(UNCLOCKED_DIR)/nzc_$$mode.log || tail -5 $(UNCLOCKED_DIR)/nzc_$$mode.log; \
+	done; \
+	exit $$status
+
+unclocked-pins-test:
+	UNCLOCKED_NETLIST=$(UNCLOCKED_CASES)/gated_chain.v UNCLOCKED_TOP=gated_chain UNCLOCKED_MACRO_LIBS= \
+	  UNCLOCKED_SDC=$(UNCLOCKED_CASES)/pins_held.sdc $(UNCLOCKED_RUN)
+	! UNCLOCKED_NETLIST=$(UNCLOCKED_CASES)/gated_chain.v UNCLOCKED_TOP=gated_chain UNCLOCKED_MACRO_LIBS= \
+	  UNCLOCKED_SDC=$(UNCLOCKED_CASES)/port_held.sdc $(UNCLOCKED_RUN)

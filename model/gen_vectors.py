@@ -965,8 +965,8 @@ def top_axi_protocol(params):
 
 # output format runs
 
-# ID of release 1.2, with TAPS in bits 7:0
-RELEASE_1_2_ID = 0x4E5A0200
+# ID with version 2, TAPS in bits 7:0
+VERSION_2_ID = 0x4E5A0200
 
 
 def sparse_coefficients(rng, params, count=3, limit=12000):
@@ -1088,7 +1088,7 @@ def top_format_registers(params):
     bench = TopBench(params, 313)
     p = params
     okay, slverr = (p.okay, 0), (p.slverr, 0)
-    identity = RELEASE_1_2_ID | p.taps
+    identity = VERSION_2_ID | p.taps
     rng = bench.rng
     bench.power_on()
     bench.traffic = random_traffic(0.6)

@@ -154,39 +154,7 @@ proc flat_timing {} {
     default { error "flat_timing: FLAT_CLOCKS must be ideal or propagated" }
   }
 
-  # OpenSTA passes no rising edge through an ICG whose SE is held at 1, which would leave
-  # every gated register unclocked in shift. The constant is moved from scan_en to the
-  # scan flops' SE pins, so that the gates see a switching test enable and stay open. It
-  # is moved inside a copy of the SDC, ahead of the port budgets: set afterwards, it left
-  # the budgets referred to a register chosen while the gated registers had no clock
-  # (u_axi_reset_sync.rst_meta_n, 30 ps ahead of axi_clk's mean at FF on route 10).
   set sdc [readable constraints/nzc_$mode.sdc]
-  if {$mode eq "shift"} {
-    set ::flat_scan_selects {}
-    foreach cell [get_cells -hierarchical *] {
-      if {![string match SDFH* [get_property $cell ref_name]]} continue
-      lappend ::flat_scan_selects [get_pins [get_full_name $cell]/SE]
-    }
-    set channel [open $sdc]
-    set text [read $channel]
-    close $channel
-    set lines {}
-    set found 0
-    foreach line [split $text "\n"] {
-      if {[string trim $line] eq {set_case_analysis 1 [get_ports scan_en]}} {
-        set line {set_case_analysis 1 $::flat_scan_selects}
-        incr found
-      }
-      lappend lines $line
-    }
-    if {$found != 1} { error "flat_timing: $sdc does not hold scan_en at 1 in exactly one line" }
-    set text [join $lines "\n"]
-    set sdc [file join [setting FLAT_DIR] nzc_shift_flat.sdc]
-    set channel [open $sdc w]
-    puts -nonewline $channel $text
-    close $channel
-    puts "flat_timing: shift mode holds SE at 1 on [llength $::flat_scan_selects] scan flops instead of scan_en"
-  }
   read_sdc $sdc
   if {$::env(FLAT_CLOCKS) eq "propagated"} { set_propagated_clock [all_clocks] }
 

@@ -95,30 +95,16 @@ proc set_false_path {args} {
   eval $call
 }
 
-# Ports held constant by the mode are not compared. The flat session holds the scan flops'
-# SE pins in shift instead of scan_en, as flat_timing.tcl does, because OpenSTA passes no
-# rising edge through a clock gate whose SE is held at 1.
+# ports held constant by the mode are not compared
 proc read_mode_sdc {mode side work} {
   set sdc [readable constraints/nzc_$mode.sdc]
-  set lines {}
   set held {}
   foreach line [split [read_text $sdc] "\n"] {
     if {[regexp {^\s*set_case_analysis\s+(\S+)\s+\[get_ports\s+(\S+)\]\s*$} $line -> value name]} {
       lappend held $name
-      if {$side eq "flat" && $value == 1} {
-        set ::scan_selects {}
-        foreach cell [get_cells -hierarchical *] {
-          if {[string match SDFH* [get_property $cell ref_name]]} { lappend ::scan_selects [get_pins [get_full_name $cell]/SE] }
-        }
-        if {![llength $::scan_selects]} { error "view_ports: no scan flop to hold in shift" }
-        set line {set_case_analysis 1 $::scan_selects}
-      }
     }
-    lappend lines $line
   }
-  set copy [file join $work nzc_${mode}_${side}.sdc]
-  write_text $copy [join $lines "\n"]
-  read_sdc $copy
+  read_sdc $sdc
   set_propagated_clock [all_clocks]
 
   # a probe changes the drivers or loads of both sessions alike, to see how far the view holds
