@@ -10,7 +10,9 @@ R3-2). The slew misses of release 1.0 traced two more to the plan (R4-1 and
 R4-2). The plan of the output-format change (ECO 1, release 1.2) was reviewed the same
 way (E-1 to E-3). The spare-cell plan of release 1.3 was read the same way by a reader
 who had only the requirements and the changed plan (S-1 to S-20). The points that
-release 1.3 closes are rows R5-1 to R5-4.
+release 1.3 closes are rows R5-1 to R5-3. Row R5-4 and rows R6-1 to R6-3, faults
+around the resets and in the shift-mode constraints, are closed by the RTL with the
+output format in it and one new layout run of both levels.
 
 .. list-table::
    :header-rows: 1
@@ -205,10 +207,10 @@ release 1.3 closes are rows R5-1 to R5-4.
        zeros leave as 0x8000. The specification and the integration notes state that a
        revision-2 core holds its output from power-up until the first COMMIT with
        FMT = 1.
-     - the patched bench: ``eco_core_reset``, ``eco_axi_reset`` and
-       ``eco_both_resets`` at the resets' minimum lengths, compared with the patched
-       model and checked for 0x8000 in every lane once the datapath is zero
-       (``make function-eco``)
+     - bench cases ``format_core_reset``, ``format_axi_reset`` and
+       ``format_both_resets`` at the resets' minimum lengths, compared with the model
+       and checked for 0x8000 in every lane once the datapath is zero (CI's
+       ``make function-top``; sign-off's bench check of ``nzc``)
    * - E-3
      - minor
      - a new flop left out of scan resets to 0 and is never loaded in test, so a
@@ -447,13 +449,52 @@ release 1.3 closes are rows R5-1 to R5-4.
      - a COMMIT answered with SLVERR (the core reset fell while its response waited) can
        still change FMT, where the patched interface said that such a transfer is
        dropped.
-     - the patched interface states the hardware's outcome exactly, as a known defect
-       of ECO 1's logic, left for a later ECO on the spare cells.
-     - the patched model's test over 19 offsets and the bench case
-       ``eco_slverr_commit`` (ECO 1 follow-up, seen failing on three broken copies);
-       CI's ``make function-eco`` runs the patched bench with that case; release
-       1.3 (sixth run): ``nzc_eco`` SIGNOFF PASS under ``--release``, its bench check
-       with that case among them
+     - the active FMT loads at the edge that raises the COMMIT's acknowledgement, and
+       an acknowledged access gets its own response, so a COMMIT answered SLVERR
+       leaves FMT as it was (specification, *Commit*).
+     - bench cases ``commit_core_reset`` and ``format_commit_reset_sweep`` (``rst_n``
+       first sampled low at every edge from before the handshake to after the
+       response, both FMT directions) and the model's test of the same points (CI's
+       ``make function-top`` and ``make model-test``; sign-off's bench check of
+       ``nzc``)
+   * - R6-1
+     - serious
+     - a master reset by ``axi_rst_n`` drops AWVALID and WVALID before the slave's reset
+       acts, two ``axi_clk`` edges later; the slave in WACC still latched the bus and
+       raised ``req``, so a DELAY write of 0xA7 whose WDATA changed to 0xFFFFFF58 wrote
+       0x58 with no transfer (AMBA AXI and ACE Protocol Specification, sections A3.1.2
+       and A3.2.1).
+     - WACC and RACC take the handshake only while the valids are high, and otherwise
+       return to IDLE with the readies low and no request (specification, *Register
+       access*).
+     - bench case ``axi_reset_handshake`` (DELAY, CTRL, COEF, COMMIT and a read, with
+       ``axi_rst_n`` falling one and two ``clk`` cycles after the readies rise) and the
+       model's test of the same points (CI's ``make function-top`` and
+       ``make model-test``; sign-off's bench check of ``nzc``)
+   * - R6-2
+     - serious
+     - a CTRL write whose handshake came as ``rst_n`` fell was performed by the core
+       side, which then raised its acknowledgement, and answered SLVERR by the AXI
+       side, which decided from the core reset alone; the write of FMT, which the
+       reset keeps, stood under SLVERR.
+     - an acknowledged access gets its own response: the acknowledgement comes before
+       the core reset in WAIT (specification, *Register access* and *Clocks, resets
+       and modes*).
+     - bench case ``format_ctrl_reset_sweep`` (``rst_n`` first sampled low at every
+       edge from before the handshake to after the response, both FMT directions) and
+       the model's test of the same points (CI's ``make function-top`` and
+       ``make model-test``; sign-off's bench check of ``nzc``)
+   * - R6-3
+     - serious
+     - the shift-mode SDC of both levels held ``scan_en`` at 1 on the port, and OpenSTA
+       passes no clock edge through an ICG whose SE is held at 1, so every flop behind a
+       clock gate and every scan link into or out of it was untimed in shift (384 of
+       the tile's 2,361 register clock pins), and ``scan_en``'s shift budget was timed
+       by no mode.
+     - both shift SDCs hold the scan flops' SE pins at 1 instead, ahead of the port
+       budgets; flat timing and the hand-off's port check read the SDC as delivered.
+     - ``make unclocked-pins`` (in ``make signoff``) on both levels in both modes, and
+       its test in CI; the shift mode's sign-off at both levels
 
 The remaining remarks on the spare-cell plan are answered as follows. The spare flops'
 clock power has not been measured, and sign-off's power check on the routed top gives
