@@ -7,8 +7,4 @@ create_clock -name axi_clk -period 2000 [get_ports axi_clk]
 # model anchors each output table at the port's own wire capacitance, so a load set here
 # was counted again at the chip (8 ps of hold at SS, measured against flat timing).
 set_input_transition 10 [all_inputs]
-
-# The scan flops' SE pins are held at 0 rather than scan_en, so that the views keep the
-# functional arcs and also carry scan_en's checks at the clock gates' SE pins.
-set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDFH*"]
-set_case_analysis 0 [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
+set_case_analysis 0 [get_ports scan_en]

@@ -95,15 +95,20 @@ proc set_false_path {args} {
   eval $call
 }
 
-# ports held constant by the mode are not compared
+# Ports held constant by the mode are not compared, nor are those that the views' SDC
+# holds, as the view carries no arc from them (scan_en, whose shift budget sign-off times
+# on the netlist).
 proc read_mode_sdc {mode side work} {
   set sdc [readable constraints/nzc_$mode.sdc]
   set held {}
-  foreach line [split [read_text $sdc] "\n"] {
-    if {[regexp {^\s*set_case_analysis\s+(\S+)\s+\[get_ports\s+(\S+)\]\s*$} $line -> value name]} {
-      lappend held $name
+  foreach path [list $sdc [readable constraints/nzc_views.sdc]] {
+    foreach line [split [read_text $path] "\n"] {
+      if {[regexp {^\s*set_case_analysis\s+(\S+)\s+\[get_ports\s+(\S+)\]\s*$} $line -> value name]} {
+        lappend held $name
+      }
     }
   }
+  set held [lsort -unique $held]
   read_sdc $sdc
   set_propagated_clock [all_clocks]
 
@@ -320,7 +325,7 @@ proc view_session {corner mode work} {
   dict for {name checks} $::false_checks {
     foreach check [dict keys $checks] { dict incr false_counts $check }
   }
-  puts "view_ports: $mode $corner not compared: held by the mode [lsort $held], without a port budget [lsort $unbudgeted],\
+  puts "view_ports: $mode $corner not compared: held by the mode or the views [lsort $held], without a port budget [lsort $unbudgeted],\
     setup of [dict get $false_counts setup] and hold of [dict get $false_counts hold] ports on a false path"
   if {[dict size $unused_listed]} {
     puts "view_ports: $mode $corner [dict size $unused_listed] unused inputs and tied outputs timed nowhere: [lsort -dictionary [dict keys $unused_listed]]"
