@@ -209,6 +209,15 @@ estimate_parasitics -placement
 # buffers is held to 50 ps, because the register tree's second level, a BUFx12 into 21
 # buffers over 83 um, read 72 ps at its far buffers at TT.
 proc clock_net_slews {block} {
+  # The timer is told first that the netlist changed, and every net is estimated again.
+  # Without that, it kept reading slews from before the buffers and copies that the rounds
+  # below add through the database: the loop halved 96 nets and ended with the register
+  # tree's root, a BUFx8, read at 14 ps into twelve BUFx24 copies, which a fresh session
+  # read at 155 ps at SS and the routed top at 94 ps at TT. sta::network_changed would
+  # also do, but makes the SDC's second reading refuse its referenced input delays.
+  sta::network_changed_non_sdc
+  estimate_parasitics -placement
+  sta::delays_invalid
   set slews {}
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
@@ -257,10 +266,14 @@ for {set round 0} {$round < 3} {incr round} {
 # to a repeater of their own halfway to them; a net with only near loads is halved along
 # its longer side with a copy of its driver, as the leaves are. The trim keeps these
 # repeaters (their names end in _rep or _half).
+# Halving a leaf adds a BUFx24 to the net above it, so the loop runs until a round changes
+# nothing.
 set repeated 0
 set halved 0
-for {set round 0} {$round < 4} {incr round} {
+set rounds 0
+for {set round 0} {$round < 12} {incr round} {
   set changed 0
+  incr rounds
   foreach entry [clock_net_slews $block] {
     lassign $entry driver worst inner
     if {$worst <= ($inner ? 50 : 70)} continue
@@ -347,7 +360,8 @@ for {set round 0} {$round < 4} {incr round} {
   estimate_parasitics -placement
   if {!$changed} break
 }
-utl::info FLW 986 "long clock nets: $repeated repeaters to far loads, $halved nets halved, in [expr {min($round + 1, 4)}] rounds"
+if {$changed} { utl::error FLW 989 "long clock nets: still changing after $rounds rounds" }
+utl::info FLW 986 "long clock nets: $repeated repeaters to far loads, $halved nets halved, in $rounds rounds"
 
 # A split or halved net's copy is fed from its buffer's input, so a clock gate ahead of it
 # drives every copy, and the repairs above mend buffers only. On a placement with spare
