@@ -199,7 +199,8 @@ $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/final.done $(TOP_STAMPS)/eco.hash
 	$(RECOVER_TOP) openroad -no_init -threads $(TOP_CORES) -exit flow/scripts/recover_leakage.tcl \
 	  > $(TOP_ECO_LOGS)/6_eco_recover.log 2>&1 || { tail -20 $(TOP_ECO_LOGS)/6_eco_recover.log; exit 1; }
 	$(TOP_ECO_ORFS) ECO_ODB=$(abspath $(TOP_ECO_RESULTS)/6_eco_recovered.odb) ECO_SDC=$(abspath $(TOP_RESULTS)/6_final.sdc) \
-	  ECO_SPEF=$(abspath $(TOP_RESULTS)/6_final.spef) RUN_SCRIPT=$(abspath flow/nzc/eco.tcl) RUN_LOG_NAME_STEM=6_eco run > /dev/null
+	  ECO_SPEF=$(abspath $(TOP_RESULTS)/6_final.spef) ECO_ROUTE_DRC=$(abspath $(TOP_REPORTS)/5_route_drc.rpt) \
+	  RUN_SCRIPT=$(abspath flow/nzc/eco.tcl) RUN_LOG_NAME_STEM=6_eco run > /dev/null
 	test -f $(TOP_ECO_RESULTS)/6_1_fill.odb
 	for name in 5_route 6_1_fill 6_final; do cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/$$name.sdc; done
 	$(TOP_ECO_ORFS) PRE_FINAL_REPORT_TCL=$(abspath flow/nzc/final_report.tcl) do-6_report

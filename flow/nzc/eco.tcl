@@ -30,11 +30,11 @@ foreach corner $::env(CORNERS) {
 }
 lassign [timing_line before] setup_before hold_before
 
-# Rerouting a routed top proved unsafe here: an incremental route lost shapes of nets
-# that it did not touch, and a full one lost 78 ps on the test port paths. The ECO
-# therefore only swaps cells for faster flavours of the same footprint, which keeps
-# every wire. The driver of each pin over its slew limit goes one step from RVT to LVT
-# to SLVT per round.
+# Rerouting the whole routed top proved unsafe here: an incremental route lost shapes of
+# nets that it did not touch, and a full one lost 78 ps on the test port paths. For timing
+# the ECO therefore only swaps cells for faster flavours of the same footprint, which
+# keeps every wire. The driver of each pin over its slew limit goes one step from RVT to
+# LVT to SLVT per round.
 set db [ord::get_db]
 set block [ord::get_db_block]
 set swapped 0
@@ -65,4 +65,39 @@ if {$setup_after < $setup_before - 0.01 || $hold_after < min($hold_before, 0.0) 
   error "eco: timing got worse (setup $setup_before to $setup_after ps, hold $hold_before to $hold_after ps)"
 }
 utl::info FLW 984 "$swapped cells swapped for slew"
+
+# The detailed router may end with a violation that it could not mend. Top route 13 left
+# one short on M6 between net11737 and u_tile2, where the wire ended 0.31 um inside the
+# tile's M6 obstruction at the edge of the 1.08 um margin that the obstruction leaves at
+# the tile's east side; sign-off's routing check failed it (KLayout's deck and LVS passed,
+# as the tile has no metal there). The nets that the router's report names lose their
+# wires and are routed again, on the routed database that keeps every other wire, and the
+# router must then end with none.
+set repair_nets {}
+set report [open $::env(ECO_ROUTE_DRC)]
+foreach line [split [read $report] "\n"] {
+  foreach {whole name} [regexp -all -inline {net:(\S+)} $line] { lappend repair_nets $name }
+}
+close $report
+set repair_nets [lsort -unique $repair_nets]
+if {[llength $repair_nets]} {
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  global_route -start_incremental
+  foreach name $repair_nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { error "eco: the router's report names $name, which the database does not hold" }
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  global_route -end_incremental
+  set drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt
+  detailed_route -output_drc $drc -droute_end_iter 64 -verbose 1
+  set left 0
+  if {[file exists $drc]} {
+    set f [open $drc]
+    set left [llength [regexp -all -inline {violation type:} [read $f]]]
+    close $f
+  }
+  if {$left} { error "eco: the router left $left violations after routing [join $repair_nets {, }] again" }
+  utl::info FLW 990 "[llength $repair_nets] nets named by the router's report routed again: [join $repair_nets {, }]; no violation left"
+}
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
