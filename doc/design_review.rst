@@ -210,7 +210,7 @@ output format in it and one new layout run of both levels.
      - bench cases ``format_core_reset``, ``format_axi_reset`` and
        ``format_both_resets`` at the resets' minimum lengths, compared with the model
        and checked for 0x8000 in every lane once the datapath is zero (CI's
-       ``make function-top``; sign-off's bench check of ``nzc``)
+       ``make function-top``; sign-off's bench check of ``nzc``); top route 13: that check passed
    * - E-3
      - minor
      - a new flop left out of scan resets to 0 and is never loaded in test, so a
@@ -456,7 +456,7 @@ output format in it and one new layout run of both levels.
        first sampled low at every edge from before the handshake to after the
        response, both FMT directions) and the model's test of the same points (CI's
        ``make function-top`` and ``make model-test``; sign-off's bench check of
-       ``nzc``)
+       ``nzc``); top route 13: that check passed
    * - R6-1
      - serious
      - a master reset by ``axi_rst_n`` drops AWVALID and WVALID before the slave's reset
@@ -470,7 +470,7 @@ output format in it and one new layout run of both levels.
      - bench case ``axi_reset_handshake`` (DELAY, CTRL, COEF, COMMIT and a read, with
        ``axi_rst_n`` falling one and two ``clk`` cycles after the readies rise) and the
        model's test of the same points (CI's ``make function-top`` and
-       ``make model-test``; sign-off's bench check of ``nzc``)
+       ``make model-test``; sign-off's bench check of ``nzc``); top route 13: that check passed
    * - R6-2
      - serious
      - a CTRL write whose handshake came as ``rst_n`` fell was performed by the core
@@ -483,7 +483,7 @@ output format in it and one new layout run of both levels.
      - bench case ``format_ctrl_reset_sweep`` (``rst_n`` first sampled low at every
        edge from before the handshake to after the response, both FMT directions) and
        the model's test of the same points (CI's ``make function-top`` and
-       ``make model-test``; sign-off's bench check of ``nzc``)
+       ``make model-test``; sign-off's bench check of ``nzc``); top route 13: that check passed
    * - R6-3
      - serious
      - the shift-mode SDC of both levels held ``scan_en`` at 1 on the port, and OpenSTA
@@ -494,7 +494,8 @@ output format in it and one new layout run of both levels.
      - both shift SDCs hold the scan flops' SE pins at 1 instead, ahead of the port
        budgets; flat timing and the hand-off's port check read the SDC as delivered.
      - ``make unclocked-pins`` (in ``make signoff``) on both levels in both modes, and
-       its test in CI; the shift mode's sign-off at both levels
+       its test in CI; the shift mode's sign-off at both levels; top route 13: 0
+       unclocked at both levels in both modes, shift setup and hold met at both levels
 
 The remaining remarks on the spare-cell plan are answered as follows. The spare flops'
 clock power has not been measured, and sign-off's power check on the routed top gives

@@ -473,8 +473,8 @@ scan-sim-top`` shifted through in release 1.0 (*Runs*). Chains 32 to 36 also hol
 counts of the RTL and the spare cells. The counts of chains 32 to 36 above leave out
 the 11 flops of the output format (``shadow_fmt``, ``active_fmt``, ``format_stage[1]``
 to ``[8]`` and ``out_format``), which are split over the same chains with the rest and
-bring them to 770 or 771 flops each. The lengths of the released top with spares are in
-the release record.
+bring them to 770 flops in chains 32 to 35 and 771 in chain 36, the lengths that
+``make scan-sim-top`` shifted through on the top of route 13 (*Runs*).
 
 The test ports carry data only in shift, where ``scan_in`` and ``scan_out`` have a
 budget of 3.0 ns of the 10 ns shift period at both levels. In the functional mode

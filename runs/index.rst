@@ -53,6 +53,7 @@ release 1.3 run 4  both      sign-off    -         -         -            -     
 release 1.3 run 5  all       sign-off    +20.1     0         +11.2 FF     0         0      3,965     ``release_1_3.rst``
 run 5 ECO round    nzc_eco   sign-off    +2.8      0         +11.4 FF     0         0      3,973     ``release_1_3.rst``
 release 1.3        all       sign-off    +2.8      0         +11.2 FF     0         0      3,973     ``release_1_3.rst``
+top route 13       nzc       sign-off    +20.1     0         +8.9 FF      0         0      3,930     ``top_route_13.rst``
 =================  ========  ==========  ========  ========  ===========  ========  =====  ========  ==========================
 
 The tile placement ran on commit 31494e3, the top placement on the top RTL of commit
@@ -118,3 +119,8 @@ Release 1.3 is the sixth release 1.3 run, ``make release`` of commit dcfd058 fro
 empty build folder: SIGNOFF PASS under ``--release`` at ``nzc_tile``, ``nzc`` and
 ``nzc_eco``, every own check and both hand-offs; its row gives the worst of the two
 tops (setup from ``nzc_eco``, hold from ``nzc``, area from ``nzc_eco``).
+Top route 13 built both levels from the mended sources with the output format in the
+RTL (commits a53b9b4 to 8e4bdb0); the tile came out as release 1.1's. Its row is
+``make signoff`` of commit 8e4bdb0: every step passed but the sign-off of ``nzc``, which
+failed its routing check on one short that the detailed router left (DRC here is
+KLayout's deck, clean).

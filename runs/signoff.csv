@@ -1,19 +1,19 @@
 name,figure,value
 nzc,bench_latency_cycles,16
 nzc,bench_throughput_pct,100
-nzc,cell_area_um2,3965.31
+nzc,cell_area_um2,3929.92
 nzc,core_area_um2,96932.7
 nzc,die_area_um2,98259.3
 nzc,excepted_endpoints,84
 nzc,exceptions,12
-nzc,hold_slack_ns,0.011198
+nzc,hold_slack_ns,0.008935
 nzc,max_delays_ns,1
 nzc,period_ns,1
-nzc,power_mw,156.658
-nzc,setup_slack_ns,0.020045
-nzc,synth_cells,21433
-nzc,timed_endpoints,19120
-nzc,wire_length_um,328916
+nzc,power_mw,156.561
+nzc,setup_slack_ns,0.020064
+nzc,synth_cells,21323
+nzc,timed_endpoints,19202
+nzc,wire_length_um,329359
 nzc_eco,bench_latency_cycles,16
 nzc_eco,bench_throughput_pct,100
 nzc_eco,cell_area_um2,3973.22
@@ -41,5 +41,5 @@ nzc_tile,period_ns,1
 nzc_tile,power_mw,12.736
 nzc_tile,setup_slack_ns,0.082295
 nzc_tile,synth_cells,24005
-nzc_tile,timed_endpoints,9498
+nzc_tile,timed_endpoints,9511
 nzc_tile,wire_length_um,103647
