@@ -7,14 +7,13 @@ top's own logic, and it is clocked by ``clk`` at 1.0 GHz and ``axi_clk`` at 500 
 Its function, registers and cycle rules are given in the specification
 (*Nyquist-zone converter channel*) and in *Interface*, and are not repeated here.
 
-The figures that depend on a run come from release 1.1 (*Runs*), one ``make signoff``
-and one ``make handoff`` of commit 5c5da73 in a clone of the project, whose tile and
-top stages up to placement were kept from an earlier start with the same inputs. Their
-tables are generated from that build folder by ``scripts/integration_figures.py`` and
-each names the run and the tool that produced it. The manifest gives the work tree as
-changed only in ``runs/signoff.csv``, which sign-off writes during the run. The
-outline, pins, macros and bumps were first read from earlier runs, as noted where they
-are given, and are the same in the views of release 1.1.
+The figures that depend on a run come from top route 13 (*Runs*), one
+``make signoff SIGNOFF_HANDOFF=1`` of commit 072378d, which makes the hand-off beside the
+sign-off, in a build folder whose stages with unchanged inputs were kept from the route's
+earlier runs. Their tables are generated from that build folder by
+``scripts/integration_figures.py`` and each names the run and the tool that produced it.
+The manifest gives the work tree as clean. The outline, pins, macros and bumps were first
+read from earlier runs, as noted where they are given.
 
 .. include:: integration_figures.rst
    :start-after: .. begin run
@@ -500,7 +499,7 @@ because it also opens every clock gate (its test enable) and selects the scan in
 every flop. In shift both clocks run at 10 ns.
 
 Chain 37 is clocked by ``axi_clk`` and every other chain by ``clk``. The lengths below
-were counted by shifting through every chain of the final netlists of release 1.1.
+were counted by shifting through every chain of the final netlists of the run above.
 
 .. include:: integration_figures.rst
    :start-after: .. begin scan
@@ -795,7 +794,7 @@ lie within 6.3 ps of the mean arrival at every corner and in both modes, the mos
 or FF with the resolved files therefore counts the port budgets from a point a few
 picoseconds off the block's mean insertion delay.
 
-The files of the hand-off of release 1.1 are listed below as its manifest gives them.
+The files of the hand-off of the run above are listed below as its manifest gives them.
 
 .. include:: integration_figures.rst
    :start-after: .. begin views
@@ -827,12 +826,12 @@ nothing. Drivers that drive no net
 (the clock tree's dummy loads and the spare gates) and the unused AXI inputs above are
 listed and left out of the SPEF count. Each resolved SDC is read at SS in a session
 without the sign-off helpers, and must give the same worst setup slack as its source SDC to within 0.1 ps.
-In release 1.1 both gave +20.141 ps in the functional mode and +779.160 ps in shift at
-the top, and +82.295 ps and +6,699.780 ps at the tile. The read-back also holds every
+In top route 13 both gave +20.064 ps in the functional mode and +846.894 ps in shift at
+the top, and +82.295 ps and +6,363.052 ps at the tile. The read-back also holds every
 clock pin's min_clock_tree_path and max_clock_tree_path to the routed insertion delay of
-that corner, within 5 ps, one corner a session. In release 1.1 they agree to within
-0.01 ps at both levels (``clk`` of the top from 550.4 to 677.4 ps at SS, 395.3 to
-494.8 ps at TT and 304.9 to 388.1 ps at FF).
+that corner, within 5 ps, one corner a session. In top route 13 they agree to within
+0.01 ps at both levels (``clk`` of the top from 574.26 to 662.12 ps at SS, 410.15 to
+488.22 ps at TT and 314.43 to 385.84 ps at FF).
 
 Last, ``make handoff-ports`` times every port of the top's SS and FF views against flat
 timing of the channel from the hand-off's own netlists and SPEF, one corner and mode a
@@ -847,8 +846,9 @@ not compared. The tables are in ``ports`` of each hand-off folder.
 Open items
 ----------
 
-Both levels are signed off in release 1.1 (*Runs*, release 1.1). The tile passed every
-check, and so did the top, also under the release bars.
+Both levels are signed off in top route 13 (*Runs*, top route 13): the tile passed
+every check, and so did the top. It is a working sign-off, not a release: the last
+release, 1.3, passed every check also under the release bars.
 
 .. include:: integration_figures.rst
    :start-after: .. begin signoff

@@ -182,7 +182,8 @@ $(TOP_STAMPS)/final.done: $(TOP_STAMPS)/route.done $(TOP_STAMPS)/final.hash
 
 # The ECO round works on the routed top in place: the leakage recovery swaps cells to
 # slower flavours by slack, then flow/nzc/eco.tcl swaps the drivers of pins over their
-# slew limit to faster ones. Both keep every footprint and wire, and the variant eco is
+# slew limit to faster ones, both keeping every footprint and wire, and draws again the
+# wire of the one net that route 13's detailed router left shorted. The variant eco is
 # finished by the stock final report and GDS steps.
 TOP_ECO_ORFS = $(TOP_ORFS) FLOW_VARIANT=eco
 TOP_ECO_LOGS := $(TOP_WORK)/logs/asap7/nzc/eco

@@ -121,6 +121,6 @@ empty build folder: SIGNOFF PASS under ``--release`` at ``nzc_tile``, ``nzc`` an
 tops (setup from ``nzc_eco``, hold from ``nzc``, area from ``nzc_eco``).
 Top route 13 built both levels from the mended sources with the output format in the
 RTL (commits a53b9b4 to 8e4bdb0); the tile came out as release 1.1's. Its row is
-``make signoff`` of commit 8e4bdb0: every step passed but the sign-off of ``nzc``, which
-failed its routing check on one short that the detailed router left (DRC here is
-KLayout's deck, clean).
+``make signoff SIGNOFF_HANDOFF=1`` of commit 072378d, whose ECO stage draws again the
+one net that the detailed router had left shorted: SIGNOFF PASS at ``nzc_tile`` and
+``nzc``, every own check and the hand-off. It is a working sign-off, not a release.

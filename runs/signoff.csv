@@ -13,7 +13,7 @@ nzc,power_mw,156.561
 nzc,setup_slack_ns,0.020064
 nzc,synth_cells,21323
 nzc,timed_endpoints,19202
-nzc,wire_length_um,329359
+nzc,wire_length_um,329358
 nzc_eco,bench_latency_cycles,16
 nzc_eco,bench_throughput_pct,100
 nzc_eco,cell_area_um2,3973.22

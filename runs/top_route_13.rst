@@ -122,6 +122,37 @@ DRC (KLayout), LVS                               clean
 placed cells, synthesized cells                  27,648, 21,323
 ===============================================  ======================================
 
-Fix (commit d61e031): the top's ECO stage takes the wires off each net that the router's
-report names, routes them again on the routed database with every other wire in place,
-and stops the flow if the router leaves any violation.
+The short
+---------
+
+Attempt 1 (commit d61e031): the top's ECO stage took the wires off each net that the
+router's report names and routed them again on the routed database with every other wire
+in place. The router's whole-design pass went from 318 markers to 1 in 64 rounds (30
+minutes, eight threads) and ended with the same short, so the stage stopped.
+
+Cause, read from the routed database's DEF: the net climbs on M7 at x = 82.064 um, over
+``u_tile2``, and must turn on M6 at y = 216.848 um to reach its M6 run east at
+y = 216.336 um, since routing stops at M7 and M7 runs only north-south. At x = 82.064 um
+M6 is the tile's obstruction (to x = 82.35 um), so the turn's via and its M6 jog to the
+M7 track x = 82.512 um lie in it. That track, over the tile's 1.08 um east margin, was
+taken by ``lane_data[34]`` up to y = 185.872 um, where the climb begins; the next tracks
+east were free from y = 184 to 218 um.
+
+Fix (commit 072378d): the ECO stage draws the net's wire again from path statements, with
+the climb on the M7 track x = 82.768 um over the margin: M6 east from the net's M5 stub at
+y = 184.848 um, below the tile, M7 up to y = 216.336 um, and M6 east to the rest, every
+other segment and via the router's. It applies only to the route report that it was written
+for and stops the stage on any other; run alone on the routed database with a copy of the
+report whose first coordinate reads 82.0371 in place of 82.0370, it stopped, and with the
+report itself it drew the wire. ``make top-eco`` took 5.6 minutes;
+``signoff run signoff/nzc.toml --only routing`` on its database: 6 of 6 items passed.
+
+``make signoff SIGNOFF_HANDOFF=1`` of commit 072378d (14:48 to 15:31 UTC, exit 0), in the
+same build folder, where only the ECO stage of the top had run again: SIGNOFF PASS at
+``nzc_tile`` (27 checks) and at ``nzc`` (29 checks, routing 6 of 6 items), and every own
+check and the hand-off passed. Every figure of the table above came out the same; the
+top's signal wire length is 329,358 um (329,359 before). The hand-off's port check
+compared 1,512 port checks in each functional session and 1,664 in each shift session at
+SS and FF: no view more than +0.10 ps optimistic or -0.18 ps pessimistic against flat
+timing. ``runs/signoff.csv`` is that run's ``--record``, and ``doc/integration_figures.rst``
+is generated from its build folder.
